@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. A second reading
+of the plan and the requirements added cases C1 to C4, found by reading
+alone. Every fix below is in the plan and the interface note. The last
+column names the run or check that covers the case. A bench run is a run of
+the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One 8-bit stream per memory gives 32 cycles per bin at any lane count, so 32 lanes miss 16 cycles. At 16 lanes the first reference points and a serial peak stage add about 8 cycles a bin, 3.3 pulse periods per sweep.
+     - high
+     - Streams carry ``LANES``/16 points per cycle, the next bin's first reference points load during the current bin, and the peak search is a separate stage of at most 512/``LANES`` cycles.
+     - bench ``workload``: ``FIGURE correlator_cycles_per_bin`` against the goal of 32
+   * - R2
+     - A level bit holding the receiver in reset drops the very packet that would clear it, and a 10 ns strobe is missed by the 20 ns receive clock half the time.
+     - high
+     - Self-clearing soft resets of 16 core cycles, a busy bit until the release, host_rx_clk free-running.
+     - bench ``reset_rx``: reset from a packet, then an access in the first allowed cycle
+   * - R3
+     - Resetting one side of a Gray FIFO leaves the other side's pointer, so the reader sees stale entries or the writer sees it full.
+     - high
+     - Both clocks of a FIFO see each reset of either side, the reader restarts at the start fill, minimum lengths given.
+     - bench ``reset_adc``, ``reset_core``, ``reset_chip``: alignment read back through ``WINDOW_SAMPLE`` after every release
+   * - R4
+     - A reset released inside a packet pairs nibbles wrongly, so payload can be taken for a command. Reads queued behind a frame overflow the response store.
+     - high
+     - Start-of-packet flag in each FIFO entry, the receiver arms on a rising edge of valid, bad length or CRC dropped and counted, one outstanding read.
+     - bench ``packets``
+   * - R5
+     - Plain clock muxes switched by scan_en give partial or extra pulses while the enable spreads.
+     - high
+     - Test clock controller with clock gates, one pulse in four per group in shift, exactly two capture pulses, test_mode alone selects the adc and rx muxes.
+     - bench ``shift``; final-netlist shift and capture simulation (not yet built)
+   * - R6
+     - With cut-through frames the link is idle in the last scan pulse, so the functional-peak workload never happens.
+     - medium
+     - Framer paced at one result per 16 cycles (buffer peak 384 words), so the frame tail overlaps the correlator in the last scan pulse.
+     - bench ``workload``: ``FIGURE peak_window_start_ns`` and ``peak_window_end_ns``
+   * - R7
+     - A 16-bit unwrapped phase field wraps after about 16 pulses of a steady 0.2 rad slope.
+     - medium-high
+     - The state stores the wrapped phase, and the filter takes the change of the spatial difference.
+     - bench ``phase_ramp``
+   * - R8
+     - BIST or a reference reload during a running datapath flips the BIST enable mid-access or mixes references into a running sweep.
+     - medium
+     - Idle state defined, BIST and loads accepted only when idle, enable guard cycles in the collars, test_mode holds the macros off.
+     - bench ``bist`` and ``busy``
+   * - R9
+     - The ADC hold check binds at the slow corner, because the clock path doubles while the pad delay hardly changes.
+     - high
+     - adc_clk insertion to the capture registers within 1.0 ns at slow and 0.85 ns at fast, one mux at the pad, capture registers on their own spine.
+     - own clock script on the routed database (not yet built); sign-off hold on adc_data
+   * - R10
+     - One clock leaf for the forwarding gate and nine output registers exceeds the fanout of 8, and the pads' rise and fall asymmetry breaks the 0.0 ns hold budget at fast.
+     - medium
+     - Two sibling leaves under one buffer, delay cells on the data outputs balanced by hand.
+     - sign-off output hold and electrical checks on host_tx (not yet run)
+   * - R11
+     - A 0.4 ns early SRAM clock tap leaves too little of the 0.6 ns skew target for the register trees.
+     - medium
+     - Tap at most 0.2 ns early, register spread within 0.4 ns, delay cells on SRAM inputs within 6.5% of cell area, unused masks tied.
+     - own skew and hold-buffer scripts (not yet built)
+   * - C1
+     - The power bytes are positive and points outside the spectrum read as zero, so every step away from lag 8 loses a large positive product. A sweep of 100 with 200 at point 20 against a reference of 100 with 200 at point 16 scores 340,000 at lag 8 and 310,000 at the true lag 4.
+     - high
+     - References are loaded mean-free as signed bytes, and the correlator subtracts the sweep mean's share, C'(l) = 32 C(l) - ΣS ΣR(l), before the peak search.
+     - model test of the case; bench ``workload`` bins built on it
+   * - C2
+     - In shift every core cycle pulses one group. When scan_en falls the registers see it at once but the controller two cycles later, so groups 0 and 1 take extra functional pulses over their loaded pattern.
+     - high
+     - The controller drives every register's scan enable itself, completes the group round, closes the gates, lowers the enable, waits four cycles and then gives two capture pulses.
+     - bench ``shift``
+   * - C3
+     - The laser outputs change on alternate cycles fixed by reset release, and no pin shows which, so a 50 MHz receiver samples on the wrong edge after about half of all resets.
+     - medium
+     - The laser phase is output on ``status[3]``, and the interface note gives the sampling edge relative to it.
+     - bench assertion in every run; port budget in the constraints
+   * - C4
+     - The spatial difference of two wrapped increments is not wrapped, so a common movement of 3.10 and 3.20 rad in bins 99 and 100 gives -6.18 rad instead of +0.10.
+     - high
+     - The difference is taken modulo 2^16 as well, so it is wrapped to ±π.
+     - model test of the case; bench ``phase_ramp``

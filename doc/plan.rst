@@ -1,0 +1,442 @@
+Undercroft-DAS plan
+===================
+
+Undercroft-DAS is a full chip in IHP SG13G2 that demodulates a distributed
+acoustic sensing interrogator's returns at 100 MHz. It takes I and Q from a
+dual 12-bit ADC, forms 1,024 gauge bins per pulse, measures bin phase on
+phase pulses and bin power on scan pulses, correlates each bin's 32-point
+spectrum against a stored reference, fuses the two estimates per bin and
+streams 1,024 results per phase pulse to a host FPGA. The pins, registers
+and packets are in the interface note. This plan is the specification of
+what lies behind them.
+
+We implement the chip flat, as one level named ``undercroft``: the pad ring,
+``undercroft_core`` and all 14 macros in one database. Flat timing is
+therefore the sign-off timing.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clocks
+     - Group
+     - Function
+   * - ADC front end
+     - ``u_afe``
+     - adc_clk, core_clk
+     - 0
+     - capture, FIFO, offset removal, bin sums, CORDIC phase, bin power
+   * - spectrum writer
+     - ``u_swr``
+     - core_clk
+     - 1
+     - writes scan-pulse power bytes into the current sweep bank
+   * - correlator
+     - ``u_cor``
+     - core_clk
+     - 2
+     - 16 lags over 32 points per bin on ``LANES`` multipliers, peak and interpolation
+   * - fusion
+     - ``u_fus``
+     - core_clk
+     - 3
+     - phase increment, spatial difference, complementary filter
+   * - pulse sequencer
+     - ``u_seq``
+     - core_clk
+     - 3
+     - pulse timing, laser trigger and step code, capture window
+   * - packet interface
+     - ``u_pkt``
+     - host_rx_clk, core_clk
+     - 3
+     - receiver, FIFO, decoder, registers, reference loader, result framer
+   * - memory BIST
+     - ``u_mbist``
+     - core_clk
+     - 3
+     - March C- over all 14 macros through their BIST ports
+   * - clock and reset control
+     - ``u_clkrst``
+     - all
+     - none
+     - reset synchronizers, soft reset pulses, test clock controller, group gates
+
+The group column gives the ``core_clk`` group gate that clocks the unit (see
+Clocks). The adc_clk registers join group 0 and the host_rx_clk registers
+group 3 in test mode. The assignment is first set by unit and then moved by
+instance until the four groups hold equal register counts within 4%.
+
+A bin takes 10 cycles, and everything after the ADC FIFO runs on core_clk at
+one sample per cycle. The units hand bins to each other with one-cycle
+strobes (``bin_valid``, ``last_pulse_bin_written``, ``shift_valid``,
+``result_written``) that carry the bin index.
+
+ADC front end
+~~~~~~~~~~~~~
+
+The 24 ADC bits are captured by adc_clk registers directly behind the input
+pads, with no logic in between, and written into an 8-entry asynchronous FIFO
+with Gray pointers. Both clocks come from one oscillator, so the fill level
+holds after start-up. After a reset of either side the reader waits for four
+entries and then reads one sample every core_clk cycle. A write into a full
+FIFO sets ``fifo_overflow`` and a read from an empty one ``fifo_underflow``.
+Both flags are sticky until an ADC or chip reset.
+
+``window_start`` from the sequencer marks the next sample read from the FIFO
+as sample 0 of the capture window. The pulse type and step are latched with
+it. Samples 10b to 10b+9 of the window form bin b, for b from 0 to 1,023.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Arithmetic
+   * - offset
+     - ``i = sat12(I - offset_i)``, likewise q, saturating to -2,048 to 2,047
+   * - bin sums
+     - ``sum_i``, ``sum_q``: sums of ten samples, 16-bit signed, never overflowing
+   * - phase
+     - 16-step vectoring CORDIC below, 16 bits, 65,536 = 2π
+   * - power
+     - ``p = sum_i² + sum_q²`` (30 bits unsigned), compressed to 8 bits below
+
+The CORDIC works on 18-bit signed x and y and a 16-bit angle z that wraps.
+
+1. If ``sum_i < 0``: x = -sum_i, y = -sum_q, z = 0x8000. Otherwise x = sum_i, y = sum_q, z = 0.
+2. For i = 0 to 15: if y >= 0, x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i]; else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i]. The shifts are arithmetic and x and y update together.
+3. The phase is z.
+
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0,
+which is atan(2^-i) x 32,768 / π rounded. Two micro-rotations per cycle
+finish inside the bin time.
+
+The power byte is 0 for p = 0. Otherwise e is the position of p's leading
+one (0 to 29) and m the three bits below it, with zeros filled in where
+e < 3. The byte is 8e + m.
+
+``bin_valid`` is high for one cycle per bin, a fixed number of cycles after
+the bin's last sample, with ``bin_index``, ``bin_phase``, ``bin_power``,
+``bin_is_scan`` and ``bin_step``. Consecutive strobes are exactly 10 cycles
+apart while the FIFO runs steadily. ``busy`` is high from ``window_start`` to
+the last strobe of the window. ``window_sample`` holds the raw 24-bit word,
+as captured at the pins, of the latest window's sample 0.
+
+Spectrum writer
+~~~~~~~~~~~~~~~
+
+Scan pulse k writes bin b's power byte into byte k mod 8 of word b of macro
+k/8 in the current bank, with only that byte's mask bits set. Bank 0 is
+``swa0`` to ``swa3`` and bank 1 ``swb0`` to ``swb3``. ``sweep_bank`` from the
+sequencer selects the bank and changes only at a sweep's first trigger. So
+point n of a bin's spectrum lies in byte n mod 8 of macro n/8.
+
+The write is issued in the cycle after ``bin_valid``. A correlator read
+request to the same macro in that cycle is refused (``read_grant`` low) and
+the correlator repeats it in the next cycle. When the pulse is scan pulse 31
+the writer raises ``last_pulse_bin_written`` with the bin index in the cycle
+of the write.
+
+Correlator
+~~~~~~~~~~
+
+For each bin the correlator computes
+
+   C(l) = Σ S(n) R(n + l - 8), for l = 0 to 15 and n = 0 to 31,
+
+where S(n) is the sweep's power byte (unsigned) and R(m) the reference point
+(signed byte), with R read as zero outside 0 to 31. The sweep spectrum keeps
+its mean, so the correlator also forms the spectrum sum ``ΣS`` and, for each
+lag, the sum ``ΣR(l)`` of the reference points that the lag overlaps, and
+removes the mean before the peak search:
+
+   C'(l) = 32 C(l) - ΣS x ΣR(l)
+
+That is 32 times the correlation of the mean-free spectrum with the
+reference. Without it each step away from l = 8 loses a large positive
+product, and the peak is pulled to zero shift. The references are loaded
+mean-free by the host.
+
+The peak lag p is the smallest l with the largest C'(l). If p is 1 to 14,
+with a = C'(p-1), b = C'(p) and c = C'(p+1), the fraction is
+
+   f = trunc(128 (a - c) / (a - 2b + c)),
+
+truncated toward zero, and f = 0 where the denominator is 0 or p is 0 or 15.
+f lies between -128 and 128. The shift estimate is the 16-bit signed value
+256 (p - 8) + f, in 1/256 of a frequency step.
+
+Work starts on bin b of a sweep as soon as ``last_pulse_bin_written`` reports
+it, and bins are taken in order, 0 to 1,023. The bank is the one being
+written in that pulse. ``LANES`` multipliers search a bin in exactly
+512 / ``LANES`` cycles, 32 at 16 lanes. Each of the eight macros that a bin
+needs is read once per bin into the 64-bit register at the macro, and a byte
+select at the macro streams ``LANES``/16 points per cycle to the lanes. The
+spectrum points are broadcast, and the reference window slides by
+``LANES``/16 points per cycle. The window's first eight points of the next
+bin are loaded while the current bin finishes, so bins follow without a gap.
+The 16 sums go to a separate peak stage, which takes at most 512 / ``LANES``
+cycles per bin, so the lanes restart at once.
+
+The estimate is written into bits 63:48 of the bin's ``state`` word through
+fusion (``shift_valid`` until ``shift_accept``). ``last_estimate_written``
+pulses when bin 1,023's estimate has been accepted. ``cycles`` holds the
+cycles from the peak stage's first estimate of a sweep to its last, which is
+1,023 bin times. ``busy`` is high from the first bin start until the last
+estimate is accepted. The reference memories' ports belong to the correlator
+and take the loader's writes (``ref_load_valid``) when it is idle.
+
+Fusion
+~~~~~~
+
+Fusion does one read-modify-write of a bin's ``state`` word per phase-pulse
+bin. The word holds the previous wrapped phase (bits 15:0), the filter state
+y (bits 47:16, signed) and the shift estimate (bits 63:48, signed). The read
+is issued in the cycle after ``bin_valid``, the same cycle in which the
+spectrum writer would issue its write, and the write follows within 10
+cycles of the read, registered read included.
+
+All phase arithmetic is modulo 2^16, read as signed, so every difference is
+wrapped to ±π.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Arithmetic
+   * - increment
+     - ``inc = phase - previous``
+   * - spatial difference
+     - ``d = inc - inc_previous_bin``, where ``inc_previous_bin`` is bin b-1's increment in this pulse and 0 for bin 0
+   * - integration
+     - ``t = sat32(y + (d << 8))``
+   * - scaled shift
+     - ``s = (shift x shift_gain) >>> 8``
+   * - filter
+     - ``y' = sat32(t - (t >>> a) + (s >>> a))``, with a = ``alpha_shift``
+   * - result
+     - y', written to ``outbuf`` word b mod 512 and the state word
+
+Wrapping d as well as inc keeps a common phase movement of neighbouring bins
+from turning into false 2π steps. Fusion writes bits 47:0 with the mask and
+leaves the shift field to the correlator. In the first phase pulse after
+``run`` rises, fusion writes the whole word as (0, 0, phase) and the result is
+0. A shift write that meets a fusion access waits, so fusion always wins.
+
+``estimate_latency`` counts from the last scan pulse's write of bin 1,023 to
+fusion's first read of bin 1,023 after ``last_estimate_written``. At the
+minimum period that read comes in the second phase pulse after the sweep,
+exactly three pulse periods after the write, because both are issued in the
+cycle after their ``bin_valid``.
+
+Pulse sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer runs while ``run`` is set and ``hold_off`` (BIST busy) is low.
+Pulse periods are ``max(PULSE_PERIOD, 12288)`` with bit 0 cleared. The laser
+outputs are registers that may change only when ``laser_phase``, which
+toggles every cycle from 0 at reset, is 0, so they change on the edges at
+which it rises. ``window_start`` pulses ``window_delay`` cycles after the
+trigger. ``first_phase_pulse`` is high for the whole first phase pulse after
+``run`` rises. ``sweep_bank`` is bit 0 of ``sweep_count``, which counts sweeps
+started since reset.
+
+Packet interface
+~~~~~~~~~~~~~~~~
+
+The receiver runs on host_rx_clk. It pairs nibbles into bytes and writes
+each byte with a start-of-packet flag and an end-of-packet flag into an
+asynchronous FIFO of 16 entries with Gray pointers. A byte is written when
+the next one is complete or ``host_rx_valid`` falls, so the last byte of a
+packet carries the end flag. The decoder on core_clk collects a packet from
+a start flag to an end flag and drops it whole if a start flag comes early.
+The register file, the reference loader (four word writes per packet, one to
+each reference macro), the BIST start, the result framer and the reply path
+sit behind the decoder. The forwarded clock leaves through the clock gate
+``u_tx_clock_gate``, which is opened one cycle after the core's reset release,
+and the nine output registers hang under the same clock leaf.
+
+Memory BIST
+~~~~~~~~~~~
+
+``u_mbist`` runs March C- on all 14 macros at once: up (w0), up (r0, w1),
+up (r1, w0), down (r0, w1), down (r1, w0), up (r0). The data are all zeros
+or all ones from ``bist_pattern``. The 512-word ``outbuf`` is written through
+port A and read through port B, and ignores addresses from 512. Each collar
+compares its own read data with the expected pattern two cycles after the
+read and keeps a sticky fail bit. A BIST leaves every macro all zeros.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Macro
+     - Count
+     - Written by
+     - Read by
+   * - ``swa0`` to ``swa3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 4
+     - spectrum writer
+     - correlator
+   * - ``swb0`` to ``swb3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 4
+     - spectrum writer
+     - correlator
+   * - ``ref0`` to ``ref3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 4
+     - reference loader
+     - correlator
+   * - ``state``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 1
+     - fusion, correlator (masked)
+     - fusion
+   * - ``outbuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1
+     - fusion (port A)
+     - framer (port B)
+
+Every macro sits behind a wrapper (``sram_sp_1024x64``, ``sram_dp_512x32``)
+that contains the macro as ``u_macro``, the read data register and the BIST
+collar. The read data register takes the macro's output every cycle with no
+logic in between, because the output is valid only 7.2 to 7.6 ns after the
+clock at the slow corner and may drive only 64 fF. Read data are therefore
+valid in the second cycle after the read is issued. The collar makes the BIST
+data from the pattern bit, holds the mask fully enabled, holds the macro
+enable low for one cycle on each side of every change of ``A_BIST_EN``, and
+compares locally. A_BIST_CLK shares A_CLK's net, and A_DLY and B_DLY are tied
+to 1. With ``test_mode`` high, A_MEN, A_BIST_EN and A_BIST_MEN are held low so
+scan never reaches a macro.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - core_clk
+     - pad, north
+     - 10 ns
+     - all
+   * - adc_clk
+     - pad, west, centred in the ADC bus
+     - 10 ns
+     - func, bist
+   * - host_rx_clk
+     - pad, east
+     - 20 ns
+     - func, bist
+   * - host_tx_clk
+     - generated on the host_tx_clk port from core_clk, not inverted
+     - 10 ns
+     - func, bist
+   * - shift_clk0 to shift_clk3
+     - group gate outputs, one core_clk pulse in four, rising edges 10 ns apart
+     - 40 ns
+     - shift
+
+The core_clk tree splits into four group roots, each behind a clock gate
+``u_clkrst.u_group_gate_<g>`` (``sg13g2_lgcp_1``). In functional modes the
+gates are open. adc_clk and host_rx_clk each pass one ``sg13g2_mux2_2`` at the
+pad (``u_adc_clock_mux``, ``u_rx_clock_mux``), selected by ``test_mode`` alone,
+which passes group 0's and group 3's gated clock in test mode.
+
+Crossings are adc_clk to core_clk (the sample FIFO), host_rx_clk to core_clk
+(the packet FIFO) and core_clk to host_rx_clk (reset requests), each through
+two-stage synchronizers behind the ``sync_2ff`` wrapper. All clock pairs are
+timed as asynchronous, with a maximum delay of 10 ns on each crossing.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+each domain. The soft resets of the interface note are pulses of 16 core_clk
+cycles into the same synchronizers. Both clocks of a FIFO see each reset of
+either side. In test mode the synchronizers are bypassed and ``rst_n`` drives
+the registers directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - functional clocks
+   * - shift
+     - 1
+     - 1
+     - group g on shift_clk<g>, only scan paths timed
+   * - capture
+     - 1
+     - 0
+     - every register of every domain on core_clk
+   * - bist
+     - 0
+     - 0
+     - functional clocks, macro inputs from the BIST collars
+
+Test clock controller
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller ``u_clkrst.u_test_clock`` runs on the ungated core_clk and
+stays off the scan chains. It synchronizes ``scan_en`` and drives the scan
+enable of every scan register itself, through ``u_scan_enable_buffer``. The
+scan_en pin therefore reaches no register directly, so no group can take a
+functional pulse while its pattern is loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Scan enable
+     - Gates
+     - Leaves when
+   * - wait
+     - 0
+     - closed
+     - synchronized scan_en is 1: to shift settle
+   * - shift settle
+     - 1
+     - closed
+     - after 4 cycles: to shift, phase 0
+   * - shift
+     - 1
+     - group ``phase`` open for one cycle, phase counts 0 to 3
+     - phase is 3 and synchronized scan_en is 0: to capture settle
+   * - capture settle
+     - 0
+     - closed
+     - after 4 cycles: to capture
+   * - capture
+     - 0
+     - all open
+     - after 2 cycles: to wait
+
+Every round of shift therefore gives each group exactly one pulse, and the
+round in which scan_en is seen low completes before the enable falls. The
+test patterns count that round. Every shift sequence ends with exactly two
+capture pulses to all groups.
+
+Sizing
+------
+
+``LANES`` is planned at 16 and accepted from 8 to 32. At 8 a bin takes 64
+cycles and the estimate needs 5.3 pulse periods, so only 16 and 32 meet the
+latency requirement. Cells are counted at the first synthesis at both, and
+``LANES`` is set to whichever comes nearer 31,000 cells.
