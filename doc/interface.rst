@@ -334,7 +334,8 @@ addresses read 0 and ignore writes.
 ``PULSE_PERIOD`` values below 12,288 read back as written but act as 12,288,
 and bit 0 is ignored, so the period is always even and the laser phase stays
 aligned with the triggers. ``fifo_overflow`` and ``fifo_underflow`` are sticky
-and clear only on a reset of the ADC domain or of the chip. ``bist_done`` and
+and clear only on a reset of the ADC domain, of the core datapath or of the
+chip, because each of these resets both sides of the ADC FIFO. ``bist_done`` and
 ``bist_pass`` hold the outcome of the last BIST until the next BIST start.
 
 Pulse sequence
@@ -387,7 +388,7 @@ a pulse of 16 ``core_clk`` cycles, which is also its minimum length, and its
      - the packet receiver, both sides of the packet FIFO, a packet under way
      - registers, the decoder's counters, frames and responses
    * - ``reset_core``
-     - front end after the FIFO, spectrum writer, correlator, fusion, sequencer (``run`` is cleared), framer, decoder, both FIFOs
+     - front end after the FIFO, spectrum writer, correlator, fusion, sequencer (``run`` is cleared), framer, decoder, both FIFOs and the FIFO flags
      - registers other than ``run``, error counters, BIST result
 
 While a part is in reset its ports accept nothing. The ADC FIFO takes no

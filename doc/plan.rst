@@ -82,8 +82,11 @@ ADC front end
 The 24 ADC bits are captured by adc_clk registers directly behind the input
 pads, with no logic in between, and written into an 8-entry asynchronous FIFO
 with Gray pointers. Both clocks come from one oscillator, so the fill level
-holds after start-up. After a reset of either side the reader waits for four
-entries and then reads one sample every core_clk cycle. A write into a full
+holds after start-up. After a reset of either side the reader waits until it
+sees two entries, by which time four or five samples are stored, because each
+side sees the other's pointer about two cycles late. It then reads one sample
+every core_clk cycle. Waiting for four entries as the reader sees them would
+fill the FIFO once after every reset and drop a sample. A write into a full
 FIFO sets ``fifo_overflow`` and a read from an empty one ``fifo_underflow``.
 Both flags are sticky until an ADC or chip reset.
 
@@ -166,9 +169,13 @@ with a = C'(p-1), b = C'(p) and c = C'(p+1), the fraction is
 
    f = trunc(128 (a - c) / (a - 2b + c)),
 
-truncated toward zero, and f = 0 where the denominator is 0 or p is 0 or 15.
-f lies between -128 and 128. The shift estimate is the 16-bit signed value
-256 (p - 8) + f, in 1/256 of a frequency step.
+truncated toward zero, and f = 0 where p is 0 or 15. Because p is the
+smallest lag of the maximum, a is strictly below b, so the denominator is
+always negative and f lies between -127 and 128. The shift estimate is the
+16-bit signed value 256 (p - 8) + f, in 1/256 of a frequency step. A sweep
+whose peak lies at higher points than its reference's gives a negative
+estimate (sweep peak at point 20, reference peak at 16: p = 4, estimate
+-1,024).
 
 Work starts on bin b of a sweep as soon as ``last_pulse_bin_written`` reports
 it, and bins are taken in order, 0 to 1,023. The bank is the one being
@@ -227,7 +234,10 @@ leaves the shift field to the correlator. In the first phase pulse after
 ``run`` rises, fusion writes the whole word as (0, 0, phase) and the result is
 0. A shift write that meets a fusion access waits, so fusion always wins.
 
-``estimate_latency`` counts from the last scan pulse's write of bin 1,023 to
+A sweep's estimates are in every bin's state word from the second phase
+pulse after the sweep on. The first phase pulse after the sweep finds the
+new estimate in a leading run of bins and the old one in the rest, depending
+on how far the correlator has come. ``estimate_latency`` counts from the last scan pulse's write of bin 1,023 to
 fusion's first read of bin 1,023 after ``last_estimate_written``. At the
 minimum period that read comes in the second phase pulse after the sweep,
 exactly three pulse periods after the write, because both are issued in the
@@ -243,7 +253,7 @@ toggles every cycle from 0 at reset, is 0, so they change on the edges at
 which it rises. ``window_start`` pulses ``window_delay`` cycles after the
 trigger. ``first_phase_pulse`` is high for the whole first phase pulse after
 ``run`` rises. ``sweep_bank`` is bit 0 of ``sweep_count``, which counts sweeps
-started since reset.
+started since reset, so the first sweep is sweep 1 and writes bank 1.
 
 Packet interface
 ~~~~~~~~~~~~~~~~

@@ -43,6 +43,12 @@ module fusion (
     logic [9:0]  read_bin_q;
     logic [15:0] read_phase_q;
     logic        read_initialize_q;
+    logic        pulse_initialize_q;
+    logic        bin_initialize;
+
+    // The initializing pulse is taken at bin 0, because the last bins of a long window can
+    // arrive after first_phase_pulse has fallen.
+    assign bin_initialize = (bin_index == 10'd0) ? first_phase_pulse : pulse_initialize_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -50,12 +56,14 @@ module fusion (
             read_bin_q <= 10'd0;
             read_phase_q <= 16'd0;
             read_initialize_q <= 1'b0;
+            pulse_initialize_q <= 1'b0;
         end else begin
             read_valid_q <= bin_valid && !bin_is_scan;
             if (bin_valid && !bin_is_scan) begin
                 read_bin_q <= bin_index;
                 read_phase_q <= bin_phase;
-                read_initialize_q <= first_phase_pulse;
+                read_initialize_q <= bin_initialize;
+                pulse_initialize_q <= bin_initialize;
             end
         end
     end
@@ -318,7 +326,10 @@ module fusion (
         end
     end
 
-    update_within_ten_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-        update_valid_q |-> (update_age_q != 4'd0) && (update_age_q <= 4'd10));
+    always_ff @(posedge clk) begin
+        if (rst_n && update_valid_q) begin
+            update_within_ten_cycles: assert ((update_age_q != 4'd0) && (update_age_q <= 4'd10));
+        end
+    end
 
 endmodule
