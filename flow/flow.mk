@@ -1,0 +1,98 @@
+# DESIGN
+DESIGN := undercroft
+FLOW_DIR := flow
+RESULT_DIR := build/$(DESIGN)
+REPORT_DIR := $(RESULT_DIR)/reports
+LOG_DIR := $(RESULT_DIR)/logs
+
+# RTL files and top come from design.json once it exists.
+TOP ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])'),$(DESIGN))
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/flow.sdc
+
+FLOW_COMMON := $(FLOW_DIR)/common.tcl
+OPENROAD_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/open.tcl $(FLOW_DIR)/plan.tcl
+
+STAGE_ENV := TOP=$(TOP) RESULT_DIR=$(RESULT_DIR) REPORT_DIR=$(REPORT_DIR) SDC_FILE=$(SDC_FILE) \
+	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+OPENROAD := openroad -no_init -exit
+
+# A stage runs again only when the content of one of its inputs or its command changes. The hash
+# of both is kept beside the result and written only after the stage has passed.
+#   $(call run_stage,NAME,RESULT,INPUTS,TIMEOUT,COMMAND)
+define run_stage
+	@mkdir -p $(RESULT_DIR) $(REPORT_DIR) $(LOG_DIR)
+	@hash=$$( (cat $(3); echo '$(5) $(TOP)') | sha256sum | cut -c1-64); \
+	stamp=$(RESULT_DIR)/.$(1).sha256; \
+	if [ -f $(RESULT_DIR)/$(2) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $$stamp; \
+		echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+		start=$$(date +%s); \
+		if $(STAGE_ENV) RTL_FILES="$(RTL_FILES)" timeout $(4) $(5) > $(LOG_DIR)/$(1).log 2>&1; then \
+			echo "$$hash" > $$stamp; \
+			echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+		else \
+			tail -n 20 $(LOG_DIR)/$(1).log; \
+			echo "$(1): FAILED after $$(( $$(date +%s) - start )) s"; \
+			exit 1; \
+		fi; \
+	fi
+endef
+
+.PHONY: synth floorplan macros scan_replace pdn global_place detail_place place \
+	check-floorplan check-floorplan-bad ci-flow clean-flow
+
+# STAGES
+synth:
+	$(call run_stage,1_synth,1_synth.v,$(FLOW_COMMON) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(RTL_FILES),1200,yosys -c $(FLOW_DIR)/synth.tcl)
+
+floorplan: synth
+	$(call run_stage,2_floorplan,2_floorplan.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/floorplan.tcl $(RESULT_DIR)/1_synth.v,600,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
+
+macros: floorplan
+	$(call run_stage,3_macros,3_macros.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/macros.tcl $(RESULT_DIR)/2_floorplan.odb,600,$(OPENROAD) $(FLOW_DIR)/macros.tcl)
+
+scan_replace: macros
+	$(call run_stage,4_scan_replace,4_scan_replace.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/scan_replace.tcl $(RESULT_DIR)/3_macros.odb,600,$(OPENROAD) $(FLOW_DIR)/scan_replace.tcl)
+
+pdn: scan_replace
+	$(call run_stage,5_pdn,5_pdn.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/pdn.tcl $(RESULT_DIR)/4_scan_replace.odb,900,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
+
+global_place: pdn
+	$(call run_stage,6_1_global_place,6_1_global_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_place.tcl $(RESULT_DIR)/5_pdn.odb $(SDC_FILE),1800,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
+
+detail_place: global_place
+	$(call run_stage,6_2_detail_place,6_2_detail_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_place.tcl $(RESULT_DIR)/6_1_global_place.odb $(SDC_FILE),1800,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+
+place: detail_place
+
+# CHECKS
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(RESULT_DIR)/6_2_detail_place.odb $(CHECK_FLOORPLAN_ARGS)
+
+# Each broken copy of the placed database must be rejected for its own fault.
+BAD_CASE_DIR := $(RESULT_DIR)/tests
+check-floorplan-bad: place
+	@mkdir -p $(BAD_CASE_DIR)
+	BAD_CASE_DIR=$(BAD_CASE_DIR) PLACED_ODB=$(RESULT_DIR)/6_2_detail_place.odb \
+		timeout 600 $(OPENROAD) tests/cases/floorplan/make_bad_cases.tcl > $(LOG_DIR)/bad_cases.log 2>&1
+	@for case in "macro_r180:FAIL orientation" "pad_side:FAIL pin sides"; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if python3 scripts/check_floorplan.py $(BAD_CASE_DIR)/$$name.odb > $(BAD_CASE_DIR)/$$name.txt; then \
+			echo "$$name: accepted, but must be rejected"; exit 1; \
+		fi; \
+		if ! grep -q "^$$expected" $(BAD_CASE_DIR)/$$name.txt; then \
+			cat $(BAD_CASE_DIR)/$$name.txt; echo "$$name: rejected, but not for '$$expected'"; exit 1; \
+		fi; \
+		echo "$$name: rejected as expected"; grep "^FAIL" $(BAD_CASE_DIR)/$$name.txt; \
+	done
+
+ci-flow: global_place
+	$(STAGE_ENV) CHECK_STAGE=6_1_global_place timeout 600 $(OPENROAD) $(FLOW_DIR)/ci_checks.tcl \
+		> $(LOG_DIR)/ci_checks.log 2>&1 || (grep -E "^FAIL|ci checks" $(LOG_DIR)/ci_checks.log; tail -n 5 $(LOG_DIR)/ci_checks.log; exit 1)
+	@grep -E "^checked|ci checks" $(LOG_DIR)/ci_checks.log
+
+clean-flow:
+	rm -rf $(RESULT_DIR)
