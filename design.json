@@ -64,9 +64,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_adc",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_chip",
+      "+test=packets",
+      "+test=busy",
+      "+test=bist",
+      "+test=shift",
+      "+test=phase_ramp"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,6 +88,27 @@ module fusion (
         end
     end
 
+    // READ DATA
+    // The wrapper registers the macro output, so the word is there two cycles after the read.
+    logic        ready_valid_q;
+    logic [9:0]  ready_bin_q;
+    logic [15:0] ready_phase_q;
+    logic        ready_initialize_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_valid_q <= 1'b0;
+            ready_bin_q <= 10'd0;
+            ready_phase_q <= 16'd0;
+            ready_initialize_q <= 1'b0;
+        end else begin
+            ready_valid_q <= wait_valid_q;
+            ready_bin_q <= wait_bin_q;
+            ready_phase_q <= wait_phase_q;
+            ready_initialize_q <= wait_initialize_q;
+        end
+    end
+
     // INCREMENT AND SPATIAL DIFFERENCE
     // Both differences wrap at 16 bits, which keeps them within plus or minus pi.
     logic        [15:0] increment;
@@ -95,8 +116,8 @@ module fusion (
     logic        [15:0] neighbour_increment;
     logic signed [31:0] product;
 
-    assign increment = wait_phase_q - state_read_data[15:0];
-    assign neighbour_increment = (wait_bin_q == 10'd0) ? 16'd0 : previous_increment_q;
+    assign increment = ready_phase_q - state_read_data[15:0];
+    assign neighbour_increment = (ready_bin_q == 10'd0) ? 16'd0 : previous_increment_q;
     assign product = $signed(state_read_data[63:48]) * $signed(shift_gain);
 
     logic               difference_valid_q;
@@ -118,12 +139,12 @@ module fusion (
             filter_state_q <= 32'sd0;
             product_q <= 32'sd0;
         end else begin
-            difference_valid_q <= wait_valid_q;
-            if (wait_valid_q) begin
+            difference_valid_q <= ready_valid_q;
+            if (ready_valid_q) begin
                 previous_increment_q <= increment;
-                difference_bin_q <= wait_bin_q;
-                difference_phase_q <= wait_phase_q;
-                difference_initialize_q <= wait_initialize_q;
+                difference_bin_q <= ready_bin_q;
+                difference_phase_q <= ready_phase_q;
+                difference_initialize_q <= ready_initialize_q;
                 difference_q <= $signed(increment - neighbour_increment);
                 filter_state_q <= $signed(state_read_data[47:16]);
                 product_q <= product;
@@ -310,7 +331,7 @@ module fusion (
         end
     end
 
-    assign busy = read_valid_q || wait_valid_q || difference_valid_q || integrate_valid_q || weight_valid_q || update_valid_q || shift_valid;
+    assign busy = read_valid_q || wait_valid_q || ready_valid_q || difference_valid_q || integrate_valid_q || weight_valid_q || update_valid_q || shift_valid;
 
     // READ-MODIFY-WRITE BOUND
     // The state update must finish within 10 cycles of its read, registered read included.

@@ -1,0 +1,1762 @@
+// Self-checking top-level testbench of Undercroft-DAS, driven and judged at the chip pins.
+module undercroft_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // REGISTER MAP
+    localparam logic [7:0] REG_ID               = 8'h00;
+    localparam logic [7:0] REG_CONTROL          = 8'h01;
+    localparam logic [7:0] REG_STATUS           = 8'h02;
+    localparam logic [7:0] REG_PULSE_PERIOD     = 8'h03;
+    localparam logic [7:0] REG_WINDOW_DELAY     = 8'h04;
+    localparam logic [7:0] REG_OFFSET           = 8'h05;
+    localparam logic [7:0] REG_FILTER           = 8'h06;
+    localparam logic [7:0] REG_ERRORS           = 8'h07;
+    localparam logic [7:0] REG_BIST_RESULT      = 8'h08;
+    localparam logic [7:0] REG_SWEEP            = 8'h09;
+    localparam logic [7:0] REG_CORR_CYCLES      = 8'h0A;
+    localparam logic [7:0] REG_ESTIMATE_LATENCY = 8'h0B;
+    localparam logic [7:0] REG_WINDOW_SAMPLE    = 8'h0C;
+
+    localparam logic [31:0] CHIP_ID        = 32'h5544_4153;
+    localparam logic [31:0] CONTROL_RUN    = 32'h0000_0001;
+    localparam logic [31:0] RESET_ADC      = 32'h0000_0100;
+    localparam logic [31:0] RESET_RX       = 32'h0000_0200;
+    localparam logic [31:0] RESET_CORE     = 32'h0000_0400;
+    localparam logic [31:0] STATUS_IDLE    = 32'h0000_0002;
+    localparam logic [31:0] DEFAULT_FILTER = 32'h0100_0004;
+
+    localparam int ST_RUNNING         = 0;
+    localparam int ST_IDLE            = 1;
+    localparam int ST_ADC_RESET_BUSY  = 2;
+    localparam int ST_RX_RESET_BUSY   = 3;
+    localparam int ST_CORE_RESET_BUSY = 4;
+    localparam int ST_BIST_BUSY       = 5;
+    localparam int ST_BIST_DONE       = 6;
+    localparam int ST_BIST_PASS       = 7;
+    localparam int ST_FIFO_OVERFLOW   = 8;
+    localparam int ST_FIFO_UNDERFLOW  = 9;
+
+    localparam int PIN_RUNNING = 0;
+    localparam int PIN_ERROR   = 1;
+    localparam int PIN_IDLE    = 2;
+
+    localparam logic [7:0] CMD_WRITE     = 8'h01;
+    localparam logic [7:0] CMD_READ      = 8'h02;
+    localparam logic [7:0] CMD_REFERENCE = 8'h03;
+    localparam logic [7:0] CMD_BIST      = 8'h04;
+
+    // WORKLOAD SETTINGS
+    localparam int          BINS            = 1024;
+    localparam int          BIN_SAMPLES     = 10;
+    localparam int          WINDOW_SAMPLES  = BINS * BIN_SAMPLES;
+    localparam int          MIN_PERIOD      = 12288;
+    localparam int          WINDOW_DELAY    = 64;
+    localparam logic [31:0] OFFSET_SETTING  = 32'h0FFB_0003;   // I +3, Q -5
+    localparam logic [31:0] FILTER_NO_SHIFT = 32'h0000_0004;
+    localparam logic [31:0] FILTER_SHIFT    = 32'h0100_0004;
+    localparam int          WORKLOAD_PULSES = 67;
+    localparam int          WORKLOAD_FRAMES = 34;
+    localparam int          RAMP_PULSES     = 5;
+    localparam int          RAMP_FRAMES     = 3;
+    localparam int          FRAME_SPACING   = 16;
+
+    typedef logic [7:0] byte_queue_t [$];
+    typedef logic [3:0] nibble_queue_t [$];
+
+    // PINS
+    logic        core_clk = 1'b0;
+    logic        adc_clk = 1'b1;
+    logic        host_rx_clk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic [23:0] adc_data = '0;
+    logic        host_rx_valid = 1'b0;
+    logic [3:0]  host_rx_data = '0;
+    logic [7:0]  scan_in = '0;
+    wire         host_tx_clk;
+    wire         host_tx_valid;
+    wire  [7:0]  host_tx_data;
+    wire         laser_trig;
+    wire  [5:0]  laser_step;
+    wire  [3:0]  status;
+    wire  [7:0]  scan_out;
+
+    undercroft dut (
+        .core_clk      (core_clk),
+        .adc_clk       (adc_clk),
+        .host_rx_clk   (host_rx_clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .adc_data      (adc_data),
+        .host_rx_valid (host_rx_valid),
+        .host_rx_data  (host_rx_data),
+        .scan_in       (scan_in),
+        .host_tx_clk   (host_tx_clk),
+        .host_tx_valid (host_tx_valid),
+        .host_tx_data  (host_tx_data),
+        .laser_trig    (laser_trig),
+        .laser_step    (laser_step),
+        .status        (status),
+        .scan_out      (scan_out)
+    );
+
+    // RUN STATE
+    string  test_name = "";
+    string  cases_dir = "tests/cases";
+    int     error_count = 0;
+    bit     finishing = 1'b0;
+    real    watchdog_ns = 0.0;
+    longint cycle = 0;
+    bit     checks_armed = 1'b0;   // set once rst_n has acted
+    bit     reset_window = 1'b0;   // a reset is asserted or has just been released
+    bit     chip_reset_pending = 1'b0;
+    real    reset_release_time = 0.0;
+    longint reset_release_rx_edge = 0;
+    int     rx_first_edge = 2;     // rx edges after a release before a packet may start, measured
+
+    // CLOCKS
+    real period_ns = 10.0;
+    real rx_period_ns = 20.0;
+    bit  clocks_started = 1'b0;
+    bit  core_clock_parked = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        rx_period_ns = 2.0 * period_ns;
+        clocks_started = 1'b1;
+
+        // All edges fall on a half-period grid, which keeps the time steps few. adc_clk comes from the same
+        // oscillator half a period behind core_clk, and host_rx_clk rises on falling edges of core_clk.
+        forever begin
+            #(period_ns / 2.0);
+            if (core_clk || !core_clock_parked)
+                core_clk = !core_clk;
+            adc_clk = !adc_clk;
+            if (adc_clk)
+                host_rx_clk = !host_rx_clk;
+        end
+    end
+
+    // REPORTING
+    task automatic finish_run();
+        if (finishing)
+            return;
+        finishing = 1'b1;
+        if (read_response_data.size() != 0 || error_response_code.size() != 0)
+            fail($sformatf("%0d read and %0d error responses were never claimed",
+                           read_response_data.size(), error_response_code.size()));
+        $display("FIGURE cycles %0d", cycle);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", error_count);
+        $finish;
+    endtask
+
+    task automatic fail(string message);
+        error_count++;
+        $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    endtask
+
+    initial begin : error_limit
+        wait (error_count >= 12);
+        finish_run();
+    end
+
+    task automatic check_equal(string what, logic [31:0] actual, logic [31:0] expected);
+        if (actual !== expected)
+            fail($sformatf("%s is 0x%08x, expected 0x%08x", what, actual, expected));
+    endtask
+
+    task automatic figure(string name, string value);
+        $display("FIGURE %s %s", name, value);
+    endtask
+
+    initial begin : watchdog
+        wait (clocks_started);
+        wait (watchdog_ns > 0.0);
+        #(watchdog_ns);
+        fail($sformatf("watchdog expired in test %s", test_name));
+        finish_run();
+    end
+
+    // CRC
+    function automatic logic [7:0] crc8_update(logic [7:0] crc, logic [7:0] data);
+        crc = crc ^ data;
+        for (int i = 0; i < 8; i++)
+            crc = crc[7] ? ((crc << 1) ^ 8'h07) : (crc << 1);
+        return crc;
+    endfunction
+
+    function automatic logic [15:0] crc16_update(logic [15:0] crc, logic [7:0] data);
+        crc = crc ^ {data, 8'h00};
+        for (int i = 0; i < 8; i++)
+            crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+        return crc;
+    endfunction
+
+    function automatic byte_queue_t with_crc(byte_queue_t body);
+        logic [7:0] crc = 8'h00;
+        foreach (body[i])
+            crc = crc8_update(crc, body[i]);
+        body.push_back(crc);
+        return body;
+    endfunction
+
+    // VECTORS
+    logic [23:0] adc_vectors [0:WORKLOAD_PULSES*BINS-1];
+    logic [31:0] result_vectors [0:WORKLOAD_FRAMES*BINS-1];
+    logic [63:0] reference_words [0:4*BINS-1];
+
+    function automatic int count_lines(string path);
+        int    fd;
+        int    lines = 0;
+        string line;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            return -1;
+        while ($fgets(line, fd) > 0)
+            if (line.len() > 1)
+                lines++;
+        $fclose(fd);
+        return lines;
+    endfunction
+
+    task automatic load_vectors(string case_name, int pulses, int frames, bit with_references);
+        string path;
+        int    lines;
+
+        path = {cases_dir, "/", case_name, "/adc.hex"};
+        lines = count_lines(path);
+        if (lines != pulses * BINS) begin
+            fail($sformatf("%s has %0d lines, expected %0d", path, lines, pulses * BINS));
+            finish_run();
+        end
+        $readmemh(path, adc_vectors, 0, pulses * BINS - 1);
+
+        path = {cases_dir, "/", case_name, "/results.hex"};
+        lines = count_lines(path);
+        if (lines != frames * BINS) begin
+            fail($sformatf("%s has %0d lines, expected %0d", path, lines, frames * BINS));
+            finish_run();
+        end
+        $readmemh(path, result_vectors, 0, frames * BINS - 1);
+
+        if (with_references) begin
+            path = {cases_dir, "/", case_name, "/references.hex"};
+            lines = count_lines(path);
+            if (lines != 4 * BINS) begin
+                fail($sformatf("%s has %0d lines, expected %0d", path, lines, 4 * BINS));
+                finish_run();
+            end
+            $readmemh(path, reference_words);
+        end
+    endtask
+
+    // ADC STREAM
+    localparam int ADC_ZERO     = 0;
+    localparam int ADC_COUNTER  = 1;
+    localparam int ADC_PERIODIC = 2;
+    localparam int ADC_VECTOR   = 3;
+    localparam int ADC_RANDOM   = 4;
+
+    int     adc_mode = ADC_ZERO;
+    longint adc_index = 0;             // index of the word now on adc_data
+    longint adc_trigger_index = 0;     // word on adc_data when the latest trigger was seen
+    longint adc_index_mid = 0;         // adc_index between core_clk edges, where it is stable
+    longint window_offset = 0;         // window sample 0 minus adc_trigger_index, calibrated
+    bit     vector_active = 1'b0;
+    int     vector_pulse = -1;
+    int     vector_pulses = 0;
+    longint vector_window_first = 0;
+
+    // The pattern repeats from every trigger, so equal bins in every pulse give results of 0.
+    function automatic logic [23:0] periodic_word(longint sample);
+        logic [31:0] mix;
+        mix = 32'(sample) * 32'h9E37_79B1;
+        mix = mix ^ (mix >> 15);
+        mix = mix * 32'h85EB_CA77;
+        mix = mix ^ (mix >> 13);
+        return {mix[27:16], mix[11:0]};
+    endfunction
+
+    function automatic logic [23:0] adc_word(longint index);
+        longint sample;
+        case (adc_mode)
+            ADC_COUNTER:  return 24'(index);
+            ADC_PERIODIC: return periodic_word(index - adc_trigger_index);
+            ADC_RANDOM:   return 24'($urandom);
+            ADC_VECTOR: begin
+                sample = index - vector_window_first;
+                if (vector_pulse >= 0 && vector_pulse < vector_pulses && sample >= 0 && sample < WINDOW_SAMPLES)
+                    return adc_vectors[vector_pulse * BINS + int'(sample / BIN_SAMPLES)];
+                return 24'h0;
+            end
+            default:      return 24'h0;
+        endcase
+    endfunction
+
+    // Words change on the falling edge, half a period after the adc_clk edge that launches them.
+    always @(negedge adc_clk) begin
+        adc_index = adc_index + 1;
+        adc_data = adc_word(adc_index);
+    end
+
+    // HOST RECEIVE DRIVER
+    longint rx_edge = 0;
+    bit     rx_busy = 1'b0;
+    real    rx_launch_ns = 1.0;
+
+    always @(posedge host_rx_clk)
+        rx_edge <= rx_edge + 1;
+
+    // One process drives the link, so its timing code is compiled once however many tests send packets.
+    nibble_queue_t link_nibbles;
+    int            link_gap = 1;
+
+    initial begin : link_driver
+        forever begin
+            wait (rx_busy);
+            foreach (link_nibbles[i]) begin
+                @(posedge host_rx_clk);
+                #(rx_launch_ns);
+                host_rx_valid = 1'b1;
+                host_rx_data = link_nibbles[i];
+            end
+            @(posedge host_rx_clk);
+            #(rx_launch_ns);
+            host_rx_valid = 1'b0;
+            host_rx_data = 4'($urandom);
+            repeat (link_gap - 1)
+                @(posedge host_rx_clk);
+            rx_busy = 1'b0;
+        end
+    end
+
+    task automatic send_nibbles(nibble_queue_t nibbles, int gap = 1);
+        if (rx_busy)
+            fail("two packets driven at once");
+        link_nibbles = nibbles;
+        link_gap = gap;
+        rx_busy = 1'b1;
+        wait (!rx_busy);
+    endtask
+
+    // Low nibble first, cut or padded to nibble_count when that is given
+    function automatic nibble_queue_t to_nibbles(byte_queue_t bytes, int nibble_count);
+        nibble_queue_t nibbles;
+        foreach (bytes[i]) begin
+            nibbles.push_back(bytes[i][3:0]);
+            nibbles.push_back(bytes[i][7:4]);
+        end
+        if (nibble_count >= 0) begin
+            while (nibbles.size() > nibble_count)
+                void'(nibbles.pop_back());
+            while (nibbles.size() < nibble_count)
+                nibbles.push_back(4'($urandom));
+        end
+        return nibbles;
+    endfunction
+
+    task automatic send_bytes(byte_queue_t bytes, int nibble_count = -1, int gap = 1);
+        send_nibbles(to_nibbles(bytes, nibble_count), gap);
+    endtask
+
+    // Returns just after rx edge number target, or at once when that edge has passed.
+    task automatic wait_rx_edge(longint target);
+        while (rx_edge < target) begin
+            @(posedge host_rx_clk);
+            #(rx_launch_ns);
+        end
+    endtask
+
+    function automatic byte_queue_t write_packet(logic [7:0] address, logic [31:0] data);
+        byte_queue_t body;
+        body = '{CMD_WRITE, address, data[31:24], data[23:16], data[15:8], data[7:0]};
+        return with_crc(body);
+    endfunction
+
+    function automatic byte_queue_t read_packet(logic [7:0] address);
+        byte_queue_t body;
+        body = '{CMD_READ, address};
+        return with_crc(body);
+    endfunction
+
+    function automatic byte_queue_t bist_packet();
+        byte_queue_t body;
+        body = '{CMD_BIST};
+        return with_crc(body);
+    endfunction
+
+    function automatic byte_queue_t reference_packet(int bin, logic [63:0] words [4]);
+        byte_queue_t body;
+        body.push_back(CMD_REFERENCE);
+        body.push_back(8'(bin >> 8));
+        body.push_back(8'(bin));
+        for (int point = 0; point < 32; point++)
+            body.push_back(words[point / 8][8 * (point % 8) +: 8]);
+        return with_crc(body);
+    endfunction
+
+    // HOST TRANSMIT MONITOR
+    localparam int CHECK_NONE   = 0;
+    localparam int CHECK_ZERO   = 1;
+    localparam int CHECK_VECTOR = 2;
+
+    clocking tx_cb @(posedge host_tx_clk);
+        default input #1step;
+        input host_tx_valid, host_tx_data;
+    endclocking
+
+    longint      tx_edge = 0;
+    int          tx_bursts = 0;
+    bit          tx_in_burst = 1'b0;
+    int          tx_burst_length = 0;
+    logic [7:0]  tx_burst [0:63];
+    longint      tx_burst_start_edge = 0;
+    real         tx_last_byte_time = 0.0;
+
+    int          result_check = CHECK_ZERO;
+    int          vector_first_frame = 0;
+    int          vector_frames = 0;
+    bit          frame_active = 1'b0;
+    int          frame_number = 0;
+    int          frame_results = 0;
+    int          frame_mismatches = 0;
+    string       frame_first_mismatch = "";
+    logic [15:0] frame_crc = 16'hFFFF;
+    longint      frame_header_edge = 0;
+    int          frames_done = 0;
+    int          expected_frame_number = 0;
+    bit          frame_number_known = 1'b0;
+    real         frame_end_time [int];
+    real         frame_start_time [int];
+
+    logic [7:0]  read_response_address [$];
+    logic [31:0] read_response_data [$];
+    logic [7:0]  error_response_code [$];
+    logic [7:0]  error_response_error [$];
+
+    task automatic monitor_flush();
+        tx_in_burst = 1'b0;
+        frame_active = 1'b0;
+    endtask
+
+    function automatic logic [31:0] expected_result(int number, int bin);
+        if (result_check == CHECK_VECTOR && number >= vector_first_frame && number < vector_first_frame + vector_frames)
+            return result_vectors[(number - vector_first_frame) * BINS + bin];
+        return 32'h0;
+    endfunction
+
+    task automatic frame_header();
+        frame_number = {tx_burst[2], tx_burst[3]};
+        if (frame_number_known && frame_number != expected_frame_number)
+            fail($sformatf("frame number %0d, expected %0d", frame_number, expected_frame_number));
+        expected_frame_number = frame_number;
+        frame_number_known = 1'b1;
+        frame_active = 1'b1;
+        frame_results = 0;
+        frame_mismatches = 0;
+        frame_header_edge = tx_burst_start_edge;
+        frame_start_time[frame_number] = $realtime;
+        frame_crc = 16'hFFFF;
+        for (int i = 0; i < 4; i++)
+            frame_crc = crc16_update(frame_crc, tx_burst[i]);
+    endtask
+
+    task automatic frame_result();
+        logic [31:0] result;
+        logic [31:0] expected;
+        if (tx_burst_start_edge != frame_header_edge + FRAME_SPACING * (frame_results + 1))
+            fail($sformatf("frame %0d result %0d burst starts %0d cycles after the header, expected %0d",
+                           frame_number, frame_results, tx_burst_start_edge - frame_header_edge,
+                           FRAME_SPACING * (frame_results + 1)));
+        result = {tx_burst[0], tx_burst[1], tx_burst[2], tx_burst[3]};
+        for (int i = 0; i < 4; i++)
+            frame_crc = crc16_update(frame_crc, tx_burst[i]);
+        expected = expected_result(frame_number, frame_results);
+        if (result_check != CHECK_NONE && result !== expected) begin
+            if (frame_mismatches == 0)
+                frame_first_mismatch = $sformatf("bin %0d is 0x%08x, expected 0x%08x", frame_results, result, expected);
+            frame_mismatches++;
+        end
+        frame_results++;
+    endtask
+
+    task automatic frame_trailer();
+        if (tx_burst_start_edge != frame_header_edge + FRAME_SPACING * (BINS + 1))
+            fail($sformatf("frame %0d trailer starts %0d cycles after the header", frame_number,
+                           tx_burst_start_edge - frame_header_edge));
+        if ({tx_burst[0], tx_burst[1]} !== frame_crc)
+            fail($sformatf("frame %0d trailer 0x%04x, expected CRC 0x%04x", frame_number,
+                           {tx_burst[0], tx_burst[1]}, frame_crc));
+        if (frame_mismatches != 0)
+            fail($sformatf("frame %0d: %0d results differ, first %s", frame_number, frame_mismatches,
+                           frame_first_mismatch));
+        frame_end_time[frame_number] = tx_last_byte_time;
+        frame_active = 1'b0;
+        frames_done++;
+        expected_frame_number = frame_number + 1;
+    endtask
+
+    task automatic response_burst();
+        logic [15:0] crc = 16'hFFFF;
+        int          length = tx_burst_length;
+        for (int i = 0; i < length - 2; i++)
+            crc = crc16_update(crc, tx_burst[i]);
+        if ({tx_burst[length - 2], tx_burst[length - 1]} !== crc) begin
+            fail($sformatf("response with code 0x%02x has CRC 0x%04x, expected 0x%04x", tx_burst[1],
+                           {tx_burst[length - 2], tx_burst[length - 1]}, crc));
+            return;
+        end
+        if (tx_burst[1] == 8'h02) begin
+            read_response_address.push_back(tx_burst[2]);
+            read_response_data.push_back({tx_burst[3], tx_burst[4], tx_burst[5], tx_burst[6]});
+        end else begin
+            error_response_code.push_back(tx_burst[2]);
+            error_response_error.push_back(tx_burst[3]);
+        end
+    endtask
+
+    task automatic handle_burst();
+        if (frame_active) begin
+            if (frame_results < BINS && tx_burst_length == 4)
+                frame_result();
+            else if (frame_results == BINS && tx_burst_length == 2)
+                frame_trailer();
+            else begin
+                fail($sformatf("burst of %0d bytes inside frame %0d after %0d results", tx_burst_length,
+                               frame_number, frame_results));
+                frame_active = 1'b0;
+            end
+        end else if (tx_burst_length == 4 && tx_burst[0] == 8'hA5 && tx_burst[1] == 8'h01)
+            frame_header();
+        else if (tx_burst_length == 9 && tx_burst[0] == 8'hA5 && tx_burst[1] == 8'h02)
+            response_burst();
+        else if (tx_burst_length == 6 && tx_burst[0] == 8'hA5 && tx_burst[1] == 8'h03)
+            response_burst();
+        else
+            fail($sformatf("unexpected burst of %0d bytes starting 0x%02x 0x%02x", tx_burst_length,
+                           tx_burst[0], tx_burst[1]));
+    endtask
+
+    always @(tx_cb) begin
+        tx_edge = tx_edge + 1;
+        if (tx_cb.host_tx_valid === 1'b1) begin
+            if (!tx_in_burst) begin
+                tx_bursts++;
+                tx_in_burst = 1'b1;
+                tx_burst_length = 0;
+                tx_burst_start_edge = tx_edge;
+            end
+            if (tx_burst_length < 64)
+                tx_burst[tx_burst_length] = tx_cb.host_tx_data;
+            tx_burst_length++;
+            tx_last_byte_time = $realtime;
+        end else if (tx_in_burst) begin
+            tx_in_burst = 1'b0;
+            if (checks_armed)
+                handle_burst();
+        end
+    end
+
+    // host_tx_clk stops while the core is in reset, which also ends any frame or burst under way.
+    longint tx_edge_at_fall = 0;
+    int     tx_stopped_cycles = 0;
+    int     tx_last_stop_cycles = 0;
+    int     tx_restarts = 0;
+
+    always @(negedge core_clk) begin
+        adc_index_mid = adc_index;
+        if (tx_edge == tx_edge_at_fall && !test_mode) begin
+            tx_stopped_cycles++;
+            if (checks_armed && host_tx_valid !== 1'b0)
+                fail("host_tx_valid is high while host_tx_clk is stopped");
+            monitor_flush();
+        end else if (tx_stopped_cycles > 0) begin
+            tx_last_stop_cycles = tx_stopped_cycles;
+            tx_stopped_cycles = 0;
+            tx_restarts++;
+            frame_number_known = chip_reset_pending;
+            expected_frame_number = 0;
+            chip_reset_pending = 1'b0;
+        end
+        tx_edge_at_fall = tx_edge;
+    end
+
+    // CORE-SIDE PIN CHECKS
+    clocking core_cb @(posedge core_clk);
+        default input #1step;
+        input laser_trig, laser_step, status, host_tx_valid;
+    endclocking
+
+    int     expected_period = MIN_PERIOD;
+    int     pulse_in_run = -1;
+    bit     spacing_known = 1'b0;
+    longint last_trigger_cycle = 0;
+    int     trigger_count = 0;
+    int     trigger_high_cycles = 0;
+    real    run_trigger_time [$];
+    longint run_trigger_adc_index [$];
+    real    last_trigger_time = 0.0;
+    logic [6:0] laser_before = '0;
+    bit     phase_before = 1'b0;
+    int     laser_hold = 100;
+    real    phase_toggle_time [$];     // status[3] edges in test mode
+
+    function automatic logic [5:0] step_code(int pulse);
+        int index = pulse % 64;
+        if (index % 2 == 0)
+            return 6'h00;
+        return 6'h20 | 6'(index / 2);
+    endfunction
+
+    always @(core_cb) begin
+        logic [6:0] laser_now;
+        bit         phase_now;
+        cycle = cycle + 1;
+        laser_now = {core_cb.laser_trig, core_cb.laser_step};
+        phase_now = core_cb.status[3];
+
+        if (checks_armed && test_mode) begin
+            if (core_cb.laser_trig !== 1'b0 || core_cb.host_tx_valid !== 1'b0)
+                fail("laser_trig or host_tx_valid is high in test mode");
+            if (phase_now != phase_before)
+                phase_toggle_time.push_back($realtime - period_ns);
+        end
+
+        if (checks_armed && !test_mode) begin
+            if (!reset_window) begin
+                laser_phase_toggles: assert (phase_now != phase_before)
+                else fail("status[3] did not toggle");
+            end
+
+            if (laser_now !== laser_before) begin
+                if (!(reset_window && laser_now == '0)) begin
+                    laser_multicycle: assert (phase_now && !phase_before && laser_hold >= 2)
+                    else fail($sformatf("laser outputs changed to 0x%02x where status[3] did not rise (held %0d cycles)",
+                                        laser_now, laser_hold));
+                end
+                laser_hold = 1;
+            end else if (laser_hold < 100)
+                laser_hold++;
+
+            if (core_cb.laser_trig && !laser_before[6]) begin
+                trigger_count++;
+                pulse_in_run++;
+                trigger_high_cycles = 1;
+                last_trigger_time = $realtime - period_ns;
+                run_trigger_time.push_back(last_trigger_time);
+                run_trigger_adc_index.push_back(adc_index_mid);
+                adc_trigger_index = adc_index_mid;
+                if (vector_active) begin
+                    vector_pulse++;
+                    vector_window_first = adc_index_mid + window_offset;
+                end
+                if (spacing_known && cycle - last_trigger_cycle != expected_period)
+                    fail($sformatf("laser_trig came %0d cycles after the previous one, expected %0d",
+                                   cycle - last_trigger_cycle, expected_period));
+                if (core_cb.laser_step !== step_code(pulse_in_run))
+                    fail($sformatf("pulse %0d has laser_step 0x%02x, expected 0x%02x", pulse_in_run,
+                                   core_cb.laser_step, step_code(pulse_in_run)));
+                last_trigger_cycle = cycle;
+                spacing_known = 1'b1;
+            end else if (core_cb.laser_trig)
+                trigger_high_cycles++;
+            else if (laser_before[6] && !reset_window) begin
+                if (trigger_high_cycles != 2)
+                    fail($sformatf("laser_trig was high for %0d cycles", trigger_high_cycles));
+                if (core_cb.status[0] !== 1'b1)
+                    fail("status[0] is low during a pulse");
+            end
+        end
+
+        laser_before = laser_now;
+        phase_before = phase_now;
+    end
+
+    // WAITS
+    task automatic wait_cycles(int count);
+        repeat (count)
+            @(posedge core_clk);
+    endtask
+
+    task automatic wait_trigger_of(int pulse, int timeout_cycles);
+        longint deadline = cycle + timeout_cycles;
+        while (pulse_in_run < pulse && cycle <= deadline)
+            @(posedge core_clk);
+        if (pulse_in_run < pulse)
+            fail($sformatf("pulse %0d never started", pulse));
+    endtask
+
+    task automatic wait_frames(int count, int timeout_cycles);
+        longint deadline = cycle + timeout_cycles;
+        while (frames_done < count && cycle <= deadline)
+            @(posedge core_clk);
+        if (frames_done < count)
+            fail($sformatf("only %0d of %0d frames arrived", frames_done, count));
+    endtask
+
+    task automatic wait_mid_frame(int results);
+        longint deadline = cycle + 2 * MIN_PERIOD;
+        while (!(frame_active && frame_results >= results) && cycle <= deadline)
+            @(posedge core_clk);
+        if (!frame_active)
+            fail("no frame under way");
+    endtask
+
+    task automatic wait_pin(int index, bit value, int timeout_cycles, string what);
+        longint deadline = cycle + timeout_cycles;
+        while (status[index] !== value && cycle <= deadline)
+            @(posedge core_clk);
+        if (status[index] !== value)
+            fail($sformatf("status[%0d] never became %0d (%s)", index, value, what));
+    endtask
+
+    // REGISTER ACCESS
+    task automatic reg_write(logic [7:0] address, logic [31:0] data, int gap = 1);
+        send_bytes(write_packet(address, data), -1, gap);
+    endtask
+
+    task automatic await_read(int timeout_cycles, output bit answered, output logic [7:0] address,
+                              output logic [31:0] data);
+        longint deadline = cycle + timeout_cycles;
+        answered = 1'b0;
+        address = '0;
+        data = '0;
+        while (read_response_data.size() == 0 && cycle <= deadline)
+            @(posedge core_clk);
+        if (read_response_data.size() != 0) begin
+            answered = 1'b1;
+            address = read_response_address.pop_front();
+            data = read_response_data.pop_front();
+        end
+    endtask
+
+    // Reads go through one process too, which waits for rx edge read_edge first when that is set.
+    bit          read_busy = 1'b0;
+    logic [7:0]  read_address = '0;
+    longint      read_edge = 0;
+    int          read_timeout = 0;
+    bit          read_answered = 1'b0;
+    logic [31:0] read_data = '0;
+    bit          read_compare = 1'b0;
+    logic [31:0] read_expected = '0;
+    string       read_name = "";
+
+    initial begin : register_reader
+        logic [7:0] answered_address;
+        forever begin
+            wait (read_busy);
+            if (read_response_data.size() != 0) begin
+                fail("a read response arrived that was never requested");
+                read_response_data.delete();
+                read_response_address.delete();
+            end
+            wait_rx_edge(read_edge);
+            send_bytes(read_packet(read_address));
+            await_read(read_timeout, read_answered, answered_address, read_data);
+            if (read_answered && answered_address != read_address)
+                fail($sformatf("read of 0x%02x answered for address 0x%02x", read_address, answered_address));
+            if (read_compare) begin
+                if (!read_answered)
+                    fail($sformatf("no response to the read of %s", read_name));
+                else
+                    check_equal(read_name, read_data, read_expected);
+            end
+            read_compare = 1'b0;
+            read_busy = 1'b0;
+        end
+    end
+
+    task automatic start_read(logic [7:0] address, longint first_edge, int timeout_cycles);
+        read_address = address;
+        read_edge = first_edge;
+        read_timeout = timeout_cycles;
+        read_busy = 1'b1;
+        wait (!read_busy);
+    endtask
+
+    task automatic reg_read(logic [7:0] address, output logic [31:0] data, input int timeout_cycles = 20000);
+        start_read(address, 0, timeout_cycles);
+        data = read_data;
+        if (!read_answered)
+            fail($sformatf("no response to the read of register 0x%02x", address));
+    endtask
+
+    task automatic expect_reg(logic [7:0] address, logic [31:0] expected, string name);
+        read_compare = 1'b1;
+        read_expected = expected;
+        read_name = name;
+        start_read(address, 0, 20000);
+    endtask
+
+    task automatic expect_no_response(int cycles, string what);
+        wait_cycles(cycles);
+        if (read_response_data.size() != 0 || error_response_code.size() != 0) begin
+            fail($sformatf("unexpected response after %s", what));
+            read_response_data.delete();
+            read_response_address.delete();
+            error_response_code.delete();
+            error_response_error.delete();
+        end
+    endtask
+
+    task automatic expect_error_response(logic [7:0] code, int timeout_cycles);
+        longint deadline = cycle + timeout_cycles;
+        while (error_response_code.size() == 0 && cycle <= deadline)
+            @(posedge core_clk);
+        if (error_response_code.size() == 0) begin
+            fail($sformatf("no error response to command 0x%02x", code));
+            return;
+        end
+        check_equal("error response command", 32'(error_response_code.pop_front()), 32'(code));
+        check_equal("error response code", 32'(error_response_error.pop_front()), 32'h01);
+    endtask
+
+    // Sends a read whose valid rises after rx edge target and reports whether it was answered.
+    task automatic probe_read(longint target, logic [7:0] address, output bit answered, output logic [31:0] data);
+        start_read(address, target - 1, 400);
+        answered = read_answered;
+        data = read_data;
+    endtask
+
+    // RESETS
+    task automatic clear_run_tracking();
+        pulse_in_run = -1;
+        spacing_known = 1'b0;
+        run_trigger_time.delete();
+        run_trigger_adc_index.delete();
+    endtask
+
+    task automatic after_reset_bookkeeping();
+        monitor_flush();
+        clear_run_tracking();
+        read_response_data.delete();
+        read_response_address.delete();
+        error_response_code.delete();
+        error_response_error.delete();
+        expected_frame_number = 0;
+        frame_number_known = 1'b1;
+        chip_reset_pending = 1'b1;
+        expected_period = MIN_PERIOD;
+    endtask
+
+    task automatic end_reset_window(int cycles);
+        fork
+            begin
+                wait_cycles(cycles);
+                reset_window = 1'b0;
+            end
+        join_none
+    endtask
+
+    // Holds rst_n low for length cycles from now and returns at the release.
+    task automatic pulse_rst_n(int length_cycles);
+        reset_window = 1'b1;
+        rst_n = 1'b0;
+        #(length_cycles * period_ns);
+        rst_n = 1'b1;
+        reset_release_time = $realtime;
+        reset_release_rx_edge = rx_edge;
+        after_reset_bookkeeping();
+        checks_armed = 1'b1;
+        end_reset_window(8);
+    endtask
+
+    task automatic chip_reset();
+        @(posedge core_clk);
+        #(0.4 * period_ns);
+        pulse_rst_n(16);
+    endtask
+
+    task automatic expect_reset_values(string after);
+        logic [31:0] value;
+        expect_reg(REG_ID, CHIP_ID, {"ID after ", after});
+        expect_reg(REG_CONTROL, 32'h0, {"CONTROL after ", after});
+        expect_reg(REG_STATUS, STATUS_IDLE, {"STATUS after ", after});
+        expect_reg(REG_PULSE_PERIOD, MIN_PERIOD, {"PULSE_PERIOD after ", after});
+        expect_reg(REG_WINDOW_DELAY, WINDOW_DELAY, {"WINDOW_DELAY after ", after});
+        expect_reg(REG_OFFSET, 32'h0, {"OFFSET after ", after});
+        expect_reg(REG_FILTER, DEFAULT_FILTER, {"FILTER after ", after});
+        expect_reg(REG_ERRORS, 32'h0, {"ERRORS after ", after});
+        expect_reg(REG_BIST_RESULT, 32'h0, {"BIST_RESULT after ", after});
+        expect_reg(REG_SWEEP, 32'h0, {"SWEEP after ", after});
+        expect_reg(REG_CORR_CYCLES, 32'h0, {"CORR_CYCLES after ", after});
+        expect_reg(REG_ESTIMATE_LATENCY, 32'h0, {"ESTIMATE_LATENCY after ", after});
+        expect_reg(REG_WINDOW_SAMPLE, 32'h0, {"WINDOW_SAMPLE after ", after});
+        if (status[2:0] !== 3'b100)
+            fail($sformatf("status pins are %04b after %s, expected idle only", status, after));
+    endtask
+
+    task automatic power_up();
+        adc_mode = ADC_PERIODIC;
+        wait_cycles(20);
+        chip_reset();
+        wait_cycles(20);
+        expect_reset_values("reset");
+    endtask
+
+    // SEQUENCER CONTROL
+    task automatic start_run();
+        wait_pin(PIN_RUNNING, 1'b0, 20000, "sequencer stopped before a new run");
+        clear_run_tracking();
+        reg_write(REG_CONTROL, CONTROL_RUN);
+    endtask
+
+    task automatic stop_run_and_drain(int frames_expected);
+        reg_write(REG_CONTROL, 32'h0);
+        wait_pin(PIN_RUNNING, 1'b0, 2 * MIN_PERIOD, "sequencer stops");
+        wait_frames(frames_expected, 40000);
+        wait_pin(PIN_IDLE, 1'b1, 40000, "chip drains");
+    endtask
+
+    task automatic configure(logic [31:0] filter);
+        reg_write(REG_OFFSET, OFFSET_SETTING);
+        reg_write(REG_FILTER, filter);
+        reg_write(REG_WINDOW_DELAY, WINDOW_DELAY);
+        reg_write(REG_PULSE_PERIOD, MIN_PERIOD);
+        expect_reg(REG_OFFSET, OFFSET_SETTING, "OFFSET");
+        expect_reg(REG_FILTER, filter, "FILTER");
+        expect_reg(REG_WINDOW_DELAY, WINDOW_DELAY, "WINDOW_DELAY");
+        expect_reg(REG_PULSE_PERIOD, MIN_PERIOD, "PULSE_PERIOD");
+    endtask
+
+    // Runs one pulse with a counter on adc_data and learns which word became window sample 0.
+    task automatic calibrate_window(output longint offset);
+        logic [31:0] value;
+        logic [23:0] difference;
+        int          frames_before = frames_done;
+        adc_mode = ADC_COUNTER;
+        start_run();
+        wait_trigger_of(0, 1000);
+        reg_write(REG_CONTROL, 32'h0);
+        wait_frames(frames_before + 1, 30000);
+        wait_pin(PIN_RUNNING, 1'b0, MIN_PERIOD, "sequencer stops after the calibration pulse");
+        reg_read(REG_WINDOW_SAMPLE, value);
+        difference = value[23:0] - 24'(run_trigger_adc_index[0]);
+        offset = longint'(difference);
+        if (offset < WINDOW_DELAY - 32 || offset > WINDOW_DELAY + 32)
+            fail($sformatf("window sample 0 is word %0d after the trigger, far from WINDOW_DELAY", offset));
+    endtask
+
+    task automatic run_bist(bit send_start, output int cycles_taken);
+        logic [31:0] value;
+        longint      start = cycle;
+        if (send_start)
+            send_bytes(bist_packet());
+        value = 32'h0;
+        for (int poll = 0; poll < 400 && !value[ST_BIST_DONE]; poll++) begin
+            wait_cycles(200);
+            reg_read(REG_STATUS, value);
+        end
+        cycles_taken = int'(cycle - start);
+        if (!value[ST_BIST_DONE])
+            fail("BIST never finished");
+        if (!value[ST_BIST_PASS] || value[ST_BIST_BUSY])
+            fail($sformatf("STATUS after BIST is 0x%08x", value));
+        expect_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT");
+    endtask
+
+    // WORKLOAD
+    task automatic load_references();
+        logic [63:0] words [4];
+        for (int bin = 0; bin < BINS; bin++) begin
+            for (int j = 0; j < 4; j++)
+                words[j] = reference_words[4 * bin + j];
+            send_bytes(reference_packet(bin, words));
+        end
+    endtask
+
+    task automatic test_workload();
+        logic [31:0] value;
+        logic [31:0] corr_cycles;
+        logic [31:0] latency;
+        int          bist_cycles;
+        int          frames_before;
+        real         start_ns;
+        real         end_ns;
+
+        watchdog_ns = 1_500_000.0 * period_ns;
+        load_vectors("workload", WORKLOAD_PULSES, WORKLOAD_FRAMES, 1'b1);
+        power_up();
+
+        run_bist(1'b1, bist_cycles);
+        load_references();
+        configure(FILTER_NO_SHIFT);
+        calibrate_window(window_offset);
+
+        // Vector run
+        frames_before = frames_done;
+        result_check = CHECK_VECTOR;
+        vector_first_frame = expected_frame_number;
+        vector_frames = WORKLOAD_FRAMES;
+        vector_pulse = -1;
+        vector_pulses = WORKLOAD_PULSES;
+        vector_active = 1'b1;
+        adc_mode = ADC_VECTOR;
+        start_run();
+
+        wait_trigger_of(WORKLOAD_PULSES - 2, (WORKLOAD_PULSES + 1) * MIN_PERIOD);
+        wait_cycles(200);
+        reg_write(REG_FILTER, FILTER_SHIFT);
+        wait_trigger_of(WORKLOAD_PULSES - 1, 2 * MIN_PERIOD);
+        reg_write(REG_CONTROL, 32'h0);
+        wait_frames(frames_before + WORKLOAD_FRAMES, 3 * MIN_PERIOD);
+        wait_pin(PIN_RUNNING, 1'b0, MIN_PERIOD, "sequencer stops after pulse 66");
+
+        reg_read(REG_CORR_CYCLES, corr_cycles);
+        reg_read(REG_ESTIMATE_LATENCY, latency);
+        reg_read(REG_SWEEP, value);
+        check_equal("SWEEP sweeps started", {16'h0, value[15:0]}, 32'd3);
+        wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the workload");
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after the workload");
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the workload", value, STATUS_IDLE | 32'h0C0);
+
+        if (corr_cycles % 1023 == 0)
+            figure("correlator_cycles_per_bin", $sformatf("%0d", corr_cycles / 1023));
+        else
+            figure("correlator_cycles_per_bin", $sformatf("%0.3f", real'(corr_cycles) / 1023.0));
+        figure("estimate_latency_cycles", $sformatf("%0d", latency));
+
+        // The functional peak runs from the correlator's first bin in pulse 63 to the trailer of pulse 62's frame.
+        start_ns = run_trigger_time[63] + real'(window_offset + BIN_SAMPLES) * period_ns;
+        end_ns = frame_end_time[vector_first_frame + 31];
+        if (end_ns <= start_ns)
+            fail($sformatf("pulse 62's frame ends at %0.1f ns, before the correlator starts at %0.1f ns", end_ns, start_ns));
+        figure("peak_window_start_ns", $sformatf("%0.1f", start_ns));
+        figure("peak_window_end_ns", $sformatf("%0.1f", end_ns));
+        figure("bist_cycles", $sformatf("%0d", bist_cycles));
+        figure("window_offset_samples", $sformatf("%0d", window_offset));
+    endtask
+
+    task automatic test_phase_ramp();
+        int frames_before;
+
+        watchdog_ns = 200_000.0 * period_ns;
+        load_vectors("phase_ramp", RAMP_PULSES, RAMP_FRAMES, 1'b0);
+        power_up();
+        configure(FILTER_NO_SHIFT);
+        calibrate_window(window_offset);
+
+        frames_before = frames_done;
+        result_check = CHECK_VECTOR;
+        vector_first_frame = expected_frame_number;
+        vector_frames = RAMP_FRAMES;
+        vector_pulse = -1;
+        vector_pulses = RAMP_PULSES;
+        vector_active = 1'b1;
+        adc_mode = ADC_VECTOR;
+        start_run();
+        wait_trigger_of(RAMP_PULSES - 1, (RAMP_PULSES + 1) * MIN_PERIOD);
+        reg_write(REG_CONTROL, 32'h0);
+        wait_frames(frames_before + RAMP_FRAMES, 3 * MIN_PERIOD);
+        wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the phase ramp");
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after the phase ramp");
+    endtask
+
+    // ADC RESET
+    task automatic test_reset_adc();
+        logic [31:0] value;
+        longint      offset;
+        int          frames_before;
+
+        watchdog_ns = 200_000.0 * period_ns;
+        power_up();
+        configure(FILTER_NO_SHIFT);
+        calibrate_window(offset);
+
+        // Busy bit while the stream runs and the sequencer is stopped
+        adc_mode = ADC_PERIODIC;
+        reg_write(REG_CONTROL, RESET_ADC);
+        reg_read(REG_STATUS, value);
+        if (!value[ST_ADC_RESET_BUSY])
+            fail($sformatf("STATUS right after reset_adc is 0x%08x, adc_reset_busy clear", value));
+        wait_cycles(100);
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the ADC reset", value, STATUS_IDLE);
+        expect_reg(REG_CONTROL, 32'h0, "CONTROL after reset_adc");
+
+        // Reset in the middle of scan pulse 1's window, after which phase pulse 2 must match phase pulse 0
+        frames_before = frames_done;
+        start_run();
+        wait_trigger_of(1, 2 * MIN_PERIOD);
+        wait_cycles(2000);
+        reg_write(REG_CONTROL, CONTROL_RUN | RESET_ADC);
+        wait_trigger_of(2, 2 * MIN_PERIOD);
+        reg_write(REG_CONTROL, 32'h0);
+        wait_cycles(300);
+        reg_read(REG_WINDOW_SAMPLE, value);
+        check_equal("WINDOW_SAMPLE of the first window after reset_adc", value, {8'h0, periodic_word(offset)});
+        wait_frames(frames_before + 2, 3 * MIN_PERIOD);
+        wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the run");
+
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the run with reset_adc", value, STATUS_IDLE);
+        if (status[1] !== 1'b0)
+            fail("status[1] reports an error after reset_adc");
+        expect_reg(REG_OFFSET, OFFSET_SETTING, "OFFSET after reset_adc");
+        expect_reg(REG_FILTER, FILTER_NO_SHIFT, "FILTER after reset_adc");
+        expect_reg(REG_WINDOW_DELAY, WINDOW_DELAY, "WINDOW_DELAY after reset_adc");
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after reset_adc");
+        figure("window_offset_samples", $sformatf("%0d", offset));
+    endtask
+
+    // RECEIVER RESET
+    localparam logic [31:0] SCRATCH_OFFSET = 32'h0ABC_0123;
+    localparam logic [31:0] SCRATCH_FILTER = 32'h0123_0005;
+
+    task automatic write_scratch_registers();
+        reg_write(REG_OFFSET, SCRATCH_OFFSET);
+        reg_write(REG_FILTER, SCRATCH_FILTER);
+        reg_write(REG_WINDOW_DELAY, 32'd100);
+        reg_write(REG_PULSE_PERIOD, 32'd12290);
+    endtask
+
+    task automatic expect_scratch_registers(string after);
+        expect_reg(REG_OFFSET, SCRATCH_OFFSET, {"OFFSET after ", after});
+        expect_reg(REG_FILTER, SCRATCH_FILTER, {"FILTER after ", after});
+        expect_reg(REG_WINDOW_DELAY, 32'd100, {"WINDOW_DELAY after ", after});
+        expect_reg(REG_PULSE_PERIOD, 32'd12290, {"PULSE_PERIOD after ", after});
+    endtask
+
+    // Finds the first rx cycle after a soft reset write at which a new packet is taken.
+    task automatic scan_first_packet(logic [31:0] control, int limit, output int first);
+        bit          answered;
+        logic [31:0] value;
+        bit          seen = 1'b0;
+        longint      write_end;
+        first = -1;
+        for (int delay = 0; delay <= limit; delay++) begin
+            reg_write(REG_CONTROL, control);
+            write_end = rx_edge;
+            probe_read(write_end + 1 + delay, REG_ID, answered, value);
+            if (answered) begin
+                check_equal("ID read after a soft reset", value, CHIP_ID);
+                if (!seen)
+                    first = delay;
+                seen = 1'b1;
+            end else if (seen)
+                fail($sformatf("a packet %0d rx cycles after the reset write was dropped, one at %0d was taken", delay, first));
+            wait_cycles(100);
+        end
+        if (!seen)
+            fail($sformatf("no packet within %0d rx cycles of the reset write was taken", limit));
+    endtask
+
+    task automatic test_reset_rx();
+        int          first;
+        bit          answered;
+        logic [31:0] value;
+        longint      write_end;
+
+        watchdog_ns = 200_000.0 * period_ns;
+        power_up();
+        write_scratch_registers();
+
+        scan_first_packet(RESET_RX, 40, first);
+        figure("rx_reset_first_packet_rx_cycles", $sformatf("%0d", first + 1));
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after packets cut by reset_rx");
+
+        // A write under way through the reset is dropped whole and the next packet is taken
+        if (first >= 3) begin
+            reg_write(REG_CONTROL, RESET_RX);
+            write_end = rx_edge;
+            send_bytes(write_packet(REG_OFFSET, 32'h0555_0555), first - 1, 1);
+            probe_read(write_end + 1 + first, REG_OFFSET, answered, value);
+            if (!answered)
+                fail("the packet in the first rx cycle after the receiver reset was dropped");
+            else
+                check_equal("OFFSET after a write cut by reset_rx", value, SCRATCH_OFFSET);
+            wait_cycles(100);
+        end else
+            fail($sformatf("the receiver takes a packet %0d rx cycles after its reset write", first + 1));
+
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after reset_rx", value, STATUS_IDLE);
+        expect_reg(REG_CONTROL, 32'h0, "CONTROL after reset_rx");
+        expect_scratch_registers("reset_rx");
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after reset_rx");
+    endtask
+
+    // CORE RESET
+    task automatic test_reset_core();
+        logic [31:0] value;
+        int          first;
+        int          restarts;
+        int          triggers;
+        int          bursts;
+        int          frames_before;
+
+        watchdog_ns = 300_000.0 * period_ns;
+        power_up();
+        write_scratch_registers();
+        expected_period = 12290;
+        adc_mode = ADC_PERIODIC;
+
+        // Reset in the middle of a frame while running
+        start_run();
+        wait_trigger_of(0, 1000);
+        wait_mid_frame(200);
+        restarts = tx_restarts;
+        reset_window = 1'b1;
+        reg_write(REG_CONTROL, CONTROL_RUN | RESET_CORE);
+
+        // The frame must stop within the write's decode and the reset pulse
+        wait_cycles(60);
+        bursts = tx_bursts;
+        wait_cycles(100);
+        if (tx_bursts != bursts || tx_in_burst)
+            fail("the frame went on after reset_core");
+        if (tx_restarts != restarts && tx_last_stop_cycles < 16)
+            fail($sformatf("host_tx_clk stopped for only %0d cycles in the core reset", tx_last_stop_cycles));
+        monitor_flush();
+        frame_number_known = 1'b0;
+        end_reset_window(8);
+        clear_run_tracking();
+
+        // Registers kept, run cleared, no more pulses or frames
+        triggers = trigger_count;
+        wait_cycles(20);
+        reg_read(REG_CONTROL, value);
+        check_equal("CONTROL after reset_core", value, 32'h0);
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after reset_core", value, STATUS_IDLE);
+        bursts = tx_bursts;
+        expect_no_response(MIN_PERIOD + 200, "reset_core stopped the run");
+        if (trigger_count != triggers || tx_bursts != bursts)
+            fail("pulses or bursts continued after reset_core cleared run");
+        expect_scratch_registers("reset_core");
+        reg_write(REG_PULSE_PERIOD, MIN_PERIOD);
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after reset_core");
+
+        // First packet after the release, with the sequencer stopped
+        reset_window = 1'b1;
+        scan_first_packet(RESET_CORE, 40, first);
+        end_reset_window(8);
+        figure("core_reset_first_packet_rx_cycles", $sformatf("%0d", first + 1));
+
+        // A new run after the reset gives whole frames again
+        frames_before = frames_done;
+        expected_period = MIN_PERIOD;
+        start_run();
+        wait_trigger_of(2, 3 * MIN_PERIOD);
+        stop_run_and_drain(frames_before + 2);
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after the run following reset_core");
+    endtask
+
+    // CHIP RESET
+    task automatic expect_alive_after_release(string after, bit full);
+        bit          answered;
+        logic [31:0] value;
+        probe_read(reset_release_rx_edge + 1 + rx_first_edge, REG_ID, answered, value);
+        if (!answered)
+            fail($sformatf("the read in the first rx cycle allowed after %s was dropped", after));
+        else
+            check_equal({"ID after ", after}, value, CHIP_ID);
+        if (full)
+            expect_reset_values(after);
+        else begin
+            expect_reg(REG_STATUS, STATUS_IDLE, {"STATUS after ", after});
+            expect_reg(REG_OFFSET, 32'h0, {"OFFSET after ", after});
+            expect_reg(REG_CONTROL, 32'h0, {"CONTROL after ", after});
+            expect_reg(REG_ERRORS, 32'h0, {"ERRORS after ", after});
+        end
+    endtask
+
+    task automatic test_reset_chip();
+        bit          answered;
+        logic [31:0] value;
+        int          first;
+        longint      offset_before;
+        longint      offset_after;
+
+        watchdog_ns = 300_000.0 * period_ns;
+
+        // Random start
+        adc_mode = ADC_RANDOM;
+        for (int i = 0; i < 100; i++) begin
+            @(posedge host_rx_clk);
+            #(rx_launch_ns);
+            host_rx_valid = 1'($urandom);
+            host_rx_data = 4'($urandom);
+            scan_en = 1'($urandom);
+            scan_in = 8'($urandom);
+        end
+        host_rx_valid = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 8'h00;
+
+        // First packet allowed after rst_n
+        first = -1;
+        for (int delay = 0; delay <= 6 && first < 0; delay++) begin
+            @(posedge core_clk);
+            #(0.4 * period_ns);
+            pulse_rst_n(16);
+            probe_read(reset_release_rx_edge + 1 + delay, REG_ID, answered, value);
+            if (answered) begin
+                first = delay;
+                check_equal("ID after rst_n", value, CHIP_ID);
+            end
+            wait_cycles(50);
+        end
+        if (first < 0)
+            fail("no read within 6 rx cycles of the rst_n release was answered");
+        else
+            rx_first_edge = first;
+        figure("reset_first_packet_rx_cycles", $sformatf("%0d", first + 1));
+        expect_reset_values("rst_n");
+        adc_mode = ADC_PERIODIC;
+
+        // With the soft resets in flight
+        for (int lag = 0; lag <= 24; lag += 6) begin
+            reg_write(REG_OFFSET, SCRATCH_OFFSET);
+            reset_window = 1'b1;
+            reg_write(REG_CONTROL, RESET_ADC | RESET_RX | RESET_CORE);
+            wait_cycles(lag);
+            #(0.4 * period_ns);
+            pulse_rst_n(16);
+            expect_alive_after_release($sformatf("rst_n %0d cycles after the soft resets", lag), 1'b1);
+        end
+
+        // Across every nibble and crossing of a register write
+        for (int point = 0; point < 48; point++) begin
+            fork
+                send_bytes(write_packet(REG_OFFSET, SCRATCH_OFFSET));
+                begin
+                    @(posedge host_rx_clk);
+                    wait_cycles(point);
+                    #(0.4 * period_ns);
+                    pulse_rst_n(16);
+                end
+            join
+            expect_alive_after_release($sformatf("rst_n %0d cycles into a write", point), 1'b0);
+        end
+
+        // Across the ADC stream
+        offset_before = 0;
+        calibrate_window(offset_before);
+        for (int point = 0; point < 32; point++) begin
+            @(posedge adc_clk);
+            wait_cycles(point / 2);
+            #((point % 2 == 0 ? 0.1 : 0.6) * period_ns);
+            pulse_rst_n(16);
+            expect_alive_after_release($sformatf("rst_n at ADC point %0d", point), 1'b0);
+        end
+        calibrate_window(offset_after);
+        check_equal("window offset after rst_n across the ADC stream", 32'(offset_after), 32'(offset_before));
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the ADC stream resets", value, STATUS_IDLE);
+    endtask
+
+    // PACKET ERRORS
+    task automatic expect_errors(int bad_packets, int rejected, int dropped_reads, string after);
+        expect_reg(REG_ERRORS, {8'h0, 8'(dropped_reads), 8'(rejected), 8'(bad_packets)}, {"ERRORS after ", after});
+    endtask
+
+    task automatic test_packets();
+        byte_queue_t packet;
+        logic [31:0] value;
+        int          bad = 0;
+
+        watchdog_ns = 200_000.0 * period_ns;
+        power_up();
+
+        // Field widths, read-only and unknown addresses
+        reg_write(REG_PULSE_PERIOD, 32'hFFFF_FFFF);
+        expect_reg(REG_PULSE_PERIOD, 32'h0000_FFFF, "PULSE_PERIOD field");
+        reg_write(REG_PULSE_PERIOD, 32'd100);
+        expect_reg(REG_PULSE_PERIOD, 32'd100, "PULSE_PERIOD below the minimum");
+        reg_write(REG_WINDOW_DELAY, 32'hFFFF_FFFF);
+        expect_reg(REG_WINDOW_DELAY, 32'h0000_07FF, "WINDOW_DELAY field");
+        reg_write(REG_OFFSET, 32'hFFFF_FFFF);
+        expect_reg(REG_OFFSET, 32'h0FFF_0FFF, "OFFSET fields");
+        reg_write(REG_FILTER, 32'hFFFF_FFFF);
+        expect_reg(REG_FILTER, 32'hFFFF_000F, "FILTER fields");
+        reg_write(REG_CONTROL, 32'hFFFF_F8FE);
+        expect_reg(REG_CONTROL, 32'h0, "CONTROL reserved bits");
+        reg_write(REG_ID, 32'h1234_5678);
+        expect_reg(REG_ID, CHIP_ID, "ID after a write");
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_write(REG_SWEEP, 32'hFFFF_FFFF);
+        reg_write(REG_WINDOW_SAMPLE, 32'hFFFF_FFFF);
+        reg_write(8'h0D, 32'hFFFF_FFFF);
+        reg_write(8'hFF, 32'hFFFF_FFFF);
+        expect_reg(8'h0D, 32'h0, "unknown address 0x0D");
+        expect_reg(8'h80, 32'h0, "unknown address 0x80");
+        expect_reg(8'hFF, 32'h0, "unknown address 0xFF");
+        expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after writes to read-only registers");
+        expect_reg(REG_SWEEP, 32'h0, "SWEEP after a write");
+        expect_reg(REG_WINDOW_SAMPLE, 32'h0, "WINDOW_SAMPLE after a write");
+        reg_write(REG_WINDOW_DELAY, WINDOW_DELAY);
+        reg_write(REG_FILTER, DEFAULT_FILTER);
+        reg_write(REG_OFFSET, SCRATCH_OFFSET);
+        expect_errors(0, 0, 0, "good packets");
+        if (status[1] !== 1'b0)
+            fail("status[1] is set with no error recorded");
+
+        // Truncated
+        send_bytes(write_packet(REG_OFFSET, 32'h0), 10);
+        bad++;
+        expect_errors(bad, 0, 0, "a truncated packet");
+        if (status[1] !== 1'b1)
+            fail("status[1] is clear with a bad packet counted");
+
+        // Bad CRC
+        packet = write_packet(REG_OFFSET, 32'h0);
+        packet[6] = packet[6] ^ 8'h01;
+        send_bytes(packet);
+        bad++;
+        expect_errors(bad, 0, 0, "a bad CRC");
+        packet = read_packet(REG_ID);
+        packet[2] = packet[2] ^ 8'h80;
+        send_bytes(packet);
+        bad++;
+        expect_no_response(200, "a read with a bad CRC");
+        expect_errors(bad, 0, 0, "a read with a bad CRC");
+
+        // Odd nibble counts
+        send_bytes(write_packet(REG_OFFSET, 32'h0), 13);
+        bad++;
+        send_bytes(write_packet(REG_OFFSET, 32'h0), 15);
+        bad++;
+        send_bytes(read_packet(REG_ID), 1);
+        bad++;
+        expect_no_response(200, "odd packets");
+        expect_errors(bad, 0, 0, "odd nibble counts");
+
+        // Unknown codes
+        send_bytes(with_crc('{8'h07}));
+        bad++;
+        send_bytes(with_crc('{8'h00, REG_OFFSET, 8'h00, 8'h00, 8'h00, 8'h00}));
+        bad++;
+        send_bytes(with_crc('{8'h81, REG_OFFSET, 8'h00, 8'h00, 8'h00, 8'h00}));
+        bad++;
+        expect_no_response(200, "unknown codes");
+        expect_errors(bad, 0, 0, "unknown codes");
+
+        // Lengths that do not match the code
+        send_bytes(with_crc('{CMD_READ, REG_ID, 8'h00}));
+        bad++;
+        send_bytes(with_crc('{CMD_WRITE, REG_OFFSET, 8'h00, 8'h00, 8'h00}));
+        bad++;
+        send_bytes(with_crc('{CMD_WRITE, REG_OFFSET, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}));
+        bad++;
+        send_bytes(with_crc('{CMD_BIST, 8'h00}));
+        bad++;
+        send_bytes(with_crc('{CMD_REFERENCE, 8'h00, 8'h00}));
+        bad++;
+        expect_no_response(200, "wrong lengths");
+        expect_errors(bad, 0, 0, "wrong lengths");
+        expect_reg(REG_OFFSET, SCRATCH_OFFSET, "OFFSET after the bad packets");
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the bad packets", value, STATUS_IDLE);
+
+        // Reset in the middle of a packet
+        reg_write(REG_CONTROL, RESET_RX);
+        send_bytes(write_packet(REG_OFFSET, 32'h0));
+        wait_cycles(100);
+        expect_reg(REG_OFFSET, SCRATCH_OFFSET, "OFFSET after a write cut by reset_rx");
+        expect_errors(bad, 0, 0, "a packet cut by reset_rx");
+
+        // ERRORS write clears, and the counts saturate
+        reg_write(REG_ERRORS, 32'h0000_0001);
+        expect_errors(0, 0, 0, "an ERRORS write");
+        wait_cycles(4);
+        if (status[1] !== 1'b0)
+            fail("status[1] stays set after ERRORS was cleared");
+        for (int i = 0; i < 260; i++)
+            send_nibbles('{4'h2});
+        expect_errors(255, 0, 0, "260 one-nibble packets");
+        reg_write(REG_ERRORS, 32'h0);
+        expect_errors(0, 0, 0, "the second ERRORS write");
+
+        // Read flood during a frame
+        adc_mode = ADC_PERIODIC;
+        reg_write(REG_PULSE_PERIOD, MIN_PERIOD);
+        start_run();
+        wait_trigger_of(0, 1000);
+        wait_mid_frame(10);
+        send_bytes(read_packet(REG_PULSE_PERIOD));
+        send_bytes(read_packet(REG_ID));
+        send_bytes(read_packet(REG_OFFSET));
+        send_bytes(read_packet(REG_FILTER));
+        reg_write(REG_CONTROL, 32'h0);
+        send_bytes(read_packet(REG_WINDOW_DELAY));
+        begin
+            bit          answered;
+            logic [7:0]  address;
+            await_read(20000, answered, address, value);
+            if (!answered)
+                fail("the first read of the flood was never answered");
+            else begin
+                check_equal("address of the flood's answer", 32'(address), 32'(REG_PULSE_PERIOD));
+                check_equal("PULSE_PERIOD in the flood's answer", value, MIN_PERIOD);
+            end
+            if (frame_active || frames_done == 0)
+                fail("the read response left before the frame's trailer");
+        end
+        expect_no_response(200, "the read flood");
+        expect_errors(0, 0, 4, "the read flood");
+        wait_pin(PIN_RUNNING, 1'b0, 2 * MIN_PERIOD, "sequencer stops");
+        wait_pin(PIN_IDLE, 1'b1, 20000, "idle after the flood");
+        reg_write(REG_ERRORS, 32'h0);
+        expect_errors(0, 0, 0, "clearing the flood counts");
+    endtask
+
+    // BUSY REJECTION
+    task automatic test_busy();
+        logic [63:0] words [4];
+        logic [31:0] value;
+        bit          answered;
+        logic [7:0]  address;
+
+        watchdog_ns = 200_000.0 * period_ns;
+        power_up();
+        adc_mode = ADC_PERIODIC;
+        for (int j = 0; j < 4; j++)
+            words[j] = {8{8'($urandom)}};
+
+        // The period's bit 0 is ignored
+        reg_write(REG_PULSE_PERIOD, 32'd12291);
+        expected_period = 12290;
+        start_run();
+        wait_trigger_of(1, 2 * MIN_PERIOD);
+        wait_frames(1, MIN_PERIOD);
+        wait_cycles(200);
+
+        // Rejected with the reply path free
+        send_bytes(reference_packet(5, words));
+        expect_error_response(CMD_REFERENCE, 500);
+        send_bytes(bist_packet());
+        expect_error_response(CMD_BIST, 500);
+        expect_errors(0, 2, 0, "two rejected commands");
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS while running", value, 32'h001);
+        expect_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a rejected BIST start");
+
+        // Rejected during a frame: one error response waits, the second is only counted
+        wait_trigger_of(2, 2 * MIN_PERIOD);
+        wait_mid_frame(10);
+        send_bytes(reference_packet(6, words));
+        send_bytes(bist_packet());
+        send_bytes(read_packet(REG_SWEEP));
+        reg_write(REG_CONTROL, 32'h0);
+        wait_frames(frames_done + 1, 2 * MIN_PERIOD);
+        wait_cycles(100);
+        expect_error_response(CMD_REFERENCE, 0);
+        await_read(0, answered, address, value);
+        if (!answered)
+            fail("the read during the frame was not answered after it");
+        else begin
+            check_equal("SWEEP address", 32'(address), 32'(REG_SWEEP));
+            check_equal("SWEEP while running", value & 32'hFFFF, 32'h1);
+        end
+        expect_no_response(200, "the rejected commands");
+        expect_errors(0, 4, 0, "four rejected commands");
+
+        wait_pin(PIN_RUNNING, 1'b0, 2 * MIN_PERIOD, "sequencer stops");
+        wait_pin(PIN_IDLE, 1'b1, 20000, "idle after the run");
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the rejected BIST starts", value, STATUS_IDLE);
+
+        // Accepted once idle
+        send_bytes(reference_packet(5, words));
+        expect_no_response(300, "a reference load while idle");
+        expect_errors(0, 4, 0, "a reference load while idle");
+    endtask
+
+    // MEMORY BIST
+    task automatic test_bist();
+        logic [31:0] value;
+        int          bist_cycles;
+        real         last_busy_time;
+        int          triggers;
+        int          polls;
+        int          frames_before;
+
+        watchdog_ns = 200_000.0 * period_ns;
+        power_up();
+        adc_mode = ADC_PERIODIC;
+
+        send_bytes(bist_packet());
+        reg_read(REG_STATUS, value);
+        if (!value[ST_BIST_BUSY] || value[ST_BIST_DONE] || value[ST_BIST_PASS])
+            fail($sformatf("STATUS during BIST is 0x%08x", value));
+        run_bist(1'b0, bist_cycles);
+        figure("bist_cycles", $sformatf("%0d", bist_cycles));
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after BIST", value, STATUS_IDLE | 32'h0C0);
+
+        // Second BIST with run written while it is busy
+        reg_write(REG_PULSE_PERIOD, 32'd100);
+        send_bytes(bist_packet());
+        reg_read(REG_STATUS, value);
+        if (!value[ST_BIST_BUSY] || value[ST_BIST_DONE] || value[ST_BIST_PASS])
+            fail($sformatf("STATUS after the second BIST start is 0x%08x", value));
+        frames_before = frames_done;
+        triggers = trigger_count;
+        clear_run_tracking();
+        reg_write(REG_CONTROL, CONTROL_RUN);
+        last_busy_time = 0.0;
+        polls = 0;
+        while (value[ST_BIST_BUSY] && polls < 2000) begin
+            real sent = $realtime;
+            reg_read(REG_STATUS, value);
+            if (value[ST_BIST_BUSY])
+                last_busy_time = sent;
+            polls++;
+        end
+        if (last_busy_time == 0.0)
+            fail("BIST ended before run was written, so the hold-off went untested");
+        if (!value[ST_BIST_DONE] || !value[ST_BIST_PASS])
+            fail($sformatf("STATUS after the second BIST is 0x%08x", value));
+        wait_trigger_of(0, 2000);
+        if (run_trigger_time.size() == 0 || run_trigger_time[0] < last_busy_time)
+            fail("a pulse started while BIST was busy");
+        expect_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after the second BIST");
+
+        // Pulses follow at the minimum period although PULSE_PERIOD reads 100
+        wait_trigger_of(2, 3 * MIN_PERIOD);
+        stop_run_and_drain(frames_before + 2);
+        expect_reg(REG_PULSE_PERIOD, 32'd100, "PULSE_PERIOD below the minimum");
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the run", value, STATUS_IDLE | 32'h0C0);
+    endtask
+
+    // SCAN SHIFT AND CAPTURE
+    task automatic park_and_set_test_mode(bit value);
+        @(negedge core_clk);
+        core_clock_parked = 1'b1;
+        if (!value)
+            checks_armed = 1'b0;
+        #(2.0 * period_ns);
+        test_mode = value;
+        #(2.0 * period_ns);
+        core_clock_parked = 1'b0;
+        @(posedge core_clk);
+    endtask
+
+    function automatic int edges_between(real from_time, real to_time);
+        return int'($floor((to_time - from_time) / period_ns + 0.5));
+    endfunction
+
+    // Shifts a toggling pattern for rounds of four cycles, then checks group 3's pulses seen on status[3].
+    task automatic shift_and_capture(int rounds);
+        real rise_edge;
+        real fall_edge;
+        int  fall_index;
+        int  phase;
+        int  last_shift;
+        int  final_window;
+        int  index;
+        int  toggles [$];
+
+        phase_toggle_time.delete();
+        @(posedge core_clk);
+        rise_edge = $realtime;
+        #(0.3 * period_ns);
+        scan_en = 1'b1;
+        for (int round = 0; round < rounds + 4; round++) begin
+            @(negedge core_clk);
+            scan_in = scan_in ^ 8'hFF;
+            repeat (3)
+                @(negedge core_clk);
+        end
+        @(posedge core_clk);
+        fall_edge = $realtime;
+        #(0.3 * period_ns);
+        scan_en = 1'b0;
+        wait_cycles(40);
+
+        fall_index = edges_between(rise_edge, fall_edge);
+        foreach (phase_toggle_time[i])
+            toggles.push_back(edges_between(rise_edge, phase_toggle_time[i]));
+        if (toggles.size() < 3) begin
+            fail($sformatf("status[3] toggled only %0d times in shift and capture", toggles.size()));
+            return;
+        end
+
+        // Shift: one pulse per round on a fixed phase, none in the settle
+        phase = toggles[toggles.size() - 3] % 4;
+        final_window = 0;
+        for (int i = 0; i < toggles.size() - 2; i++) begin
+            if (toggles[i] < 8)
+                fail($sformatf("group 3 pulsed %0d cycles after scan_en rose, inside the settle", toggles[i]));
+            if (toggles[i] % 4 != phase)
+                fail($sformatf("group 3 pulsed at cycle %0d, off its phase %0d", toggles[i], phase));
+            if (toggles[i] > fall_index - 256 && toggles[i] <= fall_index)
+                final_window++;
+        end
+        if (final_window != 64)
+            fail($sformatf("group 3 pulsed %0d times in the last 64 rounds of shift", final_window));
+
+        // The round completes, four settle cycles pass, then exactly two capture pulses
+        last_shift = toggles[toggles.size() - 3];
+        if (last_shift < fall_index + 2 || last_shift > fall_index + 7)
+            fail($sformatf("the last shift pulse came %0d cycles after scan_en fell", last_shift - fall_index));
+        if (toggles[toggles.size() - 2] != last_shift + 5 || toggles[toggles.size() - 1] != last_shift + 6)
+            fail($sformatf("capture pulses %0d and %0d cycles after the last shift pulse, expected 5 and 6",
+                           toggles[toggles.size() - 2] - last_shift, toggles[toggles.size() - 1] - last_shift));
+    endtask
+
+    task automatic test_shift();
+        watchdog_ns = 100_000.0 * period_ns;
+        adc_mode = ADC_PERIODIC;
+        wait_cycles(20);
+        chip_reset();
+        wait_cycles(20);
+        expect_reg(REG_ID, CHIP_ID, "ID before test mode");
+
+        park_and_set_test_mode(1'b1);
+        scan_in = 8'h55;
+        wait_cycles(2);
+        phase_toggle_time.delete();
+        wait_cycles(20);
+        if (phase_toggle_time.size() != 0)
+            fail("group 3 pulsed in test mode before scan_en rose");
+
+        shift_and_capture(2500);
+        shift_and_capture(2000);
+        shift_and_capture(2000);
+
+        park_and_set_test_mode(1'b0);
+        scan_in = 8'h00;
+        chip_reset();
+        wait_cycles(20);
+        expect_reg(REG_ID, CHIP_ID, "ID after test mode");
+        expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after test mode");
+    endtask
+
+    // MAIN
+    initial begin : main
+        wait (clocks_started);
+        void'($value$plusargs("cases=%s", cases_dir));
+        if (!$value$plusargs("test=%s", test_name)) begin
+            fail("no +test= given");
+            finish_run();
+        end
+        $display("undercroft_tb: test %s, core_clk period %0.2f ns", test_name, period_ns);
+        case (test_name)
+            "workload":   test_workload();
+            "reset_adc":  test_reset_adc();
+            "reset_rx":   test_reset_rx();
+            "reset_core": test_reset_core();
+            "reset_chip": test_reset_chip();
+            "packets":    test_packets();
+            "busy":       test_busy();
+            "bist":       test_bist();
+            "shift":      test_shift();
+            "phase_ramp": test_phase_ramp();
+            default:      fail({"unknown test ", test_name});
+        endcase
+        wait_cycles(10);
+        finish_run();
+    end
+
+endmodule
