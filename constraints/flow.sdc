@@ -15,7 +15,16 @@ source [file join [file dirname [info script]] functional.tcl]
 # clock ahead of some of core_clk's registers. test_mode changes only while the tester parks core_clk, and
 # scan_en passes a synchronizer in the test clock controller, so both are bounded like the reset and have no
 # hold check.
-set_input_delay -clock core_clk -max 5.0 [get_ports {test_mode scan_en}]
+# test_mode is static in every sign-off mode, so it takes no board delay here; with 5 ns its reset-bypass path
+# into every register's reset pin would set the repair targets for a path that sign-off never times.
+set_input_delay -clock core_clk -max 0.0 [get_ports test_mode]
+set_input_delay -clock core_clk -max 5.0 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0.0 [get_ports {test_mode scan_en}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# TEST CLOCK MUXES
+# With test_mode free, core_clk would also reach the ADC and receive registers through the test inputs of their
+# clock muxes and turn every pad input into a crossing. The flow stops it there; sign-off times those registers
+# on core_clk in its shift and capture modes.
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins {u_core.u_clkrst.u_adc_clock_mux.u_cell/A1 u_core.u_clkrst.u_rx_clock_mux.u_cell/A1}]

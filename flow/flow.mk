@@ -9,6 +9,7 @@ LOG_DIR := $(RESULT_DIR)/logs
 TOP ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])'),$(DESIGN))
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/flow.sdc
+SDC_INPUTS := $(SDC_FILE) $(wildcard constraints/*.tcl)
 
 FLOW_COMMON := $(FLOW_DIR)/common.tcl
 OPENROAD_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/open.tcl $(FLOW_DIR)/plan.tcl
@@ -61,10 +62,10 @@ pdn: scan_replace
 	$(call run_stage,5_pdn,5_pdn.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/pdn.tcl $(RESULT_DIR)/4_scan_replace.odb,900,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
 global_place: pdn
-	$(call run_stage,6_1_global_place,6_1_global_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_place.tcl $(RESULT_DIR)/5_pdn.odb $(SDC_FILE),1800,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
+	$(call run_stage,6_1_global_place,6_1_global_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_place.tcl $(RESULT_DIR)/5_pdn.odb $(SDC_INPUTS),1800,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
 detail_place: global_place
-	$(call run_stage,6_2_detail_place,6_2_detail_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_place.tcl $(RESULT_DIR)/6_1_global_place.odb $(SDC_FILE),1800,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+	$(call run_stage,6_2_detail_place,6_2_detail_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_place.tcl $(RESULT_DIR)/6_1_global_place.odb $(SDC_INPUTS),1800,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
 place: detail_place
 

@@ -24,7 +24,8 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_*
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten
+# Without -noabc the generic pass maps adders to slow ripple chains before the delay-oriented map below.
+synth -top $top -flatten -noabc
 chformal -remove
 delete t:\$print
 
