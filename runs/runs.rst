@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at the slow corner with
+5% derates and 0.3 ns setup uncertainty, from the flow's own report
+(``build/undercroft/reports/6_2_detail_place.txt``) with placement-estimated
+parasitics and ideal clocks. Overflow, DRC and hold after the clock tree are
+not available before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Record
+   * - P1
+     - 80cc4d0
+     - detailed placement
+     - -3.83
+     - -22.7
+     - -0.56 (ideal clocks)
+     - not routed
+     - not run
+     - 493,116
+     - placement.rst
+   * - P2
+     - eb48625
+     - detailed placement
+     - -2.05
+     - -14.3
+     - -0.55 (ideal clocks)
+     - not routed
+     - not run
+     - 503,754
+     - placement.rst
+
+Synthesis counts for the correlator width are in lanes.rst.
