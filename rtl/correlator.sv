@@ -37,8 +37,8 @@ module correlator #(
     localparam int PHASE_BITS = $clog2(BIN_CYCLES);
     localparam int MACRO_CYCLES = 8 / POINTS;                               // cycles that stream one macro word
     localparam int WINDOW = ((14 + 2 * POINTS) / POINTS) * POINTS;          // reference points held for the lanes
-    localparam int REFERENCE_LEAD = (WINDOW - 8) / POINTS + 1;              // cycles from selecting a chunk to the step that first uses it
-    localparam int SWEEP_LEAD = 1;
+    localparam int REFERENCE_LEAD = (WINDOW - 8) / POINTS + 2;              // cycles from selecting a chunk to the step that first uses it
+    localparam int SWEEP_LEAD = 2;
     localparam int LAST_BIN = 1023;
 
     if (LANES != 16 && LANES != 32) begin : gen_lanes_check
@@ -218,16 +218,20 @@ module correlator #(
     end
 
     // STREAM SELECTS
-    // Chunk g of a bin's spectrum is selected in the cycle before step g; chunk g of its reference
-    // REFERENCE_LEAD cycles before step g.
+    // Chunk g of a bin's spectrum is selected two cycles before step g, and chunk g of its reference
+    // REFERENCE_LEAD cycles before step g: the lanes register a chunk at its macro, then merge the chunks.
+    // Every macro has its own select and chunk index registers, so that no select fans out across the die.
+    // An index is cleared while its macro is not selected, which also keeps synthesis from merging the copies.
     logic [PHASE_BITS-1:0] sweep_chunk_next;
     logic                  sweep_chunk_valid_next;
+    logic [7:0]            sweep_select_next;
     logic [PHASE_BITS-1:0] reference_chunk_next;
     logic                  reference_chunk_valid_next;
+    logic [3:0]            reference_select_next;
     logic [7:0]            sweep_select;
-    logic [2:0]            sweep_chunk;
+    logic [7:0][2:0]       sweep_chunk;
     logic [3:0]            reference_select;
-    logic [2:0]            reference_chunk;
+    logic [3:0][2:0]       reference_chunk;
     logic                  reference_first;
     logic                  reference_base;
 
@@ -236,6 +240,12 @@ module correlator #(
         sweep_chunk_valid_next = phase_next < PHASE_BITS'(BIN_CYCLES - SWEEP_LEAD) ? compute_valid_next : launch_valid_next;
         reference_chunk_next = phase_next + PHASE_BITS'(REFERENCE_LEAD);
         reference_chunk_valid_next = phase_next < PHASE_BITS'(BIN_CYCLES - REFERENCE_LEAD) ? compute_valid_next : launch_valid_next;
+        for (int macro = 0; macro < 8; macro++) begin
+            sweep_select_next[macro] = sweep_chunk_valid_next && {bank, sweep_chunk_next[PHASE_BITS-1 -: 2]} == 3'(macro);
+        end
+        for (int macro = 0; macro < 4; macro++) begin
+            reference_select_next[macro] = reference_chunk_valid_next && reference_chunk_next[PHASE_BITS-1 -: 2] == 2'(macro);
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -247,14 +257,14 @@ module correlator #(
             reference_first <= 1'b0;
             reference_base <= 1'b0;
         end else begin
+            sweep_select <= sweep_select_next;
+            reference_select <= reference_select_next;
             for (int macro = 0; macro < 8; macro++) begin
-                sweep_select[macro] <= sweep_chunk_valid_next && {bank, sweep_chunk_next[PHASE_BITS-1 -: 2]} == 3'(macro);
+                sweep_chunk[macro] <= sweep_select_next[macro] ? 3'(sweep_chunk_next[PHASE_BITS-3:0]) : 3'd0;
             end
             for (int macro = 0; macro < 4; macro++) begin
-                reference_select[macro] <= reference_chunk_valid_next && reference_chunk_next[PHASE_BITS-1 -: 2] == 2'(macro);
+                reference_chunk[macro] <= reference_select_next[macro] ? 3'(reference_chunk_next[PHASE_BITS-3:0]) : 3'd0;
             end
-            sweep_chunk <= 3'(sweep_chunk_next[PHASE_BITS-3:0]);
-            reference_chunk <= 3'(reference_chunk_next[PHASE_BITS-3:0]);
             reference_first <= reference_chunk_next == '0;
             reference_base <= reference_chunk_next == PHASE_BITS'(24 / POINTS);
         end

@@ -11,9 +11,9 @@ module correlator_lanes #(
     input  logic [7:0][63:0]      sweep_read_data,
     input  logic [3:0][63:0]      ref_read_data,
     input  logic [7:0]            sweep_select,        // one-hot macro, zero between bins
-    input  logic [2:0]            sweep_chunk,
+    input  logic [7:0][2:0]       sweep_chunk,         // per macro, zero while not selected
     input  logic [3:0]            reference_select,
-    input  logic [2:0]            reference_chunk,
+    input  logic [3:0][2:0]       reference_chunk,
     input  logic                  reference_first,     // chunk selected now holds point 0
     input  logic                  reference_base,      // chunk selected now holds point 24
     input  logic [14+POINTS:0]    window_mask,         // window slots that the lanes read
@@ -28,31 +28,62 @@ module correlator_lanes #(
     localparam int CHUNK = 8 * POINTS;
 
     // BYTE SELECT AT THE MACROS
-    // Each macro's word is narrowed to one chunk beside the macro, and the selected chunks are merged.
+    // Each macro's word is narrowed to one chunk and registered beside the macro, and the registered
+    // chunks are merged in the next cycle, so that no data path crosses the die in one cycle.
     wire [8:0][CHUNK-1:0] sweep_merge;
     wire [4:0][CHUNK-1:0] reference_merge;
     logic [CHUNK-1:0]     sweep_chunk_data;
     logic [CHUNK-1:0]     reference_chunk_data;
+    logic                 reference_chunk_first;
+    logic                 reference_chunk_base;
 
     assign sweep_merge[0] = '0;
     assign reference_merge[0] = '0;
 
     for (genvar macro = 0; macro < 8; macro++) begin : gen_sweep_select
-        logic [63:0] word;
+        logic [63:0]      word;
+        logic [CHUNK-1:0] narrowed;
 
         assign word = sweep_read_data[macro];
-        assign sweep_merge[macro + 1] = sweep_merge[macro] | (word[sweep_chunk * CHUNK +: CHUNK] & {CHUNK{sweep_select[macro]}});
+        assign sweep_merge[macro + 1] = sweep_merge[macro] | narrowed;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                narrowed <= '0;
+            end else begin
+                narrowed <= word[sweep_chunk[macro] * CHUNK +: CHUNK] & {CHUNK{sweep_select[macro]}};
+            end
+        end
     end
 
     for (genvar macro = 0; macro < 4; macro++) begin : gen_reference_select
-        logic [63:0] word;
+        logic [63:0]      word;
+        logic [CHUNK-1:0] narrowed;
 
         assign word = ref_read_data[macro];
-        assign reference_merge[macro + 1] = reference_merge[macro] | (word[reference_chunk * CHUNK +: CHUNK] & {CHUNK{reference_select[macro]}});
+        assign reference_merge[macro + 1] = reference_merge[macro] | narrowed;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                narrowed <= '0;
+            end else begin
+                narrowed <= word[reference_chunk[macro] * CHUNK +: CHUNK] & {CHUNK{reference_select[macro]}};
+            end
+        end
     end
 
     assign sweep_chunk_data = sweep_merge[8];
     assign reference_chunk_data = reference_merge[4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_chunk_first <= 1'b0;
+            reference_chunk_base <= 1'b0;
+        end else begin
+            reference_chunk_first <= reference_first;
+            reference_chunk_base <= reference_base;
+        end
+    end
 
     // STREAM REGISTERS
     logic [POINTS-1:0][7:0] spectrum_points;
@@ -69,8 +100,8 @@ module correlator_lanes #(
         end else begin
             spectrum_points <= sweep_chunk_data;
             reference_points <= reference_chunk_data;
-            reference_points_first <= reference_first;
-            reference_points_base <= reference_base;
+            reference_points_first <= reference_chunk_first;
+            reference_points_base <= reference_chunk_base;
         end
     end
 
