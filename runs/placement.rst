@@ -77,9 +77,50 @@ The correlator's select path is unchanged and is the only miss left. Its fix
 is in the RTL: one registered copy of the select per macro and a register
 after each macro's byte select.
 
+P3: select registered at each macro
+-----------------------------------
+
+Commit 1572106 gives each macro its own registered chunk select and registers
+the narrowed chunk beside the macro (+131 flops, same throughput). We timed
+P3's database in each sign-off mode with that mode's SDC (OpenSTA in
+OpenROAD, placement parasitics, ideal clocks, both corners loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - WNS (ns)
+     - TNS (ns)
+   * - func
+     - -0.15
+     - -0.38
+   * - shift
+     - 2.30
+     - 0.00
+   * - capture
+     - -0.15
+     - -0.38
+   * - bist
+     - -0.15
+     - -0.38
+
+The worst path is now inside the lanes, from the stream register to a
+product register:
+
+::
+
+   Startpoint: u_core.u_cor.u_lanes.spectrum_points[0]_reg
+   Endpoint: u_core.u_cor.u_lanes.gen_lag[5].gen_part[0].product[15]_reg
+   -0.152   slack (VIOLATED)
+
+The spectrum point is broadcast to all 16 lanes, so its fanout buffering
+costs most of the margin. Every mode is within 5% of the period. The
+remaining 0.15 ns is left to timing repair after the clock tree, where
+setup usually reads better than with ideal clocks at placement.
+
 Not checked in these runs: hold and every clock-tree figure (no tree yet),
 routing, and the shift and capture modes, which only sign-off's early run
 read (its sdc, constrained and exceptions checks passed). The layout picture
-``undercroft_placed.png`` is from P2. It shows the front end placed in the
+``undercroft_placed.png`` is from P3. It shows the front end placed in the
 central channel rather than in the planned west strip. Only the 24 ADC
 capture registers are fixed at their pads.

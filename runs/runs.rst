@@ -40,5 +40,15 @@ not available before routing.
      - not run
      - 503,754
      - placement.rst
+   * - P3
+     - 1572106
+     - detailed placement
+     - -0.15
+     - -0.38
+     - -0.54 (ideal clocks)
+     - not routed
+     - not run
+     - 509,608
+     - placement.rst
 
 Synthesis counts for the correlator width are in lanes.rst.

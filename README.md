@@ -10,7 +10,7 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Placed chip, run P2](runs/undercroft_placed.png)
+![Placed chip, run P3](runs/undercroft_placed.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
 reach a detailed-placed database. Clock trees, routing, GDS and the full
@@ -18,24 +18,24 @@ sign-off run are the next stage.
 
 ## Targets
 
-Measured at commit eb48625 unless stated. Bench figures come from the
-sign-off bench run of the `workload` test, flow figures from run P2
+Measured at commit 1572106 unless stated. Bench figures come from the
+sign-off bench run of the `workload` test, flow figures from run P3
 (`runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 1.5 x 62,000) | 32,454 | run P2 synthesis |
-| Core utilization | 52% | 51.98% sized, 53.4% placed | run P2 |
-| Setup, slow corner, every mode | slack of at least 0 | -2.05 ns after placement, ideal clocks, func | run P2 (open) |
+| Synthesized cells | about 31,000 (at most 1.5 x 62,000) | 32,552 | run P3 synthesis |
+| Core utilization | 52% | 51.95% sized, 53.4% placed | run P3 |
+| Setup, slow corner, every mode | slack of at least 0 | -0.15 ns in func, capture and bist, +2.30 ns in shift, after placement with ideal clocks | run P3 (open) |
 | Hold, slow and fast | slack of at least 0 | not measured (no clock tree) | |
 | core_clk skew and insertion delay | 0.6 ns, 3.5 ns | not measured (no clock tree) | |
 | Hold buffers | under 10% of cell area | not measured | |
 | Static IR drop, functional peak and shift | 1.6% at the workload's power | not measured | |
-| Scan chains | 8, balanced within 5% | not stitched; groups hold 724, 552, 2,271 and 1,453 flops | run P2 scan replacement (open) |
+| Scan chains | 8, balanced within 5% | not stitched; groups hold 724, 552, 2,417 and 1,481 flops | run P3 scan replacement (open) |
 | State read-modify-write | within 10 cycles | 7 cycles, asserted in every bench run | `rtl/fusion.sv` |
-| ADC capture | adc_clk flops, no logic after the pad | 24 plain flops fixed at their pads | run P2 |
+| ADC capture | adc_clk flops, no logic after the pad | 24 plain flops fixed at their pads | run P3 |
 | DRC and LVS | no violation | not run | |
 
 Open items are listed in `signoff/pending`.
