@@ -450,3 +450,81 @@ Sizing
 cycles and the estimate needs 5.3 pulse periods, so only 16 and 32 meet the
 latency requirement. Cells are counted at the first synthesis at both, and
 ``LANES`` is set to whichever comes nearer 31,000 cells.
+
+Floorplan and budgets
+---------------------
+
+The die is 3,535 x 3,639 µm and the core 2,774.4 x 2,876.6 µm (run P3). The
+core width is set by a 300 µm west strip, three macro columns of 784.48 µm
+and two 60 µm gaps. The height then gives 52% utilization for the cells and
+macros that synthesis reports. The arithmetic is in the flow notes
+(Floorplan derivation). The macros stand in three columns of five rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (bottom to top)
+     - Orientation
+     - Macros, west to east
+     - Faces
+   * - 1
+     - MX
+     - swa0, swa1, swa2
+     - channel 1
+   * - 2
+     - R0
+     - swa3, swb0, swb1
+     - channel 1
+   * - 3
+     - MX
+     - swb2, swb3, ref0
+     - channel 2
+   * - 4
+     - R0
+     - ref1, ref2, ref3
+     - channel 2
+   * - 5
+     - MX
+     - state, outbuf
+     - channel 3
+
+Back-to-back rows abut with a 10 µm halo, and the gaps between columns carry
+soft placement blockages. The packet interface belongs in the empty slot in
+the north-east corner, beside the host pads.
+
+Timing budgets at the slow corner, with 0.3 ns of setup uncertainty and 5%
+derates:
+
+- SRAM read. Data leave the macro 7.2 to 7.6 ns after its clock, 8.0 ns with
+  the derate. The read data register at the pins needs about 0.4 ns of setup,
+  which leaves about 1.3 ns, plus whatever the macro clock is tapped early
+  (at most 0.2 ns).
+- ADC capture. Data are valid from 1.0 to 6.5 ns after the adc_clk edge at
+  the pins, and the input pad adds about 0.9 ns at slow. Setup keeps about
+  1.6 ns plus the capture clock's insertion delay (1.96 ns in run P3). Hold
+  has only the 1.0 ns minimum delay and the pad against the clock's
+  insertion, so the insertion from the adc_clk pin to the 24 capture
+  registers must stay within 1.0 ns at slow and 0.85 ns at fast. There is no
+  logic between the pad and those registers.
+- Forwarded clock. host_tx_clk and the nine data outputs leave through the
+  same 30 mA pads, so their pad delays cancel to first order. Setup keeps
+  about 3 ns. The output pads fall about 0.3 ns faster than they rise, so
+  the 0.0 ns hold budget needs about 0.5 ns of delay cells on the data at
+  fast.
+- Laser outputs. They change only on alternate cycles and are sampled 20 ns
+  after they change, so setup is checked over two cycles against 8.0 ns of
+  output delay.
+
+Power and area budgets:
+
+- Static IR drop must stay within 2% of the supply at 1.25 times each
+  workload's current, so the limit is 1.6% (19.2 mV at 1.2 V) at the
+  workload's own power. The functional-peak workload is the last scan pulse
+  of a sweep, from the correlator's first bin to the end of the preceding
+  phase frame, which the bench reports as ``peak_window_start_ns`` and
+  ``peak_window_end_ns`` (about 4,150 cycles). The shift workload shifts a
+  toggling pattern through all four groups.
+- Hold buffers must stay under 10% of the cell area, about 51,000 µm² of
+  the 510,000 µm² placed in run P3. The delay cells on the SRAM inputs (700
+  to 1,000 nets) are planned within 6.5%, so masks that a unit never needs
+  are tied.
