@@ -77,7 +77,8 @@ def test_cordic_accuracy(magnitude, tolerance):
 
 @pytest.mark.parametrize(
     "power, byte",
-    [(0, 0), (1, 0), (2, 8), (3, 12), (15, 31), (16, 32), (6400, 100), (33_640_000, 200), (838_860_800, 236)],
+    [(0, 0), (1, 0), (2, 8), (3, 12), (15, 31), (16, 32), (32, 40), (36, 41), (63, 47), (64, 48),
+     (6400, 100), (33_640_000, 200), (838_860_800, 236)],
 )
 def test_power_compression(power, byte):
     assert model.compress_power(power) == byte
@@ -85,6 +86,19 @@ def test_power_compression(power, byte):
 
 def test_front_end_power_byte():
     assert model.front_end(model.adc_word(11, -5), 3, -5) == (model.cordic_phase(80, 0), 100)
+
+
+def test_small_power_samples(generator):
+    for sums in [(0, 0), (6, 0), (-7, -3), (1, -6), (5, 6)]:
+        words = generator.small_samples(sums)
+        assert model.bin_sums(words, generator.OFFSET_I, generator.OFFSET_Q) == sums
+        assert words.count(generator.SMALL_BASE_WORD) >= 10 - max(abs(sums[0]), abs(sums[1]))
+
+
+def test_small_power_bins_cover_exponent_5(generator):
+    codes = {generator.sums_byte(point) for sums in generator.small_power_sums() for point in sums}
+    assert set(range(40, 48)) <= codes
+    assert generator.sums_byte((6, 0), drop_bit_5=True) == model.compress_power(4)
 
 
 # SPECTRUM WRITER

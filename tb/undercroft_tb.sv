@@ -211,6 +211,9 @@ module undercroft_tb;
     logic [23:0] adc_vectors [0:WORKLOAD_PULSES*BINS-1];
     logic [31:0] result_vectors [0:WORKLOAD_FRAMES*BINS-1];
     logic [63:0] reference_words [0:4*BINS-1];
+    localparam int SAMPLE_LINES = 4096;
+    logic [47:0] sample_lines [0:SAMPLE_LINES-1];
+    logic [23:0] sample_words [int];   // single samples of a bin, by (pulse * BINS + bin) * BIN_SAMPLES + sample
 
     function automatic int count_lines(string path);
         int    fd;
@@ -254,6 +257,19 @@ module undercroft_tb;
                 finish_run();
             end
             $readmemh(path, reference_words);
+
+            // Samples that differ from their bin's word, as pulse, bin, sample and word
+            path = {cases_dir, "/", case_name, "/samples.hex"};
+            lines = count_lines(path);
+            if (lines < 1 || lines > SAMPLE_LINES) begin
+                fail($sformatf("%s has %0d lines, expected 1 to %0d", path, lines, SAMPLE_LINES));
+                finish_run();
+            end
+            $readmemh(path, sample_lines, 0, lines - 1);
+            sample_words.delete();
+            for (int i = 0; i < lines; i++)
+                sample_words[(int'(sample_lines[i][47:40]) * BINS + int'(sample_lines[i][39:28])) * BIN_SAMPLES
+                             + int'(sample_lines[i][27:24])] = sample_lines[i][23:0];
         end
     endtask
 
@@ -286,14 +302,19 @@ module undercroft_tb;
 
     function automatic logic [23:0] adc_word(longint index);
         longint sample;
+        int     key;
         case (adc_mode)
             ADC_COUNTER:  return 24'(index);
             ADC_PERIODIC: return periodic_word(index - adc_trigger_index);
             ADC_RANDOM:   return 24'($urandom);
             ADC_VECTOR: begin
                 sample = index - vector_window_first;
-                if (vector_pulse >= 0 && vector_pulse < vector_pulses && sample >= 0 && sample < WINDOW_SAMPLES)
+                if (vector_pulse >= 0 && vector_pulse < vector_pulses && sample >= 0 && sample < WINDOW_SAMPLES) begin
+                    key = vector_pulse * WINDOW_SAMPLES + int'(sample);
+                    if (sample_words.exists(key))
+                        return sample_words[key];
                     return adc_vectors[vector_pulse * BINS + int'(sample / BIN_SAMPLES)];
+                end
                 return 24'h0;
             end
             default:      return 24'h0;
@@ -1018,6 +1039,10 @@ module undercroft_tb;
         reg_read(REG_STATUS, value);
         check_equal("STATUS after the workload", value, STATUS_IDLE | 32'h0C0);
 
+        // 1,023 bin times of 512 / LANES cycles, LANES 16 or 32; three pulse periods at the minimum period
+        if (corr_cycles !== 32'd1023 * 32'd32 && corr_cycles !== 32'd1023 * 32'd16)
+            fail($sformatf("CORR_CYCLES is %0d, not 1,023 bin times of 32 or 16 cycles", corr_cycles));
+        check_equal("ESTIMATE_LATENCY after pulse 66", latency, 32'(3 * MIN_PERIOD));
         if (corr_cycles % 1023 == 0)
             figure("correlator_cycles_per_bin", $sformatf("%0d", corr_cycles / 1023));
         else
@@ -1185,6 +1210,31 @@ module undercroft_tb;
     endtask
 
     // CORE RESET
+    // reset_core in the middle of a phase pulse's bins: returns the core_clk cycles from the write's
+    // end until status[2] shows idle.
+    task automatic core_reset_while_busy(output int cycles_to_idle);
+        start_run();
+        wait_trigger_of(0, 1000);
+        wait_cycles(400);
+        if (core_cb.status[2] !== 1'b0)
+            fail("status[2] shows idle in the middle of a phase pulse");
+        reset_window = 1'b1;
+        reg_write(REG_CONTROL, CONTROL_RUN | RESET_CORE);
+        cycles_to_idle = 0;
+        while (core_cb.status[2] !== 1'b1 && cycles_to_idle < 200) begin
+            @(core_cb);
+            cycles_to_idle++;
+        end
+        wait_cycles(100);
+        if (tx_in_burst)
+            fail("a burst went on after reset_core");
+        monitor_flush();
+        frame_number_known = 1'b0;
+        end_reset_window(8);
+        clear_run_tracking();
+        wait_pin(PIN_RUNNING, 1'b0, 100, "run cleared by reset_core");
+    endtask
+
     task automatic test_reset_core();
         logic [31:0] value;
         int          first;
@@ -1240,6 +1290,23 @@ module undercroft_tb;
         scan_first_packet(RESET_CORE, 40, first);
         end_reset_window(8);
         figure("core_reset_first_packet_rx_cycles", $sformatf("%0d", first + 1));
+
+        // The datapath holds no work after the reset, so idle follows at a fixed time whatever fusion was
+        // doing; WINDOW_DELAY moves the bins through all ten cycles of a bin time.
+        begin
+            int          delays [10];
+            bit          differ = 1'b0;
+            for (int shift = 0; shift < 10; shift++) begin
+                reg_write(REG_WINDOW_DELAY, 32'(100 + shift));
+                core_reset_while_busy(delays[shift]);
+            end
+            foreach (delays[i])
+                differ |= delays[i] != delays[0];
+            if (differ || delays[0] >= 200)
+                fail($sformatf("status[2] rose %p cycles after reset_core with WINDOW_DELAY 100 to 109", delays));
+            reg_write(REG_WINDOW_DELAY, 32'd100);
+            expect_reg(REG_ERRORS, 32'h0, "ERRORS after the resets during phase pulses");
+        end
 
         // A new run after the reset gives whole frames again
         frames_before = frames_done;
@@ -1355,8 +1422,26 @@ module undercroft_tb;
     endtask
 
     // PACKET ERRORS
+    localparam logic [7:0] UNKNOWN_EXTRA [6] = '{8'h0D, 8'h3F, 8'h7F, 8'hC8, 8'hF0, 8'hFF};
     task automatic expect_errors(int bad_packets, int rejected, int dropped_reads, string after);
         expect_reg(REG_ERRORS, {8'h0, 8'(dropped_reads), 8'(rejected), 8'(bad_packets)}, {"ERRORS after ", after});
+    endtask
+
+    // Every unknown address one bit away from a known one, and a few more, reads 0.
+    task automatic expect_unknown_addresses();
+        bit     tried [int];
+        logic [7:0] address;
+        for (int known = 0; known <= int'(REG_WINDOW_SAMPLE); known++)
+            for (int k = 0; k < 8; k++) begin
+                address = 8'(known) ^ (8'h01 << k);
+                if (address > REG_WINDOW_SAMPLE && !tried.exists(int'(address))) begin
+                    tried[int'(address)] = 1'b1;
+                    expect_reg(address, 32'h0, $sformatf("unknown address 0x%02x", address));
+                end
+            end
+        foreach (UNKNOWN_EXTRA[i])
+            if (!tried.exists(int'(UNKNOWN_EXTRA[i])))
+                expect_reg(UNKNOWN_EXTRA[i], 32'h0, $sformatf("unknown address 0x%02x", UNKNOWN_EXTRA[i]));
     endtask
 
     task automatic test_packets();
@@ -1387,9 +1472,7 @@ module undercroft_tb;
         reg_write(REG_WINDOW_SAMPLE, 32'hFFFF_FFFF);
         reg_write(8'h0D, 32'hFFFF_FFFF);
         reg_write(8'hFF, 32'hFFFF_FFFF);
-        expect_reg(8'h0D, 32'h0, "unknown address 0x0D");
-        expect_reg(8'h80, 32'h0, "unknown address 0x80");
-        expect_reg(8'hFF, 32'h0, "unknown address 0xFF");
+        expect_unknown_addresses();
         expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after writes to read-only registers");
         expect_reg(REG_SWEEP, 32'h0, "SWEEP after a write");
         expect_reg(REG_WINDOW_SAMPLE, 32'h0, "WINDOW_SAMPLE after a write");

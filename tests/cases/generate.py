@@ -52,6 +52,7 @@ WORKLOAD_FILES = {
     "adc": ("workload/adc.hex", 6),
     "results": ("workload/results.hex", 8),
     "shifts": ("workload/shifts.hex", 4),
+    "samples": ("workload/samples.hex", 12),
 }
 RAMP_FILES = {
     "adc": ("phase_ramp/adc.hex", 6),
@@ -59,6 +60,7 @@ RAMP_FILES = {
 }
 
 MEAN_BIAS_BIN = 0
+SMALL_POWER_BINS = range(BINS - 8, BINS)
 RAMP_COMMON_BINS = (99, 100)
 
 
@@ -182,6 +184,62 @@ def crafted_bins():
     }
 
 
+# SMALL POWERS
+
+# Scan-pulse bins whose sums are a few LSB, so that their powers fall below 64 and their codes
+# have exponents 0 to 5. Each sweep has a peak of exponent-5 codes and a lower rival of
+# exponent-4 codes, so the estimate rests on the exponent-5 codes.
+SMALL_BASE = [(0, 0), (1, 0), (0, -1), (1, 1), (-2, 0), (1, -2), (2, 2), (-3, 0), (0, 3), (3, 1), (-2, 3), (-1, -1)]
+SMALL_PEAKS = [
+    ((4, 4), (6, 0), (-5, 3)),
+    ((1, -6), (-6, -2), (5, 4)),
+    ((-3, 6), (6, 0), (4, 4)),
+    ((7, 0), (4, 6), (-1, -7)),
+    ((2, -7), (-1, -7), (7, 0)),
+    ((-7, -3), (4, 6), (5, 6)),
+    ((5, 4), (-3, 6), (-6, -2)),
+    ((4, 6), (2, -7), (-7, -3)),
+]
+SMALL_RIVAL = ((4, 3), (5, 2), (-4, 3))
+SMALL_PLACES = [(9, 18), (11, 20), (13, 22), (15, 23), (23, 14), (21, 12), (19, 10), (17, 9)]
+
+
+def small_power_sums():
+    # One list of 32 (sum_i, sum_q) per small-power bin
+    plans = []
+    for j, peak in enumerate(SMALL_PEAKS):
+        sums = [SMALL_BASE[(3 * n + j) % len(SMALL_BASE)] for n in range(POINTS)]
+        peak_point, rival_point = SMALL_PLACES[j]
+        for k in range(3):
+            sums[peak_point - 1 + k] = peak[k]
+            sums[rival_point - 1 + k] = SMALL_RIVAL[k]
+        plans.append(sums)
+    return plans
+
+
+def sums_byte(sums, drop_bit_5=False):
+    power = model.bin_power(*sums)
+    if drop_bit_5 and 32 <= power < 64:
+        power -= 32
+    return model.compress_power(power)
+
+
+def small_samples(sums):
+    # Ten words whose sums after the offset are sums: one LSB in the first |sum| samples
+    sum_i, sum_q = sums
+    check(abs(sum_i) <= 10 and abs(sum_q) <= 10, f"sums {sums} need more than ten samples")
+    words = []
+    for k in range(model.SAMPLES_PER_BIN):
+        i = (1 if sum_i > 0 else -1) if k < abs(sum_i) else 0
+        q = (1 if sum_q > 0 else -1) if k < abs(sum_q) else 0
+        words.append(adc_value(i, q))
+    return words
+
+
+SMALL_BASE_WORD = adc_value(0, 0)
+SAMPLE_LINES = 4096  # the bench's limit
+
+
 # RANDOM SPECTRA
 
 def bump_shape(bumps):
@@ -253,6 +311,13 @@ def spectrum_plan(rng):
         sweeps.append(sweep)
         targets.append(("broad" if broad else "smooth", lag, delay))
 
+    peaked = clean_reference({14: 16, 15: 32, 16: 64, 17: 32, 18: 16})
+    for j, sums in enumerate(small_power_sums()):
+        b = SMALL_POWER_BINS[j]
+        references[b] = peaked
+        sweeps[b] = [sums_byte(point) for point in sums]
+        targets[b] = ("small", j, sums)
+
     return references, sweeps, targets
 
 
@@ -322,6 +387,7 @@ def workload():
     references, sweeps, targets = spectrum_plan(rng)
     phases = phase_plan(rng, WORKLOAD_PULSES // 2 + 1)
     crafted = [kind == "crafted" for kind, _, _ in targets]
+    small = {b: target[2] for b, target in enumerate(targets) if target[0] == "small"}
 
     adc = []
     for pulse in range(WORKLOAD_PULSES):
@@ -334,6 +400,9 @@ def workload():
             for b in range(BINS):
                 if crafted[b]:
                     values.append(exact_scan_value(sweeps[b][step], b + step))
+                elif b in small:
+                    rng.uniform(0, TWO_PI)
+                    values.append(small_samples(small[b][step]))
                 else:
                     values.append(scan_value(sweeps[b][step], rng.uniform(0, TWO_PI)))
             adc.append(values)
@@ -376,6 +445,12 @@ def check_workload(references, adc, run, sweeps, targets, phases):
             interior = 0 < lag < model.LAGS - 1
             if lag != target or (interior and abs(estimates[b] / 256 - expected) > 0.4):
                 misses.append(b)
+        elif kind == "small":
+            check(spectra[b] == sweeps[b], f"small-power sweep of bin {b} was not reproduced")
+            dropped = [sums_byte(point, drop_bit_5=True) for point in expected]
+            moved = model.shift_estimate(dropped, references[b])
+            message = f"small-power bin {b} gives {estimates[b]}, or {moved} with bit 5 of its powers dropped"
+            check(abs((estimates[b] >> 4) - (moved >> 4)) >= 64, message)
         elif abs(lag - target) > 1:
             misses.append(b)
 
@@ -383,6 +458,9 @@ def check_workload(references, adc, run, sweeps, targets, phases):
     check(lags == set(range(model.LAGS)), f"lags {sorted(set(range(model.LAGS)) - lags)} never peak")
     check(ties >= 3 and full_fractions >= 1 and flat >= 2, "ties or flat correlations are missing")
     check(targets[MEAN_BIAS_BIN][1] == "mean bias", "the mean-bias case moved")
+    small_codes = {byte for b in SMALL_POWER_BINS for byte in spectra[b]}
+    check(set(range(40, 48)) <= small_codes, "an exponent-5 code is missing from the small-power bins")
+    check({code // 8 for code in small_codes} >= {1, 2, 3, 4, 5}, "a low exponent is missing from the small-power bins")
 
     phase_words = [adc[pulse][b] for pulse in range(0, WORKLOAD_PULSES, 2) for b in range(BINS)]
     sums = [model.bin_sums(word, OFFSET_I, OFFSET_Q) for word in phase_words]
@@ -481,11 +559,41 @@ def result_words(run):
     return [model.unsigned(value, 32) for pulse in sorted(run.results) for value in run.results[pulse]]
 
 
+def bin_word(value):
+    # adc.hex holds one word per bin; a bin of ten words holds the base word and its other
+    # samples go to samples.hex
+    return value if isinstance(value, int) else SMALL_BASE_WORD
+
+
+def sample_lines(adc):
+    lines = []
+    for pulse, words in enumerate(adc):
+        for b, value in enumerate(words):
+            if isinstance(value, int):
+                continue
+            for k, word in enumerate(value):
+                if word != SMALL_BASE_WORD:
+                    lines.append((pulse << 40) | (b << 28) | (k << 24) | word)
+    return lines
+
+
+def bins_from_files(adc_words, lines):
+    adc = rows(adc_words, BINS)
+    for line in lines:
+        pulse, b, k, word = line >> 40, (line >> 28) & 0xFFF, (line >> 24) & 0xF, line & 0xFFFFFF
+        check(pulse < len(adc) and b < BINS and k < model.SAMPLES_PER_BIN, f"samples.hex line {line:012x}")
+        if isinstance(adc[pulse][b], int):
+            adc[pulse][b] = [adc[pulse][b]] * model.SAMPLES_PER_BIN
+        adc[pulse][b][k] = word
+    return adc
+
+
 def write_workload(references, adc, run):
     files = WORKLOAD_FILES
     words = [word for reference in references for word in model.reference_words(reference)]
     write_hex(*files["references"], words)
-    write_hex(*files["adc"], [word for pulse in adc for word in pulse])
+    write_hex(*files["adc"], [bin_word(value) for pulse in adc for value in pulse])
+    write_hex(*files["samples"], sample_lines(adc))
     write_hex(*files["results"], result_words(run))
     write_hex(*files["shifts"], [model.unsigned(value, 16) for value in run.estimates[0]])
 
@@ -496,13 +604,15 @@ def reread_workload(run):
     adc = read_hex(*files["adc"])
     results = read_hex(*files["results"])
     shifts = read_hex(*files["shifts"])
+    lines = read_hex(*files["samples"])
     check(len(words) == 4 * BINS, "references.hex has the wrong length")
+    check(0 < len(lines) <= SAMPLE_LINES, "samples.hex has the wrong length")
     check(len(adc) == WORKLOAD_PULSES * BINS, "adc.hex has the wrong length")
     check(len(results) == (WORKLOAD_PULSES // 2 + 1) * BINS, "results.hex has the wrong length")
     check(len(shifts) == BINS, "shifts.hex has the wrong length")
 
     references = [model.reference_points(words) for words in rows(words, 4)]
-    again = model.run_sweep(rows(adc, BINS), references, WORKLOAD_SETTINGS)
+    again = model.run_sweep(bins_from_files(adc, lines), references, WORKLOAD_SETTINGS)
     check(result_words(again) == results, "workload results do not match a rerun from the files")
     shift_words = [model.unsigned(value, 16) for value in again.estimates[0]]
     check(shift_words == shifts, "workload shifts do not match a rerun from the files")
