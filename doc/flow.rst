@@ -19,6 +19,8 @@ make target                script                       result
 ``pdn``                    ``flow/pdn.tcl``             ``5_pdn.odb``
 ``global_place``           ``flow/global_place.tcl``    ``6_1_global_place.odb``
 ``place``                  ``flow/detail_place.tcl``    ``6_2_detail_place.odb``
+``cts``                    ``flow/cts.tcl``             ``7_cts.odb``
+``global_route``           ``flow/global_route.tcl``    ``8_global_route.odb``
 =========================  ===========================  =====================================
 
 A stage runs again only when the content of one of its inputs changes: its script, the shared
@@ -206,6 +208,79 @@ Placement
   corners), TNS, electrical violations, the worst path of each group, and the grid check.
   ``reports/6_2_detail_place.png`` is the layout with the supply nets hidden, written by
   ``save_image`` with ``QT_QPA_PLATFORM=offscreen``.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` reads ``6_2_detail_place.odb`` with both corners and the flow SDC.
+
+- ``clock_tree_synthesis -sink_clustering_enable -repair_clock_nets``, clusters of at most 8
+  sinks within 100 um, buffers every 200 um, ``-apply_ndr none``. Liberty's fanout limit of 8
+  binds clock nets too, and the tree's non-default rules stop ``repair_timing`` (ODB-0445).
+- Clock nets are routed on Metal3 to Metal5 (``set_routing_layers -clock``) and their wires are
+  estimated on those layers (``set_wire_rc -clock -layers``), here and at global route.
+- The tree builder builds one tree for each clock net behind a gate or mux: the four group gate
+  outputs, the correlator's four gates, the adc and rx mux outputs and the ungated core_clk net.
+  It skips a net that already holds a buffer, so our own branches are cut from the built tree
+  by odb edits, and a tree buffer left without loads is removed:
+
+  - ADC capture: the adc_clk mux drives only ``clkbuf_adc_capture`` (``sg13g2_buf_16``), which
+    drives three ``sg13g2_buf_16`` leaves of eight capture registers each, in order along the
+    west edge, and the root of the tree of the other adc_clk registers. The FIFO and front-end
+    registers are thus on a later branch.
+  - Forwarded clock: the transmit clock gate and the nine registers behind the host_tx data
+    pads hang on two sibling ``sg13g2_buf_8`` leaves under ``clkbuf_host_tx``, fed from the
+    tree net above the gate's original leaf.
+  - Correlator gates (``u_lane_gate``, ``u_head_gate``, ``u_bank_gate``, ``u_peak_gate``) take
+    their clock from the group gate's own net rather than from a leaf of the group's tree.
+
+- Forwarded outputs: each of the nine registers behind the host_tx data pads drives its pad
+  through four ``sg13g2_dlygate4sd3_1`` in series, for the 0.0 ns hold budget against
+  host_tx_clk (the output pads fall faster than they rise). The count is set by hand from
+  one-corner timing, since repair cannot judge these outputs (below).
+- Then ``::clock_tree_built`` is set, the SDC is read again (port budgets against the tree) and
+  every clock is propagated.
+- Repair: ``repair_design``, ``repair_timing -setup`` (margin 0.05 ns), ``repair_timing -hold``
+  (margin 0.03 ns, at most 20% buffers), all at most 70% utilization, at both corners at once.
+  The forwarded outputs (``host_tx_data[*]``, ``host_tx_valid``) are set false in the session
+  before repair: with both corners loaded, the generated clock's latency mixes them. They are
+  timed one corner at a time instead.
+- Detailed placement, mirroring, ``check_placement``.
+- ``reports/7_cts.txt``: ``report_cts``, slack before repair, utilization, hold cells and area,
+  WNS and TNS for setup and hold per corner, insertion and skew per clock and corner (registers
+  and macro clock pins apart, the ADC capture registers alone), ``report_clock_skew``,
+  electrical violations and the worst path of each group. Insertion is the mean of early and
+  late arrival at each sink's active edge, counted from the clock port, as the SDC's port
+  budgets count it.
+
+Global route
+------------
+
+``flow/global_route.tcl`` reads ``7_cts.odb`` with the tree built.
+
+- The Metal1 to Metal5 tracks from the floorplan stage (0.48 x 0.42 um) are checked; the stage
+  fails if they are off the cells' grid.
+- Layer adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5. Crowding
+  Metal2 slows detailed routing most.
+- ``global_route -congestion_iterations 50 -verbose``; its log, with the per-layer usage and
+  overflow table, goes to ``reports/8_global_route_log.txt``, and the congestion report, written
+  only when overflow is left, to ``reports/8_congestion.rpt``.
+- ``estimate_parasitics -global_routing`` and ``reports/8_global_route.txt``: utilization,
+  setup and hold per corner, electrical violations, worst path of each group. No repair runs at
+  this stage yet.
+
+Engineering notes from run C1 (``runs/cts_groute.rst``):
+
+- The tree builder skips any clock net that already holds a buffer (CTS-0105), and with it
+  everything below that net. Branches of our own are therefore cut in after the tree, never
+  before.
+- With both corners in one session, host_tx_clk's latency mixes them, so the flow cannot judge
+  the forwarded outputs. We time them in a session with one corner loaded.
+- The ADC capture branch is within 11 ps of its 1.0 ns limit at slow; the pad and the
+  ``sg13g2_mux2_2`` take half of it. Any added load on the mux output costs directly.
+- core_clk is far from its 0.6 ns skew target: the 47 ungated ``u_clkrst`` registers are about
+  1.5 ns ahead of the gated trees, each gated tree spreads by 1.0 to 1.6 ns, and the correlator's
+  second-level gates come last. Hold at global route (-0.89 ns) follows from it.
 
 Checks
 ------

@@ -42,7 +42,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan macros scan_replace pdn global_place detail_place place \
+.PHONY: synth floorplan macros scan_replace pdn global_place detail_place place cts global_route \
 	check-floorplan check-floorplan-bad ci-flow clean-flow
 
 # STAGES
@@ -68,6 +68,12 @@ detail_place: global_place
 	$(call run_stage,6_2_detail_place,6_2_detail_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_place.tcl $(RESULT_DIR)/6_1_global_place.odb $(SDC_INPUTS),1800,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
 place: detail_place
+
+cts: detail_place
+	$(call run_stage,7_cts,7_cts.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/cts.tcl $(RESULT_DIR)/6_2_detail_place.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+global_route: cts
+	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 # CHECKS
 check-floorplan: place

@@ -1,0 +1,304 @@
+source flow/open.tcl
+read_stage 6_2_detail_place
+read_constraints
+set_dont_use $dont_use_cells
+
+# CLOCK LAYERS
+# Clock nets are routed on Metal3 to Metal5, and their wires are estimated on those layers.
+set clock_layers {Metal3 Metal4 Metal5}
+proc set_clock_layers {} {
+    set_routing_layers -signal [join $::signal_layers -] -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
+    set_wire_rc -clock -layers $::clock_layers
+}
+set_clock_layers
+
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the clock nets too. The tree's non-default rules can stop
+# repair_timing (ODB-0445), so none are applied.
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_buffer_distance 200
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -apply_ndr none
+
+# OWN BRANCHES
+# The tree builder skips a clock net that already has a buffer, so the ADC capture and forwarded
+# clock branches are cut from the tree once it is built. A tree buffer left without loads goes.
+proc new_buffer {name master input_net location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set n [llength $iterms]
+    return [list [expr {$x / $n}] [expr {$y / $n}]]
+}
+
+proc remove_empty_buffers {nets} {
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads 0
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads || $driver eq "" || ![[$driver getMaster] isCoreAutoPlaceable]} continue
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input ne "NULL" && $input ne ""} {
+            lappend nets $input
+        }
+    }
+}
+
+proc move_loads {iterms net} {
+    set old {}
+    foreach iterm $iterms {
+        lappend old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [lsort -unique $old]
+}
+
+proc sort_by_y {iterms} {
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [[[$iterm getInst] getBBox] yMin] $iterm]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+}
+
+# ADC capture: the mux feeds only the capture root, which drives three leaves of eight registers,
+# ordered along the west edge, and the tree of the other adc_clk registers.
+set capture_pins {}
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_afe.capture_q*_reg [$inst getName]]} {
+        lappend capture_pins [$inst findITerm CLK]
+    }
+}
+if {[llength $capture_pins] != 24} {
+    utl::error FLW 70 "Found [llength $capture_pins] ADC capture registers, not 24."
+}
+set capture_pins [sort_by_y $capture_pins]
+set mux [$block findInst u_core.u_clkrst.u_adc_clock_mux.u_cell]
+set mux_net [[$mux findITerm X] getNet]
+set adc_root [new_buffer clkbuf_adc_capture sg13g2_buf_16 $mux_net [centroid [list [$mux findITerm X]]]]
+foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_adc_capture"} {
+        $iterm disconnect
+        $iterm connect $adc_root
+    }
+}
+set old_nets {}
+foreach leaf {0 1 2} {
+    set pins [lrange $capture_pins [expr {$leaf * 8}] [expr {$leaf * 8 + 7}]]
+    set net [new_buffer clkbuf_adc_capture_$leaf sg13g2_buf_16 $adc_root [centroid $pins]]
+    lappend old_nets {*}[move_loads $pins $net]
+}
+remove_empty_buffers [lsort -unique $old_nets]
+
+# Correlator gates: each takes its clock from its group gate's own net rather than from a leaf of
+# the group's tree, which takes the group's tree out of the lanes' insertion.
+proc tree_root_net {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+set old_nets {}
+foreach gate {lane head bank peak} {
+    set pin [[$block findInst u_core.u_cor.u_${gate}_gate.u_cell] findITerm CLK]
+    set root [tree_root_net $pin]
+    lappend old_nets {*}[move_loads [list $pin] $root]
+    puts "u_${gate}_gate clocked from [$root getName]"
+}
+remove_empty_buffers [lsort -unique $old_nets]
+
+# Forwarded clock: the transmit clock gate and the nine registers behind the host_tx data pads
+# hang on two sibling leaves under one buffer, fed from the net above the gate's old leaf.
+set gate_pin [[$block findInst u_core.u_pkt.u_tx_clock_gate.u_cell] findITerm CLK]
+set tx_pins [list $gate_pin]
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_pkt.host_tx_data*_reg [$inst getName]] ||
+        [$inst getName] eq "u_core.u_pkt.host_tx_valid_reg"} {
+        lappend tx_pins [$inst findITerm CLK]
+    }
+}
+if {[llength $tx_pins] != 10} {
+    utl::error FLW 71 "Found [llength $tx_pins] forwarded clock loads, not 10."
+}
+set tx_parent [$gate_pin getNet]
+set leaf_driver [[$tx_parent getFirstOutput] getInst]
+if {[string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
+    set tx_parent [[$leaf_driver findITerm A] getNet]
+}
+set tx_pins [sort_by_y $tx_pins]
+set tx_root [new_buffer clkbuf_host_tx sg13g2_buf_8 $tx_parent [centroid $tx_pins]]
+set old_nets {}
+foreach leaf {0 1} {
+    set pins [lrange $tx_pins [expr {$leaf * 5}] [expr {$leaf * 5 + 4}]]
+    set net [new_buffer clkbuf_host_tx_$leaf sg13g2_buf_8 $tx_root [centroid $pins]]
+    lappend old_nets {*}[move_loads $pins $net]
+}
+remove_empty_buffers [lsort -unique $old_nets]
+puts "tx branch fed from [$tx_parent getName]"
+detailed_placement
+
+# FORWARDED OUTPUTS
+# The output pads fall faster than they rise, so each data output carries delay cells ahead of its
+# pad to meet the 0.0 ns hold budget against host_tx_clk. Timed one corner at a time.
+set tx_delay_cell sg13g2_dlygate4sd3_1
+set tx_delay_count 4
+foreach port [get_ports {host_tx_valid host_tx_data[*]}] {
+    set register [get_cells [string map {[ \\[ ] \\]} u_core.u_pkt.[get_full_name $port]_reg]]
+    set q [[sta::sta_to_db_inst $register] findITerm Q]
+    set name [string map {[ _ ] {}} [get_full_name $port]]
+    for {set i 0} {$i < $tx_delay_count} {incr i} {
+        set net [$q getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tx_delay_cell] dly_${name}_$i]
+        $inst setLocation {*}[centroid [list $q]]
+        $inst setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block dly_${name}_$i]
+        [$inst findITerm X] connect $delayed
+        move_loads $loads $delayed
+        [$inst findITerm A] connect $net
+    }
+}
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The SDC sets port budgets against the built tree once ::clock_tree_built is set.
+set ::clock_tree_built 1
+read_constraints
+set_clock_layers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set report $report_dir/7_cts.txt
+tee -file $report {report_cts}
+tee -file $report -append {report_worst_slack -max -digits 3}
+tee -file $report -append {report_worst_slack -min -digits 3}
+
+# TIMING REPAIR
+# Both corners are loaded, so the forwarded clock's latency mixes them (slow data against a fast
+# strobe); its outputs are left out of repair and judged one corner at a time.
+set tx_outputs [get_ports {host_tx_valid host_tx_data[*]}]
+set_false_path -to $tx_outputs
+set setup_margin 0.05
+set hold_margin 0.03
+repair_design -max_utilization 70
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+
+set before_hold {}
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 70
+set hold_cells 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        incr hold_cells
+        set master [$inst getMaster]
+        set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/7_check_placement.json
+
+# REPORTS
+estimate_parasitics -placement
+set report $report_dir/7_cts.txt
+tee -file $report -append {report_design_area}
+tee -file $report -append [list puts "hold repair: $hold_cells cells, [format %.1f $hold_area] um^2"]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        tee -file $report -append [list puts [format "%s %s: worst slack %.3f ns, tns %.3f ns" $corner $side $wns $tns]]
+    }
+}
+
+# Insertion is the mean of early and late arrival at each register's active edge, from the clock's
+# port, as the SDC's port budgets count it.
+proc insertion_summary {clock corner pattern kind} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] $clock] {
+        set inst [$pin instance]
+        set is_macro [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
+        if {($kind eq "macro") != $is_macro} continue
+        if {![string match $pattern [get_full_name $inst]]} continue
+        if {[dict exists $corners $corner]} {
+            lappend times [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    if {![llength $times]} {
+        return "$clock $corner $kind $pattern: no sinks"
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    return [format "%s %s %s %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" \
+        $clock $corner $kind $pattern [llength $times] $low $high [expr {$high - $low}]]
+}
+foreach line [list \
+    [insertion_summary core_clk slow * register] \
+    [insertion_summary core_clk slow * macro] \
+    [insertion_summary core_clk fast * register] \
+    [insertion_summary core_clk fast * macro] \
+    [insertion_summary adc_clk slow u_core.u_afe.capture_q* register] \
+    [insertion_summary adc_clk fast u_core.u_afe.capture_q* register] \
+    [insertion_summary adc_clk slow * register] \
+    [insertion_summary host_rx_clk slow * register]] {
+    tee -file $report -append [list puts $line]
+}
+tee -file $report -append {report_clock_skew -setup -digits 3}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3}
+tee -file $report -append {report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3}
+
+write_stage 7_cts
