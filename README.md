@@ -13,12 +13,13 @@ flat as the level `undercroft`.
 ![Placed chip, run P3](runs/undercroft_placed.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-reach a detailed-placed database. Clock trees, routing, GDS and the full
-sign-off run are the next stage.
+reach a globally routed database (run C1), whose core_clk skew still misses
+its target. Detailed routing, GDS and the full sign-off run are the next
+stage.
 
 ## Targets
 
-Measured at commit 1572106 unless stated. Bench figures come from the
+Measured at commit 1572106 (run P3) and b39562a (run C1) unless stated. Bench figures come from the
 sign-off bench run of the `workload` test, flow figures from run P3
 (`runs/runs.rst`).
 
@@ -29,13 +30,16 @@ sign-off bench run of the `workload` test, flow figures from run P3
 | Synthesized cells | about 31,000 (at most 1.5 x 62,000) | 32,552 | run P3 synthesis |
 | Core utilization | 52% | 51.95% sized, 53.4% placed | run P3 |
 | Setup, slow corner, every mode | slack of at least 0 | -0.15 ns in func, capture and bist, +2.30 ns in shift, after placement with ideal clocks | run P3 (open) |
-| Hold, slow and fast | slack of at least 0 | not measured (no clock tree) | |
-| core_clk skew and insertion delay | 0.6 ns, 3.5 ns | not measured (no clock tree) | |
-| Hold buffers | under 10% of cell area | not measured | |
+| Setup and hold after the clock tree | slack of at least 0 | setup +0.06 ns slow, hold +0.03 ns slow and fast, func | run C1 tree stage |
+| Setup and hold at global route | slack of at least 0 | setup -1.07 ns slow, hold -0.61 ns slow and -0.89 ns fast, func, no repair at this stage | run C1 (open) |
+| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | registers 2.84 ns skew, insertion 1.20 to 4.04 ns; SRAM clock pins 2.12 to 2.77 ns | run C1 (open) |
+| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | 0.90 to 0.99 ns slow, 0.37 to 0.46 ns fast | run C1 |
+| Hold buffers | under 10% of cell area | 603 buffers, 1.7% | run C1 |
 | Static IR drop, functional peak and shift | 1.6% at the workload's power | not measured | |
 | Scan chains | 8, balanced within 5% | not stitched; groups hold 724, 552, 2,417 and 1,481 flops | run P3 scan replacement (open) |
 | State read-modify-write | within 10 cycles | 7 cycles, asserted in every bench run | `rtl/fusion.sv` |
 | ADC capture | adc_clk flops, no logic after the pad | 24 plain flops fixed at their pads | run P3 |
+| Global route overflow | none | none | run C1 |
 | DRC and LVS | no violation | not run | |
 
 Open items are listed in `signoff/pending`.
