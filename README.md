@@ -19,9 +19,9 @@ stage.
 
 ## Targets
 
-Measured at commit 1572106 (run P3) and b39562a (run C1) unless stated. Bench figures come from the
-sign-off bench run of the `workload` test, flow figures from run P3
-(`runs/runs.rst`).
+Measured at commit 1572106 (run P3) and b39562a (run C1). Bench figures
+come from the sign-off bench run of the `workload` test, flow figures from
+the runs named in the last column (`runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
