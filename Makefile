@@ -12,7 +12,7 @@ test-model:
 	python3 -m pytest -q model/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j $(SIGNOFF_CORES)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/6_2_detail_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)

@@ -38,7 +38,7 @@ Units
    * - correlator
      - ``u_cor``
      - core_clk
-     - 2
+     - 1, lanes 2
      - 16 lags over 32 points per bin on ``LANES`` multipliers, peak and interpolation
    * - fusion
      - ``u_fus``
@@ -48,7 +48,7 @@ Units
    * - pulse sequencer
      - ``u_seq``
      - core_clk
-     - 3
+     - 1
      - pulse timing, laser trigger and step code, capture window
    * - packet interface
      - ``u_pkt``
@@ -58,7 +58,7 @@ Units
    * - memory BIST
      - ``u_mbist``
      - core_clk
-     - 3
+     - 1
      - March C- over all 14 macros through their BIST ports
    * - clock and reset control
      - ``u_clkrst``
@@ -69,7 +69,31 @@ Units
 The group column gives the ``core_clk`` group gate that clocks the unit (see
 Clocks). The adc_clk registers join group 0 and the host_rx_clk registers
 group 3 in test mode. The assignment is first set by unit and then moved by
-instance until the four groups hold equal register counts within 4%.
+instance until the four groups hold equal register counts within 4%. The
+memory wrappers follow the table below rather than their unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Scan flops (run P4)
+   * - 0
+     - ``u_afe`` (both clocks), sweep wrappers ``u_swa*`` and ``u_swb*``, ``u_outbuf``
+     - 1,285
+   * - 1
+     - ``u_swr``, ``u_seq``, ``u_mbist``, ``u_state``, ``u_ref*``, correlator control and peak, lags 0 to 2 (``u_spill_gate``)
+     - 1,296
+   * - 2
+     - correlator lanes, lags 3 to 15 (``u_lane_gate``, ``u_head_gate``, ``u_bank_gate``)
+     - 1,305
+   * - 3
+     - ``u_pkt`` (both clocks), ``u_fus``
+     - 1,282
+
+The 33 registers of ``u_clkrst`` on the ungated core_clk (reset synchronizers
+and soft reset pulses) and the 14 of the test clock controller stay plain
+flops off the chains, because they would shift on every core_clk edge.
 
 A bin takes 10 cycles, and everything after the ADC FIFO runs on core_clk at
 one sample per cycle. The units hand bins to each other with one-cycle

@@ -75,6 +75,7 @@ set tie_low [$db findMaster [lindex $tie_low_cell 0]]
 set replaced 0
 set kept_controller 0
 set kept_synchronizer 0
+set kept_ungated 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^sg13g2_(dfrbpq?_[0-9])$} $master_name -> flop]} {
@@ -88,6 +89,15 @@ foreach inst [$block getInsts] {
     }
     if {[string first stage1_q $name] >= 0} {
         incr kept_synchronizer
+        dict incr kept_by_root $root
+        continue
+    }
+
+    # Registers on the ungated core_clk would shift on every core_clk edge, four times per round,
+    # so they stay off the chains.
+    set root_inst [$block findInst $root]
+    if {$root_inst != "NULL" && [string match sg13g2_IOPad* [[$root_inst getMaster] getName]]} {
+        incr kept_ungated
         dict incr kept_by_root $root
         continue
     }
@@ -121,6 +131,7 @@ set report [open $report_dir/4_scan_replace.txt w]
 puts $report "replaced flops        $replaced"
 puts $report "kept, controller      $kept_controller"
 puts $report "kept, first stage     $kept_synchronizer"
+puts $report "kept, ungated clock   $kept_ungated"
 puts $report ""
 puts $report [format "%-40s %8s %8s" "clock root" replaced kept]
 foreach root [lsort [dict keys [dict merge $replaced_by_root [expr {[info exists kept_by_root] ? $kept_by_root : {}}]]]] {

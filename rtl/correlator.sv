@@ -3,6 +3,7 @@ module correlator #(
     parameter int LANES = 16   // multipliers, 16 or 32
 ) (
     input  logic             clk,
+    input  logic             lane_group_clk,      // the lanes' scan group, same core_clk
     input  logic             rst_n,
     input  logic             scan_enable,
     input  logic             last_pulse_bin_written,
@@ -311,28 +312,40 @@ module correlator #(
     end
 
     // CLOCK GATES
+    // The lanes sit in a scan group of their own, except the first SPILL_LAGS lags, which stay on
+    // the control's group so that the four groups hold equal register counts.
+    localparam int SPILL_LAGS = 3;
+
     logic lane_clk;
+    logic spill_clk;
     logic head_clk;
     logic bank_clk;
     logic peak_clk;
     logic peak_busy;
 
     clock_gate u_lane_gate (
-        .clk         (clk),
+        .clk         (lane_group_clk),
         .enable      (running || last_add),
         .test_enable (scan_enable),
         .gated_clk   (lane_clk)
     );
 
-    clock_gate u_head_gate (
+    clock_gate u_spill_gate (
         .clk         (clk),
+        .enable      (running || last_add),
+        .test_enable (scan_enable),
+        .gated_clk   (spill_clk)
+    );
+
+    clock_gate u_head_gate (
+        .clk         (lane_group_clk),
         .enable      (head_capture),
         .test_enable (scan_enable),
         .gated_clk   (head_clk)
     );
 
     clock_gate u_bank_gate (
-        .clk         (clk),
+        .clk         (lane_group_clk),
         .enable      (bank_capture),
         .test_enable (scan_enable),
         .gated_clk   (bank_clk)
@@ -353,9 +366,11 @@ module correlator #(
     logic signed [12:0]    reference_base_sum;
 
     correlator_lanes #(
-        .LANES (LANES)
+        .LANES      (LANES),
+        .SPILL_LAGS (SPILL_LAGS)
     ) u_lanes (
         .clk                (lane_clk),
+        .spill_clk          (spill_clk),
         .head_clk           (head_clk),
         .bank_clk           (bank_clk),
         .rst_n              (rst_n),

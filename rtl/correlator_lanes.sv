@@ -2,9 +2,11 @@
 module correlator_lanes #(
     parameter int LANES = 16,
     parameter int POINTS = LANES / 16,
-    parameter int WINDOW = ((14 + 2 * POINTS) / POINTS) * POINTS
+    parameter int WINDOW = ((14 + 2 * POINTS) / POINTS) * POINTS,
+    parameter int SPILL_LAGS = 0                       // lags clocked by spill_clk
 ) (
     input  logic                  clk,                 // gated off while no bin is in flight
+    input  logic                  spill_clk,           // same enable as clk, from another scan group
     input  logic                  head_clk,            // enabled in the second step of a bin
     input  logic                  bank_clk,            // enabled two cycles after the last step
     input  logic                  rst_n,
@@ -129,6 +131,8 @@ module correlator_lanes #(
     logic [POINTS-1:0][7:0]     spectrum_delayed;   // the spectrum in step with the products
 
     for (genvar lag = 0; lag < 16; lag++) begin : gen_lag
+        wire lag_clk = (lag < SPILL_LAGS) ? spill_clk : clk;
+
         assign part_total[lag][0] = '0;
         assign lag_total[lag] = part_total[lag][POINTS];
 
@@ -146,7 +150,7 @@ module correlator_lanes #(
             assign accumulator_next = accumulate_first ? product_extended : accumulator + product_extended;
             assign part_total[lag][part + 1] = part_total[lag][part] + accumulator;
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge lag_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     product <= '0;
                     accumulator <= '0;

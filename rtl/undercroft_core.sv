@@ -90,7 +90,7 @@ module undercroft_core #(
     logic        bist_busy;
 
     pulse_sequencer u_seq (
-        .clk               (clk_group[3]),
+        .clk               (clk_group[1]),
         .rst_n             (rst_datapath_n),
         .run               (run),
         .pulse_period      (pulse_period),
@@ -160,7 +160,7 @@ module undercroft_core #(
     logic [13:0] bist_result;
 
     memory_bist u_mbist (
-        .clk          (clk_group[3]),
+        .clk          (clk_group[1]),
         .rst_n        (rst_core_n),
         .start        (bist_start),
         .fail         (bist_fail),
@@ -217,14 +217,14 @@ module undercroft_core #(
         .last_pulse_bin_index   (last_pulse_bin_index)
     );
 
-    sram_sp_1024x64 u_swa0 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[0]), .wen(sweep_wen[0]), .ren(sweep_ren[0]), .address(sweep_address[0]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[0]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[0]));
-    sram_sp_1024x64 u_swa1 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[1]), .wen(sweep_wen[1]), .ren(sweep_ren[1]), .address(sweep_address[1]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[1]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[1]));
-    sram_sp_1024x64 u_swa2 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[2]), .wen(sweep_wen[2]), .ren(sweep_ren[2]), .address(sweep_address[2]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[2]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[2]));
-    sram_sp_1024x64 u_swa3 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[3]), .wen(sweep_wen[3]), .ren(sweep_ren[3]), .address(sweep_address[3]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[3]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[3]));
-    sram_sp_1024x64 u_swb0 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[4]), .wen(sweep_wen[4]), .ren(sweep_ren[4]), .address(sweep_address[4]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[4]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[4]));
-    sram_sp_1024x64 u_swb1 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[5]), .wen(sweep_wen[5]), .ren(sweep_ren[5]), .address(sweep_address[5]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[5]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[5]));
-    sram_sp_1024x64 u_swb2 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[6]), .wen(sweep_wen[6]), .ren(sweep_ren[6]), .address(sweep_address[6]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[6]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[6]));
-    sram_sp_1024x64 u_swb3 (.clk(clk_group[1]), .test_mode(test_mode), .men(sweep_men[7]), .wen(sweep_wen[7]), .ren(sweep_ren[7]), .address(sweep_address[7]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[7]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[7]));
+    sram_sp_1024x64 u_swa0 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[0]), .wen(sweep_wen[0]), .ren(sweep_ren[0]), .address(sweep_address[0]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[0]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[0]));
+    sram_sp_1024x64 u_swa1 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[1]), .wen(sweep_wen[1]), .ren(sweep_ren[1]), .address(sweep_address[1]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[1]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[1]));
+    sram_sp_1024x64 u_swa2 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[2]), .wen(sweep_wen[2]), .ren(sweep_ren[2]), .address(sweep_address[2]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[2]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[2]));
+    sram_sp_1024x64 u_swa3 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[3]), .wen(sweep_wen[3]), .ren(sweep_ren[3]), .address(sweep_address[3]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[3]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[3]));
+    sram_sp_1024x64 u_swb0 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[4]), .wen(sweep_wen[4]), .ren(sweep_ren[4]), .address(sweep_address[4]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[4]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[4]));
+    sram_sp_1024x64 u_swb1 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[5]), .wen(sweep_wen[5]), .ren(sweep_ren[5]), .address(sweep_address[5]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[5]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[5]));
+    sram_sp_1024x64 u_swb2 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[6]), .wen(sweep_wen[6]), .ren(sweep_ren[6]), .address(sweep_address[6]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[6]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[6]));
+    sram_sp_1024x64 u_swb3 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[7]), .wen(sweep_wen[7]), .ren(sweep_ren[7]), .address(sweep_address[7]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[7]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[7]));
 
     // CORRELATOR AND REFERENCE MEMORIES
     logic [3:0]       ref_men;
@@ -248,7 +248,8 @@ module undercroft_core #(
     correlator #(
         .LANES (LANES)
     ) u_cor (
-        .clk                    (clk_group[2]),
+        .clk                    (clk_group[1]),
+        .lane_group_clk         (clk_group[2]),
         .rst_n                  (rst_datapath_n),
         .scan_enable            (scan_enable),
         .last_pulse_bin_written (last_pulse_bin_written),
@@ -279,10 +280,10 @@ module undercroft_core #(
     );
 
     // References are written as whole words, so their masks are tied.
-    sram_sp_1024x64 u_ref0 (.clk(clk_group[2]), .test_mode(test_mode), .men(ref_men[0]), .wen(ref_wen[0]), .ren(ref_ren[0]), .address(ref_address[0]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[0]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[8]));
-    sram_sp_1024x64 u_ref1 (.clk(clk_group[2]), .test_mode(test_mode), .men(ref_men[1]), .wen(ref_wen[1]), .ren(ref_ren[1]), .address(ref_address[1]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[1]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[9]));
-    sram_sp_1024x64 u_ref2 (.clk(clk_group[2]), .test_mode(test_mode), .men(ref_men[2]), .wen(ref_wen[2]), .ren(ref_ren[2]), .address(ref_address[2]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[2]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[10]));
-    sram_sp_1024x64 u_ref3 (.clk(clk_group[2]), .test_mode(test_mode), .men(ref_men[3]), .wen(ref_wen[3]), .ren(ref_ren[3]), .address(ref_address[3]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[3]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[11]));
+    sram_sp_1024x64 u_ref0 (.clk(clk_group[1]), .test_mode(test_mode), .men(ref_men[0]), .wen(ref_wen[0]), .ren(ref_ren[0]), .address(ref_address[0]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[0]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[8]));
+    sram_sp_1024x64 u_ref1 (.clk(clk_group[1]), .test_mode(test_mode), .men(ref_men[1]), .wen(ref_wen[1]), .ren(ref_ren[1]), .address(ref_address[1]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[1]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[9]));
+    sram_sp_1024x64 u_ref2 (.clk(clk_group[1]), .test_mode(test_mode), .men(ref_men[2]), .wen(ref_wen[2]), .ren(ref_ren[2]), .address(ref_address[2]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[2]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[10]));
+    sram_sp_1024x64 u_ref3 (.clk(clk_group[1]), .test_mode(test_mode), .men(ref_men[3]), .wen(ref_wen[3]), .ren(ref_ren[3]), .address(ref_address[3]), .write_data(ref_write_data), .bit_mask({64{1'b1}}), .read_data(ref_read_data[3]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[11]));
 
     // FUSION, STATE AND OUTPUT BUFFER
     logic        state_men;
@@ -335,7 +336,7 @@ module undercroft_core #(
         .busy                   (fusion_busy)
     );
 
-    sram_sp_1024x64 u_state (.clk(clk_group[3]), .test_mode(test_mode), .men(state_men), .wen(state_wen), .ren(state_ren), .address(state_address), .write_data(state_write_data), .bit_mask(state_bit_mask), .read_data(state_read_data), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[12]));
+    sram_sp_1024x64 u_state (.clk(clk_group[1]), .test_mode(test_mode), .men(state_men), .wen(state_wen), .ren(state_ren), .address(state_address), .write_data(state_write_data), .bit_mask(state_bit_mask), .read_data(state_read_data), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[12]));
 
     logic        frame_men;
     logic        frame_ren;
@@ -343,7 +344,7 @@ module undercroft_core #(
     logic [31:0] frame_read_data;
 
     sram_dp_512x32 u_outbuf (
-        .clk            (clk_group[3]),
+        .clk            (clk_group[0]),
         .test_mode      (test_mode),
         .a_men          (result_men),
         .a_wen          (result_wen),

@@ -123,6 +123,8 @@ module undercroft_tb;
     real rx_period_ns = 20.0;
     bit  clocks_started = 1'b0;
     bit  core_clock_parked = 1'b0;
+    bit  adc_clock_stopped = 1'b0;
+    bit  adc_phase = 1'b1;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -135,8 +137,10 @@ module undercroft_tb;
             #(period_ns / 2.0);
             if (core_clk || !core_clock_parked)
                 core_clk = !core_clk;
-            adc_clk = !adc_clk;
-            if (adc_clk)
+            adc_phase = !adc_phase;
+            if (!adc_clock_stopped)
+                adc_clk = adc_phase;
+            if (adc_phase)
                 host_rx_clk = !host_rx_clk;
         end
     end
@@ -404,6 +408,17 @@ module undercroft_tb;
     function automatic byte_queue_t read_packet(logic [7:0] address);
         byte_queue_t body;
         body = '{CMD_READ, address};
+        return with_crc(body);
+    endfunction
+
+    // 64 filler bytes after the code, so that the length modulo 64 matches the code
+    function automatic byte_queue_t long_packet(logic [7:0] code, byte_queue_t tail);
+        byte_queue_t body;
+        body.push_back(code);
+        for (int i = 0; i < 64; i++)
+            body.push_back(8'(8'hC3 ^ i));
+        foreach (tail[i])
+            body.push_back(tail[i]);
         return with_crc(body);
     endfunction
 
@@ -922,6 +937,22 @@ module undercroft_tb;
         expect_reset_values("reset");
     endtask
 
+    // CLOCK FAULTS
+    task automatic stop_adc_clock(int cycles);
+        @(negedge adc_clk);
+        adc_clock_stopped = 1'b1;
+        #(cycles * period_ns);
+        adc_clock_stopped = 1'b0;
+    endtask
+
+    task automatic park_core_clock(int cycles);
+        @(negedge core_clk);
+        core_clock_parked = 1'b1;
+        #(cycles * period_ns);
+        core_clock_parked = 1'b0;
+        @(posedge core_clk);
+    endtask
+
     // SEQUENCER CONTROL
     task automatic start_run();
         wait_pin(PIN_RUNNING, 1'b0, 20000, "sequencer stopped before a new run");
@@ -1086,6 +1117,19 @@ module undercroft_tb;
     endtask
 
     // ADC RESET
+    // STATUS with the sequencer stopped and one FIFO flag, or none when flag is negative
+    task automatic expect_fifo_flags(int flag, string after);
+        logic [31:0] value;
+        logic [31:0] expected;
+        expected = STATUS_IDLE;
+        if (flag >= 0)
+            expected |= 32'h1 << flag;
+        reg_read(REG_STATUS, value);
+        check_equal({"STATUS after ", after}, value, expected);
+        if (status[PIN_ERROR] !== (flag >= 0))
+            fail($sformatf("status[1] is %b after %s", status[PIN_ERROR], after));
+    endtask
+
     task automatic test_reset_adc();
         logic [31:0] value;
         longint      offset;
@@ -1106,6 +1150,29 @@ module undercroft_tb;
         reg_read(REG_STATUS, value);
         check_equal("STATUS after the ADC reset", value, STATUS_IDLE);
         expect_reg(REG_CONTROL, 32'h0, "CONTROL after reset_adc");
+
+        // FIFO flags: a stopped adc_clk empties the FIFO, a parked core_clk fills it
+        stop_adc_clock(20);
+        wait_cycles(10);
+        expect_fifo_flags(ST_FIFO_UNDERFLOW, "adc_clk stopped for 20 cycles");
+        reg_write(REG_CONTROL, RESET_RX);
+        wait_cycles(100);
+        expect_fifo_flags(ST_FIFO_UNDERFLOW, "reset_rx");
+        reg_write(REG_CONTROL, RESET_ADC);
+        wait_cycles(100);
+        expect_fifo_flags(-1, "reset_adc");
+
+        park_core_clock(20);
+        wait_cycles(10);
+        expect_fifo_flags(ST_FIFO_OVERFLOW, "core_clk parked for 20 cycles");
+        reset_window = 1'b1;
+        reg_write(REG_CONTROL, RESET_CORE);
+        wait_cycles(100);
+        monitor_flush();
+        frame_number_known = 1'b0;
+        end_reset_window(8);
+        wait_cycles(10);
+        expect_fifo_flags(-1, "reset_core");
 
         // Reset in the middle of scan pulse 1's window, after which phase pulse 2 must match phase pulse 0
         frames_before = frames_done;
@@ -1446,6 +1513,7 @@ module undercroft_tb;
 
     task automatic test_packets();
         byte_queue_t packet;
+        byte_queue_t no_bytes;
         logic [31:0] value;
         int          bad = 0;
 
@@ -1533,6 +1601,12 @@ module undercroft_tb;
         send_bytes(with_crc('{CMD_BIST, 8'h00}));
         bad++;
         send_bytes(with_crc('{CMD_REFERENCE, 8'h00, 8'h00}));
+        bad++;
+        send_bytes(long_packet(CMD_WRITE, '{REG_OFFSET, 8'h00, 8'h00, 8'h00, 8'h00}));
+        bad++;
+        send_bytes(long_packet(CMD_READ, '{REG_ID}));
+        bad++;
+        send_bytes(long_packet(CMD_BIST, no_bytes));
         bad++;
         expect_no_response(200, "wrong lengths");
         expect_errors(bad, 0, 0, "wrong lengths");
@@ -1729,7 +1803,12 @@ module undercroft_tb;
         return int'($floor((to_time - from_time) / period_ns + 0.5));
     endfunction
 
-    // Shifts a toggling pattern for rounds of four cycles, then checks group 3's pulses seen on status[3].
+    // status[3] is the sequencer's laser phase, so it shows the pulses of the sequencer's scan group. Its pulse
+    // comes LATE_PHASES cycles before the end of each round.
+    localparam int SEQUENCER_GROUP = 1;
+    localparam int LATE_PHASES     = 3 - SEQUENCER_GROUP;
+
+    // Shifts a toggling pattern for rounds of four cycles, then checks the sequencer group's pulses on status[3].
     task automatic shift_and_capture(int rounds);
         real rise_edge;
         real fall_edge;
@@ -1769,23 +1848,26 @@ module undercroft_tb;
         phase = toggles[toggles.size() - 3] % 4;
         final_window = 0;
         for (int i = 0; i < toggles.size() - 2; i++) begin
-            if (toggles[i] < 8)
-                fail($sformatf("group 3 pulsed %0d cycles after scan_en rose, inside the settle", toggles[i]));
+            if (toggles[i] < 5 + SEQUENCER_GROUP)
+                fail($sformatf("group %0d pulsed %0d cycles after scan_en rose, inside the settle", SEQUENCER_GROUP,
+                               toggles[i]));
             if (toggles[i] % 4 != phase)
-                fail($sformatf("group 3 pulsed at cycle %0d, off its phase %0d", toggles[i], phase));
+                fail($sformatf("group %0d pulsed at cycle %0d, off its phase %0d", SEQUENCER_GROUP, toggles[i], phase));
             if (toggles[i] > fall_index - 256 && toggles[i] <= fall_index)
                 final_window++;
         end
         if (final_window != 64)
-            fail($sformatf("group 3 pulsed %0d times in the last 64 rounds of shift", final_window));
+            fail($sformatf("group %0d pulsed %0d times in the last 64 rounds of shift", SEQUENCER_GROUP, final_window));
 
         // The round completes, four settle cycles pass, then exactly two capture pulses
         last_shift = toggles[toggles.size() - 3];
-        if (last_shift < fall_index + 2 || last_shift > fall_index + 7)
+        if (last_shift < fall_index + 2 - LATE_PHASES || last_shift > fall_index + 7 - LATE_PHASES)
             fail($sformatf("the last shift pulse came %0d cycles after scan_en fell", last_shift - fall_index));
-        if (toggles[toggles.size() - 2] != last_shift + 5 || toggles[toggles.size() - 1] != last_shift + 6)
-            fail($sformatf("capture pulses %0d and %0d cycles after the last shift pulse, expected 5 and 6",
-                           toggles[toggles.size() - 2] - last_shift, toggles[toggles.size() - 1] - last_shift));
+        if (toggles[toggles.size() - 2] != last_shift + LATE_PHASES + 5
+                || toggles[toggles.size() - 1] != last_shift + LATE_PHASES + 6)
+            fail($sformatf("capture pulses %0d and %0d cycles after the last shift pulse, expected %0d and %0d",
+                           toggles[toggles.size() - 2] - last_shift, toggles[toggles.size() - 1] - last_shift,
+                           LATE_PHASES + 5, LATE_PHASES + 6));
     endtask
 
     task automatic test_shift();
@@ -1802,7 +1884,7 @@ module undercroft_tb;
         phase_toggle_time.delete();
         wait_cycles(20);
         if (phase_toggle_time.size() != 0)
-            fail("group 3 pulsed in test mode before scan_en rose");
+            fail($sformatf("group %0d pulsed in test mode before scan_en rose", SEQUENCER_GROUP));
 
         shift_and_capture(2500);
         shift_and_capture(2000);
