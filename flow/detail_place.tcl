@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_stage 6_1_global_place
+read_stage 6_1_scan_stitch
 read_constraints
 
 # ELECTRICAL REPAIR

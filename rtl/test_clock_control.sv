@@ -59,7 +59,7 @@ module test_clock_control (
             end
             default: begin         // WAIT, and any unused code
                 count_next = 2'd0;
-                state_next = scan_en_synchronized ? SHIFT_SETTLE : WAIT;
+                state_next = state_t'(scan_en_synchronized ? SHIFT_SETTLE : WAIT);
             end
         endcase
 

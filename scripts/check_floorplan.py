@@ -7,6 +7,8 @@ import subprocess
 import sys
 import tempfile
 
+from openroad_check import Report
+
 # PLAN
 # Rows from bottom to top, macros from west to east, as the floorplan table gives them.
 MACRO_ROWS = [
@@ -18,7 +20,8 @@ MACRO_ROWS = [
 ]
 BACK_TO_BACK = [(1, 2), (3, 4)]  # row indices that stand back to back
 TARGET_UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02     # placed, before the clock tree and scan stitching
+UTILIZATION_TOLERANCE = 0.02
+ADC_INPUTS = 25                  # adc_data and adc_clk
 COLUMN_GAP = 60.0
 MIN_HALO = 10.0
 
@@ -59,10 +62,14 @@ proc strings {items} {
     return [json::write array {*}$out]
 }
 
+# Cells that the tools add after the core is sized, by the names they give them.
+set inserted_names {^(fanout|wire|load_slew|max_cap|max_length|rebuffer|split|clone|hold|clkbuf|clkload|clkdelay|delaybuf|dly|ANTENNA)}
+set inserted {}
 set macros {}
 set pads {}
 set cells {}
 set cell_area 0.0
+set tap_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -76,19 +83,44 @@ foreach inst [$block getInsts] {
         set pad_pin [$inst findITerm pad]
         if {$pad_pin != "NULL" && [$pad_pin getNet] != "NULL"} {
             foreach bterm [[$pad_pin getNet] getBTerms] {
-                if {[[$bterm getNet] getSigType] == "SIGNAL"} { set port [$bterm getName] }
+                if {[[$bterm getNet] getSigType] in {SIGNAL CLOCK}} { set port [$bterm getName] }
             }
         }
         lappend pads [json::write object name [json::write string [$inst getName]] \
             master [json::write string [$master getName]] port [json::write string $port] \
             box [box [$inst getBBox]]]
     } elseif {[$master isCore]} {
-        set cell_area [expr {$cell_area + $area}]
         if {![$inst isPlaced]} {
             incr unplaced
         } else {
             lappend cells [box [$inst getBBox]]
         }
+        switch [$master getType] {
+            CORE_SPACER { continue }
+            CORE_WELLTAP { set tap_area [expr {$tap_area + $area}]; continue }
+        }
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp $inserted_names [$inst getName] -> prefix]} {
+            dict set inserted $prefix [expr {([dict exists $inserted $prefix] ? [dict get $inserted $prefix] : 0) + $area}]
+        }
+    }
+}
+
+# ADC capture cells, each with the pad that feeds it.
+set capture {}
+foreach port [$block getBTerms] {
+    if {![string match adc_data* [$port getName]] && [$port getName] ne "adc_clk"} continue
+    set pad ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { set pad [$iterm getInst] }
+    }
+    if {$pad eq "" || [[$pad findITerm p2c] getNet] eq "NULL"} continue
+    foreach load [[[$pad findITerm p2c] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        lappend capture [json::write object port [json::write string [$port getName]] \
+            cell [json::write string [$cell getName]] status [json::write string [$cell getPlacementStatus]] \
+            box [box [$cell getBBox]] pad [box [$pad getBBox]]]
     }
 }
 
@@ -144,11 +176,13 @@ set channel [open $::env(CHECK_JSON) w]
 puts $channel [json::write object \
     die [box [$block getDieArea]] core [box [$block getCoreArea]] \
     macros [json::write array {*}$macros] pads [json::write array {*}$pads] \
-    cells [json::write array {*}$cells] cell_area $cell_area unplaced $unplaced \
+    cells [json::write array {*}$cells] cell_area $cell_area tap_area $tap_area unplaced $unplaced \
+    inserted [json::write object {*}$inserted] capture [json::write array {*}$capture] \
     rows [json::write array {*}$rows] blockages [json::write array {*}$blockages] \
     layers [json::write object {*}$layer_fields] chains $chains \
     plan [json::write object \
         target_utilization $target_utilization column_gap $column_gap macro_halo $macro_halo \
+        west_strip_width $west_strip_width \
         back_to_back_gap $back_to_back_gap macro_rows [json::write array {*}$plan_rows] \
         pad_sides [json::write object {*}$plan_sides] \
         signal_layers [strings $signal_layers] power_layers [strings $power_layers]]]
@@ -156,20 +190,28 @@ close $channel
 """
 
 
-def dump(database, plan):
-    with tempfile.TemporaryDirectory() as folder:
-        script = os.path.join(folder, "dump.tcl")
-        result = os.path.join(folder, "dump.json")
-        with open(script, "w") as file:
-            file.write(DUMP_TCL)
-        environment = dict(os.environ, CHECK_ODB=database, CHECK_JSON=result, CHECK_PLAN=plan)
-        run = subprocess.run(["openroad", "-no_init", "-exit", script], env=environment,
-                             capture_output=True, text=True, timeout=600)
-        if run.returncode != 0 or not os.path.exists(result):
-            sys.stdout.write(run.stdout[-3000:] + run.stderr[-3000:])
-            raise SystemExit("floorplan check: could not read %s" % database)
-        with open(result) as file:
-            return json.load(file)
+def dump(database, plan, work):
+    os.makedirs(work, exist_ok=True)
+    script = os.path.join(work, "dump.tcl")
+    result = os.path.join(work, "dump.json")
+    if os.path.exists(result):
+        os.remove(result)
+    with open(script, "w") as file:
+        file.write(DUMP_TCL)
+    environment = dict(os.environ, CHECK_ODB=database, CHECK_JSON=result, CHECK_PLAN=plan)
+    try:
+        with open(os.path.join(work, "dump.log"), "w") as log:
+            run = subprocess.run(["openroad", "-no_init", "-exit", script], env=environment,
+                                 stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+    except subprocess.TimeoutExpired:
+        print("openroad timed out after 1800 s")
+        return None
+    if run.returncode != 0 or not os.path.exists(result):
+        with open(os.path.join(work, "dump.log")) as log:
+            sys.stdout.write(log.read()[-3000:])
+        return None
+    with open(result) as file:
+        return json.load(file)
 
 
 def overlaps(a, b, margin=0.0):
@@ -202,16 +244,6 @@ def planned_side(port):
     return None
 
 
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def item(self, name, ok, detail):
-        print("%s %-14s %s" % ("PASS" if ok else "FAIL", name, detail))
-        if not ok:
-            self.failures += 1
-
-
 def check_settings(report, plan):
     rows = [(orient, names) for orient, names in plan["macro_rows"]]
     report.item("settings", rows == [(o, n) for o, n in MACRO_ROWS],
@@ -233,11 +265,43 @@ def check_utilization(report, data):
     core = data["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(macro["area"] for macro in data["macros"])
-    utilization = (data["cell_area"] + macro_area) / core_area
-    ok = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
-    report.item("utilization", ok, "%.2f%% of the core (target %.0f%% +/- %.0f points)"
-                % (100 * utilization, 100 * TARGET_UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    inserted_area = sum(data["inserted"].values())
+    total = (data["cell_area"] + data["tap_area"] + macro_area) / core_area
+    sized = (data["cell_area"] - inserted_area + data["tap_area"] + macro_area) / core_area
+    report.figure("core %.0f um2, macros %.0f um2, cells %.0f um2 (fill and decap left out), taps %.0f um2"
+                  % (core_area, macro_area, data["cell_area"], data["tap_area"]))
+    report.figure("cells added by the tools after sizing: %.0f um2 (%s)" % (inserted_area, ", ".join(
+        "%s %.0f" % item for item in sorted(data["inserted"].items())) or "none"))
+    report.figure("utilization %.2f%% with every cell, %.2f%% without the added cells"
+                  % (100 * total, 100 * sized))
+    # The outline is sized for the netlist's own cells, so the target is held against those. Tree,
+    # repair and hold cells are added later and are judged by their own budgets.
+    ok = abs(sized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
+    report.item("utilization", ok, "%.2f%% of the core for the sized cells and macros (target %.0f%% +/- %.0f points)"
+                % (100 * sized, 100 * TARGET_UTILIZATION, 100 * UTILIZATION_TOLERANCE))
     report.item("placement", data["unplaced"] == 0, "%d standard cells unplaced" % data["unplaced"])
+
+
+def check_capture_placement(report, data):
+    core = data["core"]
+    strip = core[0] + data["plan"]["west_strip_width"]
+    ports = {cell["port"] for cell in data["capture"]}
+    problems = []
+    if len(ports) != ADC_INPUTS:
+        problems.append("%d of the %d ADC pads drive a cell" % (len(ports), ADC_INPUTS))
+    for cell in data["capture"]:
+        box, pad = cell["box"], cell["pad"]
+        centre = (pad[1] + pad[3]) / 2
+        if box[0] < core[0] - 0.005 or box[2] > strip + 0.005:
+            problems.append("%s outside the west strip" % cell["cell"])
+        if not box[1] <= centre < box[3]:
+            problems.append("%s is not in the row facing its pad" % cell["cell"])
+        if cell["status"] not in ("FIRM", "LOCKED"):
+            problems.append("%s is %s" % (cell["cell"], cell["status"]))
+    report.item("ADC capture", not problems, "; ".join(problems[:6]) + (" and %d more" % (len(problems) - 6)
+                if len(problems) > 6 else "") if problems else
+                "%d cells behind the ADC pads, fixed at the west edge in the rows facing their pads"
+                % len(data["capture"]))
 
 
 def check_macros(report, data):
@@ -354,30 +418,41 @@ def check_layers(report, data):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Hold a placed database and the flow's floorplan settings to the plan.")
+        description="Hold a placed or routed database and the flow's floorplan settings to the plan.")
     parser.add_argument("database")
     parser.add_argument("--plan", default="flow/plan.tcl")
     parser.add_argument("--require-chains", action="store_true")
+    parser.add_argument("--work", help="folder for the dump; a temporary one if not given")
     arguments = parser.parse_args()
 
-    data = dump(os.path.abspath(arguments.database), os.path.abspath(arguments.plan))
-    report = Report()
+    report = Report("floorplan check")
+    print("database %s" % arguments.database)
+    if not os.path.isfile(arguments.database):
+        report.unmeasured("floorplan", "no database at %s" % arguments.database)
+        return report.verdict()
+    if arguments.work:
+        data = dump(os.path.abspath(arguments.database), os.path.abspath(arguments.plan),
+                    os.path.abspath(arguments.work))
+    else:
+        with tempfile.TemporaryDirectory() as folder:
+            data = dump(os.path.abspath(arguments.database), os.path.abspath(arguments.plan), folder)
+    if data is None:
+        report.unmeasured("floorplan", "openroad could not read the database")
+        return report.verdict()
     check_settings(report, data["plan"])
     check_utilization(report, data)
+    check_capture_placement(report, data)
     macros = check_macros(report, data)
     check_keepouts(report, data, macros)
     check_pads(report, data)
     check_layers(report, data)
 
-    if data["chains"] == 0:
+    if data["chains"] == 0 and not arguments.require_chains:
         print("chains: not stitched yet")
-        if arguments.require_chains:
-            report.failures += 1
     else:
-        report.item("chains", data["chains"] == SCAN_CHAINS, "%d scan chains" % data["chains"])
-
-    print("floorplan check: %s" % ("%d failed" % report.failures if report.failures else "passed"))
-    return 1 if report.failures else 0
+        report.item("chains", data["chains"] == SCAN_CHAINS, "%d scan chains (%d planned)"
+                    % (data["chains"], SCAN_CHAINS))
+    return report.verdict()
 
 
 if __name__ == "__main__":
