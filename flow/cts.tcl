@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # repair_timing (ODB-0445), so none are applied.
 set cts_cluster_size 8
 set cts_cluster_diameter 100
-set cts_buffer_distance 200
+set cts_buffer_distance 1000
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -35,7 +35,7 @@ proc new_buffer {name master input_net location} {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $net
@@ -99,8 +99,9 @@ proc sort_by_y {iterms} {
     return $sorted
 }
 
-# ADC capture: the mux feeds only the capture root, which drives three leaves of eight registers,
-# ordered along the west edge, and the tree of the other adc_clk registers.
+# ADC capture: the mux feeds two buffers beside it. One drives only three leaves of eight capture
+# registers, ordered along the west edge, the other the tree of the other adc_clk registers, which
+# kept the capture insertion under 1.0 ns once routed.
 set capture_pins {}
 foreach inst [$block getInsts] {
     if {[string match u_core.u_afe.capture_q*_reg [$inst getName]]} {
@@ -113,11 +114,13 @@ if {[llength $capture_pins] != 24} {
 set capture_pins [sort_by_y $capture_pins]
 set mux [$block findInst u_core.u_clkrst.u_adc_clock_mux.u_cell]
 set mux_net [[$mux findITerm X] getNet]
-set adc_root [new_buffer clkbuf_adc_capture sg13g2_buf_16 $mux_net [centroid [list [$mux findITerm X]]]]
+set mux_location [centroid [list [$mux findITerm X]]]
+set adc_root [new_buffer clkbuf_adc_capture sg13g2_buf_16 $mux_net $mux_location]
+set adc_rest [new_buffer clkbuf_adc_rest sg13g2_buf_16 $mux_net $mux_location]
 foreach iterm [$mux_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_adc_capture"} {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {clkbuf_adc_capture clkbuf_adc_rest}} {
         $iterm disconnect
-        $iterm connect $adc_root
+        $iterm connect $adc_rest
     }
 }
 set old_nets {}
@@ -179,6 +182,31 @@ remove_empty_buffers [lsort -unique $old_nets]
 puts "tx branch fed from [$tx_parent getName]"
 detailed_placement
 
+# GATE OUTPUTS
+# sg13g2_lgcp_1 is the only size of the gate, and on a tree's top wire it took 1.1 ns with a 1.3 ns
+# slew, so each gate drives one large buffer beside it.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_lgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads < 2} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_gate
+}
+detailed_placement
+
+# BRANCH BALANCE
+source flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+set core_clk_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set balance_window 0.45
+set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_window 0.12 sg13g2_buf_8 8]
+detailed_placement
+
 # FORWARDED OUTPUTS
 # The output pads fall faster than they rise, so each data output carries delay cells ahead of its
 # pad to meet the 0.0 ns hold budget against host_tx_clk. Timed one corner at a time.
@@ -199,7 +227,7 @@ foreach port [get_ports {host_tx_valid host_tx_data[*]}] {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tx_delay_cell] dly_${name}_$i]
         $inst setLocation {*}[centroid [list $q]]
         $inst setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block dly_${name}_$i]
+        set delayed [odb::dbNet_create $block dly_${name}_${i}_net]
         [$inst findITerm X] connect $delayed
         move_loads $loads $delayed
         [$inst findITerm A] connect $net
@@ -255,6 +283,7 @@ estimate_parasitics -placement
 set report $report_dir/7_cts.txt
 tee -file $report -append {report_design_area}
 tee -file $report -append [list puts "hold repair: $hold_cells cells, [format %.1f $hold_area] um^2"]
+tee -file $report -append [list puts "branch balance: $balance_buffers buffers"]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {

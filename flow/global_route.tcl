@@ -26,6 +26,47 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     }
 }
 
+# MACRO ANTENNAS
+# The SRAM abstracts carry no antenna areas, so the router cannot see a gate behind a macro pin.
+# Every macro input and every gate that a macro output drives gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc place_diode {iterm name x y} {
+    global diode_master diodes
+    set block [ord::get_db_block]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr diodes
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set outward [expr {2 * $y > [$macro_box yMin] + [$macro_box yMax] ? [$macro_box yMax] + 20000 : [$macro_box yMin] - 20000}]
+            place_diode $iterm antenna_[$inst getName]_$pin $x $outward
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+                set load_inst [$load getInst]
+                if {[[$load_inst getMaster] isBlock]} continue
+                lassign [$load_inst getLocation] x y
+                place_diode $load antenna_[$load_inst getName]_[[$load getMTerm] getName] $x $y
+            }
+        }
+    }
+}
+puts "macro antenna diodes: $diodes"
+global_connect
+detailed_placement
+
 # GLOBAL ROUTING
 # Crowding Metal2 slows detailed routing most, so it keeps the largest share in reserve.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -34,14 +75,60 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 tee -file $report_dir/8_global_route_log.txt {global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/8_congestion.rpt}
-
-# REPORTS
-# The forwarded outputs are timed one corner at a time, as after the tree.
 estimate_parasitics -global_routing
+
+# TIMING REPAIR
+# The forwarded outputs are timed one corner at a time, as after the tree.
 set tx_outputs [get_ports {host_tx_valid host_tx_data[*]}]
 set_false_path -to $tx_outputs
 set report $report_dir/8_global_route.txt
-tee -file $report {report_design_area}
+file delete -force $report
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        tee -file $report -append [list puts [format "before repair %s %s: worst slack %.3f ns" $corner $side $wns]]
+    }
+}
+set before_repair {}
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+}
+
+# Routed clock wires detour round the macros and move branches apart again, so the branches are
+# balanced once more on the routed estimate.
+source flow/clock_balance.tcl
+set core_clk_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set balance_window 0.45
+set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_window 0.12 sg13g2_buf_8 8 -global_routing]
+
+# Repair legalizes after every move in incremental routing, which took over 20 minutes at this
+# size, so repair runs on the routed estimate and the design is routed again afterwards.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
+detailed_placement
+tee -file $report_dir/8_global_route_log.txt -append {global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/8_congestion.rpt}
+estimate_parasitics -global_routing
+set repair_cells 0
+set repair_area 0.0
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+        incr repair_cells
+        set master [$inst getMaster]
+        set repair_area [expr {$repair_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+
+# ROUTER ANTENNA REPAIR
+tee -file $report_dir/8_antenna.txt {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20}
+tee -file $report_dir/8_antenna.txt -append {check_antennas}
+
+# REPORTS
+tee -file $report -append {report_design_area}
+tee -file $report -append [list puts "macro antenna diodes: $diodes"]
+tee -file $report -append [list puts "repair at global route: $repair_cells cells, [format %.1f $repair_area] um^2"]
+tee -file $report -append [list puts "branch balance at global route: $balance_buffers buffers"]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
