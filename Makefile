@@ -1,4 +1,6 @@
 include flow/flow.mk
+include flow/checks.mk
+include flow/sim_checks.mk
 
 SIGNOFF_CONFIG := signoff/undercroft.toml
 SIGNOFF_CORES ?= 8
@@ -6,7 +8,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci test-model bench early
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench ci-flow early check-floorplan check-floorplan-bad
+ci: test-model bench ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad
 
 test-model:
 	python3 -m pytest -q model/test_model.py
@@ -16,3 +18,34 @@ bench:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/6_2_detail_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+# SIGN-OFF
+# The full run rebuilds the chip to GDS, then runs the command whole, the shift workload's power
+# and IR, and the project's own checks. Every step runs even when an earlier one fails, and
+# build/signoff/summary.txt lists each verdict.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := checks checks-bad check-chains check-chains-bad scan-sim scan-sim-bad \
+	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad
+FINAL_ODB := $(RESULT_DIR)/10_final.odb
+
+.PHONY: signoff signoff-command signoff-shift own-checks
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@failed=""; \
+	for step in signoff-command signoff-shift $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$step CHAIN_ODB=$(FINAL_ODB) > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
+			echo "PASS $$step" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+		else \
+			echo "FAIL $$step (log in $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+			failed="$$failed $$step"; \
+		fi; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/signoff-command.log $(SIGNOFF_OUT)/signoff-shift.log | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "not signed off, failed:$$failed"; exit 1; fi
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/undercroft -j $(SIGNOFF_CORES)
+
+signoff-shift:
+	signoff run signoff/undercroft_shift.toml --only power,ir --out $(SIGNOFF_OUT)/undercroft-shift -j $(SIGNOFF_CORES)

@@ -18,6 +18,7 @@ make target                script                       result
 ``scan_replace``           ``flow/scan_replace.tcl``    ``4_scan_replace.odb``
 ``pdn``                    ``flow/pdn.tcl``             ``5_pdn.odb``
 ``global_place``           ``flow/global_place.tcl``    ``6_1_global_place.odb``
+``scan_stitch``            ``flow/scan_stitch.tcl``     ``6_1_scan_stitch.odb``
 ``place``                  ``flow/detail_place.tcl``    ``6_2_detail_place.odb``
 ``cts``                    ``flow/cts.tcl``             ``7_cts.odb``
 ``global_route``           ``flow/global_route.tcl``    ``8_global_route.odb``
@@ -200,6 +201,8 @@ Placement
 - Global placement at a target density of 0.60, not timing-driven (the switch is at the top of
   ``flow/global_place.tcl``). Before repair the slack is set by the unbuffered scan enable and
   reset nets, so timing weights have nothing useful to work on.
+- The scan chains are stitched on the globally placed cells (see Scan chains), and detailed
+  placement reads ``6_1_scan_stitch.odb``.
 - ``repair_design`` for slew, capacitance and fanout, in two rounds: the first round's fanout
   buffers can still drive long nets (the BIST bus runs to all 14 SRAMs), and the second mends
   their slew. No port buffers: every top port ends on a pad pin.
@@ -208,6 +211,58 @@ Placement
   corners), TNS, electrical violations, the worst path of each group, and the grid check.
   ``reports/6_2_detail_place.png`` is the layout with the supply nets hidden, written by
   ``save_image`` with ``QT_QPA_PLATFORM=offscreen``.
+
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` builds the eight chains after global placement, so that their order
+follows the placed flops and the chain nets are buffered by the same repair as the rest.
+
+- Each scan flop is given its shift group by its clock root, found by the same walk as in scan
+  replacement. The adc mux counts with group 0 and the rx mux with group 3, whose gated clocks
+  reach their A1 inputs.
+- A group is split at the median x of its flops into a west chain 2g and an east chain 2g+1,
+  so the two chains of a group differ by one flop at most. Chain c runs from the p2c pin of the
+  ``scan_in[c]`` pad to the c2p pin of the ``scan_out[c]`` pad.
+- Inside a chain the flops of each clock root form one segment, ordered nearest neighbour first
+  from the pad or from the end of the previous segment. Where a chain holds two roots, both
+  segment orders are tried and the one with less Manhattan wire is kept. On run S1 this order
+  needs 169 mm of chain wire against 252 mm for the best serpentine of upright strips.
+- A lockup latch ``scan_chain<c>_lockup<k>`` (``sg13g2_dllrq_1`` with RESET_B on its own
+  ``sg13g2_tiehi``) goes between two segments. GATE_N takes the launching flop's clock net, so
+  the latch is open while that clock is low and holds the last bit while it is high, whichever
+  root's edge comes later. The sign-off configuration lists the latches under ``[[allow]]``.
+- Every stitched SCD and every scan_out pad loses its ``sg13g2_tielo``.
+- The chains exist only as connections, with no OpenROAD DFT records. The Tcl and Python
+  bindings cannot name a ``dbScanChain`` (``setName`` takes a ``std::string_view``), and
+  ``write_def`` stops on an unnamed chain (``basic_string: construction from null``).
+
+``reports/6_1_scan_stitch.txt`` gives each chain's group, length, lockup latches, roots, wire
+estimate and first and last flop. Run S1:
+
+=====  =====  =====  =======  =======  ====================
+chain  group  flops  lockups  wire mm  roots
+=====  =====  =====  =======  =======  ====================
+0      0      642    1        19.0     adc mux, group 0
+1      0      643    1        27.0     group 0, adc mux
+2      1      648    0        21.2     group 1
+3      1      648    0        24.7     group 1
+4      2      652    0        17.9     group 2
+5      2      653    0        16.5     group 2
+6      3      641    0        19.8     group 3
+7      3      641    1        22.6     group 3, rx mux
+=====  =====  =====  =======  =======  ====================
+
+The lengths are 641 to 653, 1.84% apart against the 5% allowed. At detailed placement the
+worst setup slack went from -0.613 to -0.975 ns and TNS from -6.78 to -14.61 ns against the
+same database without chains. The worst path is the same in both
+(``u_lanes.spectrum_points[0]_reg`` to a lane product), and the loss is in the first buffer
+tree of its 19-load broadcast net, which ``repair_design`` builds differently once the SCD
+load is added. Hold (-0.546 to -0.510 ns) and legality are unchanged.
+
+In chain 0 the adc segment ends on ``u_afe.capture_q[23]_reg``, so its lockup latch is clocked
+from the adc mux net, which the clock tree stage splits from the capture leaves. Hold at the
+latch's D input must then be met by the tree stage's hold repair.
 
 Clock tree
 ----------
@@ -298,16 +353,218 @@ Checks
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on ``6_2_detail_place.odb`` and
 ``flow/plan.tcl``. It checks that the settings match the floorplan table and pad sides, that
-utilization is within 2 points of 52% (placed, before the clock tree and chain stitching), that
-no standard cell is unplaced, that the 14 macros stand in their rows, columns and orientations
+the cells the core was sized for fill 52% of it within 2 points (below), that no standard cell
+is unplaced, that the ADC capture registers and the adc_clk mux are fixed at the west edge in
+the rows facing their pads, that the 14 macros stand in their rows, columns and orientations
 with at least 60 um column gaps and 10 um between back-to-back rows, that no row or cell lies
 within 10 um of a macro, that every column gap between neighbours has a soft blockage, that
 every signal pad is on its side with 29, 22, 16 and 25 pads and the planned supply pads, and
-that signal routing is Metal2 to Metal5 with no signal wire on a top metal. Scan chains are
-not stitched yet: the check prints ``chains: not stitched yet`` and fails on it only with
-``--require-chains`` (``make check-floorplan CHECK_FLOORPLAN_ARGS=--require-chains``).
+that signal routing is Metal2 to Metal5 with no signal wire on a top metal. Its chain item
+counts OpenROAD's DFT records, which the stitching stage does not write (see Scan chains), so
+it prints ``chains: not stitched yet`` and fails on it only with ``--require-chains``. The
+chains themselves are judged by ``make check-chains``.
 
 ``make check-floorplan-bad`` shows that the check fails. ``tests/cases/floorplan/make_bad_cases.tcl``
 writes two copies of the placed database, one with ``ref2`` turned R180 and one with the
 ``adc_data[5]`` and ``host_tx_data[2]`` pads swapped between the west and east sides. The target
 passes only when the check rejects each copy for its own fault.
+
+``make check-chains`` runs ``scripts/check_chains.py`` under ``openroad -python`` on
+``6_2_detail_place.odb``, or on ``CHAIN_ODB`` (``make check-chains
+CHAIN_ODB=build/undercroft/8_global_route.odb``). It walks each chain back from its scan_out
+pad, through repair buffers and delay cells, over Q to SCD and over lockup latches to a scan_in
+pad, and prints each chain's group, length, lockups and roots. It fails on:
+
+- fewer or more than eight chains traced, or a net in a chain that is undriven, multiply
+  driven or driven by anything but a scan flop, a lockup latch, a buffer or a scan_in pad;
+- a chain that does not run from ``scan_in[c]`` to ``scan_out[c]`` or holds another group than
+  c/2, and a chain that mixes groups;
+- a scan flop on no chain or on two, a scan flop outside the four shift groups, or an SCE pin
+  that is not on the test clock controller's scan enable;
+- two neighbouring flops on different clock roots with no lockup latch between them, or a
+  latch not clocked from the launching root or with RESET_B not tied high;
+- lengths more than 5% apart, taken as (longest - shortest) / longest;
+- a synchronizer first stage (``stage1_q``) or a test clock controller register on a chain.
+
+``make check-chains-bad`` has ``tests/cases/chains/make_bad_cases.tcl`` write five broken
+copies of the placed database: a group 0 and a group 1 flop with their SCD nets swapped, a
+lockup latch bypassed, a core-side first stage of the ADC FIFO made a scan flop at the end of
+chain 1, a controller register made a scan flop inside a correlator chain, and the last 60
+flops of chain 2 moved to the end of chain 3. It passes only when each copy is rejected for its
+own fault (groups, lockups, first stage, controller, balance).
+
+Physical checks on the final database
+-------------------------------------
+
+Sign-off does not measure the clock, hold-cell, ADC capture and utilization targets, so four
+scripts of our own measure them on the final database (``FINAL_ODB``, by default
+``build/undercroft/10_final.odb``). ``make checks`` runs them all, each to its verdict even when
+another fails, and keeps each report in ``build/checks/NAME.txt``. Each target also runs alone,
+and ``CHECK_ODB`` points any of them at another database. Every script prints its figures, a
+``PASS`` or ``FAIL`` line per item and a verdict line, and exits non-zero on a miss. An item
+that cannot be measured (a missing database or SPEF, a crash, a time-out, a missing sink) fails.
+
+==========================  =================================  ==================================================
+make target                 script                             items and limits
+==========================  =================================  ==================================================
+``check-clock-tree``        ``scripts/check_clock_tree.py``    core_clk skew over registers and SRAM clock pins
+                                                               within 0.6 ns, latest insertion at most 3.5 ns,
+                                                               register spread within 0.4 ns, SRAM clock pins at
+                                                               most 0.2 ns ahead of the earliest register, all at
+                                                               slow; adc_clk insertion to the 24 capture registers
+                                                               at most 1.0 ns at slow and 0.85 ns at fast
+``check-hold-buffers``      ``scripts/check_hold_buffers.py``  hold cells under 10% of the cell area, hold cells
+                                                               on SRAM inputs at most 6.5%
+``check-adc-capture``       ``scripts/check_adc_capture.py``   each adc_data pad output drives only the D pin of
+                                                               its own capture register, with nothing in between,
+                                                               and that register is clocked from the adc_clk mux,
+                                                               whose A0 input is the adc_clk pad
+``check-floorplan-final``   ``scripts/check_floorplan.py``     every item of ``check-floorplan`` above
+==========================  =================================  ==================================================
+
+Clock tree:
+
+- Each corner is timed in an openroad session of its own with only that corner's Liberty
+  loaded, because with both corners in one session a generated clock's latency mixes them. The
+  constraints are ``constraints/func.sdc`` with the tree built and every clock propagated.
+- Insertion is the mean of early and late arrival at each sink's active edge, counted from the
+  clock port (``::clock_arrival::latencies``, which the SDC loads), as for the port budgets.
+- Parasitics come from sign-off's extraction when its run has left
+  ``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` in ``SIGNOFF_RUN_DIR``
+  (``build/signoff/undercroft``), or from ``SPEF_SLOW`` and ``SPEF_FAST``. Without them a routed database is extracted with the
+  platform's OpenRCX rules at nominal RC, a globally routed one is estimated from its routing
+  guides and an unrouted one from placement. The report names the source, and the check fails
+  when a clock net into the core carries none.
+- The report lists the three earliest and latest registers. Latencies at fast are printed but
+  only the ADC capture registers are judged there.
+
+Hold cells:
+
+- Hold repair names its cells ``hold<N>`` and the clock tree stage names the delay cells ahead
+  of the host_tx data pads ``dly_<port>_<i>``. Both names survive resizing, so the check finds
+  them in the final database alone. Both kinds count against the 10%. A database without any
+  ``hold<N>`` cell fails, since the cells could then no longer be told apart.
+- Cell area is that of the standard cells without fill and decap, as sign-off counts it.
+- A hold cell is on an SRAM input when its output reaches a macro input pin through hold cells
+  alone.
+
+Utilization:
+
+- The outline is sized for the netlist's own cells (with scan flops) and the macros, so the 52%
+  is held against those. Cells that the tools add later are told by the names they give them
+  (``fanout``, ``wire``, ``load_slew``, ``max_cap``, ``max_length``, ``rebuffer``, ``split``,
+  ``clone``, ``hold``, ``clkbuf``, ``clkload``, ``clkdelay``, ``delaybuf``, ``dly``,
+  ``ANTENNA``), printed with their area, and left out of the judged figure. Their growth is judged by the hold-cell
+  budget and by sign-off's timing.
+- The utilization with every cell is printed as well, counted as sign-off counts it (cells,
+  taps and macros over the core, fill and decap left out).
+- As at placement, the chain item counts DFT records only. The chains of the final database are
+  judged by ``make check-chains CHAIN_ODB=...``.
+
+``make checks-bad`` writes broken copies of ``CHECKS_BASE_ODB`` (by default ``CHECK_ODB``)
+with ``tests/cases/checks/make_bad_cases.tcl`` into ``build/checks/bad/``. It passes only when
+each check rejects its copy, runs to its verdict, and fails the named item with a figure:
+
+=======================  ===========================================================  ==========================
+case                     fault                                                        rejected by
+=======================  ===========================================================  ==========================
+``clock_late_leaf``      eight delay cells ahead of one correlator register's clock   ``core_clk skew``
+``adc_clock_buffer``     two delay cells ahead of one capture leaf's eight registers  ``adc_clk insertion slow``
+``adc_buffer``           a buffer between the adc_data[7] pad and its register        ``pad to register``
+``hold_area``            hold-named delay cells on register inputs up to 12%          ``hold area``
+``sram_delay``           hold-named delay cells on SRAM input pins up to 7%           ``SRAM delay cells``
+``core_shrunk``          60 um taken off every side of the core                       ``utilization``
+=======================  ===========================================================  ==========================
+
+The edits in these copies are not routed, so the clock check times them on placement
+estimates (``--parasitics placement``). A database of an earlier run whose tree misses its
+targets can be given as ``CLOCK_BAD_ODB``, and must then be rejected for its skew; without it
+that case is skipped and says so. The cases do not show that the base database passes the
+same item. Where it already fails (core_clk skew today), the copy only shows that the item
+can fail.
+
+Not checked here: the DOUT registers and collars at their macros' pin edges, and the packet
+interface in the north-east slot, for which the specification gives no distance.
+
+Scan simulation
+---------------
+
+``make scan-sim`` runs ``scripts/scan_sim/scan_sim.py`` on the netlist of ``SCAN_SIM_DESIGN``
+(by default ``build/undercroft/10_final.odb``, written out by OpenROAD's ``write_verilog``; a
+``.v`` file is read as it is) and takes ``SCAN_SIM_REFERENCE`` (``build/undercroft/1_synth.v``)
+as the reference for capture. Its run-time files and ``report.txt`` go to ``build/scan_sim/``,
+and it ends with one line, ``SCAN SIM PASS`` or ``SCAN SIM FAIL``, and the exit code to match.
+
+We trace the chains in the netlist itself, from each scan_out pad back to its scan_in pad through
+SCD pins, lockup latches, buffers, delay cells and inverters, and walk every register's clock
+back to its group gate. The run stops with a failure unless there are eight complete chains,
+chain c is clocked by group c/2 alone (so every group has its two chains), and every scan
+register is on a chain.
+
+The gate-level simulation runs in Icarus with the kit's cell, pad and SRAM models (run-time
+copies in ``build/scan_sim/cells/``). The testbench drives only the pins:
+
+- rst_n low for 8 cycles with test_mode at 1 and core_clk running at 100 MHz, then released;
+- scan_en high, and scan_in changed on a falling edge once per four-cycle round, for twice the
+  longest chain plus 8 rounds, so that the first half of the load pattern comes back out;
+- scan_en low for 24 cycles, in which the controller finishes the round and gives its capture
+  pulses;
+- scan_en high again for the longest chain plus 12 rounds, with a second pattern shifted in.
+
+Every rising edge at a group gate's GCLK pin is logged with the scan enable, scan_in and
+scan_out, and a model of each chain replays that log. The checks are:
+
+==========  =====================================================================================
+check       rule
+==========  =====================================================================================
+chains      eight complete chains, two per group, every scan register on one of them
+flush       every shifted-in bit of both patterns comes out of scan_out exactly as many pulses
+            later as its chain has registers, and each chain returns at least its length
+pulses      shift pulses four cycles apart, group g one cycle after group g-1, and exactly two
+            capture pulses at every group gate, in the same two consecutive cycles
+load        before the first capture edge, every chain register holds the bit shifted into it
+capture     after the two capture edges, every register equals the reference: chain registers
+            by the unloaded bit and by the value held, the others by the value held
+macros      no macro enable or BIST enable is high at a macro clock edge, and the macro output
+            registers are unchanged at the end
+==========  =====================================================================================
+
+For the reference, ``1_synth.v`` is simulated at zero delay with loadable register models
+(``scripts/scan_sim/reference_flops.v``) and the kit's other models. Each register is loaded by
+name with its value before the first capture edge, the shifted-in bit for a chain register and
+the gate-level value for the registers off the chains (the test clock controller, the first
+synchronizer stages and the registers on the ungated core_clk). The pins are held as in the
+gate-level run and core_clk is given two rising edges. A reference value that is unknown
+fails, as does a register that only one of the two netlists holds.
+
+Points that need care:
+
+- The kit's models have no delay, and a register behind a deeper branch of the clock tree then
+  sees the new value of one clocked a few delta cycles earlier. The run-time copy gives every
+  register and latch output 0.1 ns. Without it a flush of a netlist after the clock tree fails.
+- OpenROAD names some nets after the instance that drives them, which Verilog does not allow.
+  Such nets get a ``_net`` suffix in the simulated copy.
+- Test mode never enables a macro, so the output registers of the SRAM models are set to a fixed
+  pattern at time zero in both simulations. This is the only value that the testbench puts
+  inside the design. It reads the group gate outputs, the scan enable buffer, the macro enables
+  and the register outputs, and changes none of them.
+
+The simulation does not cover timing: apart from the 0.1 ns it is zero-delay, so hold on the
+chains and the lockup latches are judged by static timing in shift mode. It applies one pair of
+random patterns from a fixed seed (``--seed``), which is no fault coverage. test_mode is set from
+time zero, so entering test mode with core_clk parked is left to the bench's ``shift`` run on the
+RTL. adc_clk and host_rx_clk are held low, adc_data and host_rx are held at fixed values, and rst_n
+stays high during shift and capture. The macros' own test is the BIST simulation.
+
+``make scan-sim-bad`` writes three broken copies of the same netlist with
+``tests/cases/scan_sim/make_bad_netlists.py`` and passes only when each is rejected for its own
+fault:
+
+===================  =============================================================  ===========
+case                 fault                                                          rejected by
+===================  =============================================================  ===========
+``link_cut``         SCD of the middle register of chain 5 tied low                 chains
+``scan_enable_cut``  SCE of the middle register of chain 2 tied low                 flush
+``capture_pulse``    group 2's gate enable masked with the controller's count[0],   pulses
+                     which suppresses the second capture pulse
+===================  =============================================================  ===========

@@ -42,8 +42,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan macros scan_replace pdn global_place detail_place place cts global_route \
-	check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: synth floorplan macros scan_replace pdn global_place scan_stitch detail_place place cts global_route detail_route \
+	check-floorplan check-floorplan-bad check-chains check-chains-bad ci-flow clean-flow
 
 # STAGES
 synth:
@@ -64,16 +64,42 @@ pdn: scan_replace
 global_place: pdn
 	$(call run_stage,6_1_global_place,6_1_global_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_place.tcl $(RESULT_DIR)/5_pdn.odb $(SDC_INPUTS),1800,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
-detail_place: global_place
-	$(call run_stage,6_2_detail_place,6_2_detail_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_place.tcl $(RESULT_DIR)/6_1_global_place.odb $(SDC_INPUTS),1800,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+scan_stitch: global_place
+	$(call run_stage,6_1_scan_stitch,6_1_scan_stitch.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/scan_stitch.tcl $(RESULT_DIR)/6_1_global_place.odb,600,$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
+
+detail_place: scan_stitch
+	$(call run_stage,6_2_detail_place,6_2_detail_place.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_place.tcl $(RESULT_DIR)/6_1_scan_stitch.odb $(SDC_INPUTS),1800,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
 place: detail_place
 
 cts: detail_place
-	$(call run_stage,7_cts,7_cts.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/cts.tcl $(RESULT_DIR)/6_2_detail_place.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+	$(call run_stage,7_cts,7_cts.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/6_2_detail_place.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 global_route: cts
 	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+detail_route: global_route
+	$(call run_stage,9_detail_route,9_detail_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_route.tcl $(RESULT_DIR)/8_global_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+# FINISHING
+# The stream and fill steps run KLayout with the kit's technology, whose PCell library draws
+# the seal ring.
+KLAYOUT_ENV := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+STREAM_ARGS := -rd def_file=$(RESULT_DIR)/10_final.def -rd views_file=$(RESULT_DIR)/10_final_views.txt \
+	-rd gds_file=$(RESULT_DIR)/10_stream.gds -rd top=$(TOP)
+FILL_ARGS := -rd stream_file=$(RESULT_DIR)/10_stream.gds -rd gds_file=$(RESULT_DIR)/10_final.gds -rd top=$(TOP) \
+	-rd cell_report=$(REPORT_DIR)/10_final_cells.txt -rd report=$(REPORT_DIR)/10_final.txt \
+	-rd picture=$(REPORT_DIR)/10_final.png
+
+# FINAL_DEPENDS= on the command line finishes a database copied into RESULT_DIR by hand.
+FINAL_DEPENDS ?= detail_route
+
+.PHONY: final check-gds check-gds-bad
+
+final: $(FINAL_DEPENDS)
+	$(call run_stage,10_final,10_final.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl $(RESULT_DIR)/9_detail_route.odb,900,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+	$(call run_stage,10_stream,10_stream.gds,$(FLOW_DIR)/stream_gds.py $(RESULT_DIR)/10_final.def $(RESULT_DIR)/10_final_views.txt,900,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(FLOW_DIR)/stream_gds.py $(STREAM_ARGS))
+	$(call run_stage,10_fill,10_final.gds,$(FLOW_DIR)/fill_gds.py $(RESULT_DIR)/10_stream.gds $(REPORT_DIR)/10_final_cells.txt,1800,$(KLAYOUT_ENV) klayout -zz -r $(FLOW_DIR)/fill_gds.py $(FILL_ARGS))
 
 # CHECKS
 check-floorplan: place
@@ -94,6 +120,75 @@ check-floorplan-bad: place
 			cat $(BAD_CASE_DIR)/$$name.txt; echo "$$name: rejected, but not for '$$expected'"; exit 1; \
 		fi; \
 		echo "$$name: rejected as expected"; grep "^FAIL" $(BAD_CASE_DIR)/$$name.txt; \
+	done
+
+# The scan simulation reads a database or a netlist; the synthesized netlist is its reference.
+SCAN_SIM_DESIGN ?= $(RESULT_DIR)/10_final.odb
+SCAN_SIM_REFERENCE ?= $(RESULT_DIR)/1_synth.v
+SCAN_SIM_DIR := build/scan_sim
+.PHONY: scan-sim scan-sim-bad
+scan-sim:
+	timeout 1800 python3 scripts/scan_sim/scan_sim.py $(SCAN_SIM_DESIGN) --reference $(SCAN_SIM_REFERENCE) \
+		--out $(SCAN_SIM_DIR)
+
+# Each broken copy of the netlist must be rejected for its own fault.
+SCAN_SIM_BAD_DIR := $(SCAN_SIM_DIR)/bad
+scan-sim-bad:
+	@mkdir -p $(SCAN_SIM_BAD_DIR)
+	timeout 600 python3 tests/cases/scan_sim/make_bad_netlists.py $(SCAN_SIM_DESIGN) $(SCAN_SIM_BAD_DIR)
+	@for case in "link_cut:FAIL chain trace: chain 5" "scan_enable_cut:FAIL flush: chain 2" \
+		"capture_pulse:FAIL pulses: group 2 got 1 capture pulses"; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if timeout 1800 python3 scripts/scan_sim/scan_sim.py $(SCAN_SIM_BAD_DIR)/$$name.v \
+			--reference $(SCAN_SIM_REFERENCE) --out $(SCAN_SIM_BAD_DIR)/$$name > $(SCAN_SIM_BAD_DIR)/$$name.log 2>&1; then \
+			echo "$$name: accepted, but must be rejected"; exit 1; \
+		fi; \
+		if ! grep -q "^$$expected" $(SCAN_SIM_BAD_DIR)/$$name/report.txt; then \
+			tail -n 5 $(SCAN_SIM_BAD_DIR)/$$name.log; echo "$$name: rejected, but not for '$$expected'"; exit 1; \
+		fi; \
+		echo "$$name: rejected as expected"; grep -m 3 "^FAIL" $(SCAN_SIM_BAD_DIR)/$$name/report.txt; \
+	done
+
+# Any later database can be traced as well: make check-chains CHAIN_ODB=$(RESULT_DIR)/8_global_route.odb
+CHAIN_ODB ?= $(RESULT_DIR)/6_2_detail_place.odb
+CHECK_CHAINS := timeout 300 openroad -python -no_init -no_splash scripts/check_chains.py
+check-chains: place
+	$(CHECK_CHAINS) $(CHAIN_ODB)
+
+check-chains-bad: place
+	@mkdir -p $(BAD_CASE_DIR)
+	BAD_CASE_DIR=$(BAD_CASE_DIR) PLACED_ODB=$(RESULT_DIR)/6_2_detail_place.odb \
+		timeout 600 $(OPENROAD) tests/cases/chains/make_bad_cases.tcl > $(LOG_DIR)/bad_chains.log 2>&1
+	@for case in "swapped_groups:FAIL groups" "no_lockup:FAIL lockups" "first_stage_end:FAIL first stage" \
+			"controller:FAIL controller" "unbalanced:FAIL balance"; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if $(CHECK_CHAINS) $(BAD_CASE_DIR)/$$name.odb > $(BAD_CASE_DIR)/$$name.txt; then \
+			echo "$$name: accepted, but must be rejected"; exit 1; \
+		fi; \
+		if ! grep -q "^$$expected" $(BAD_CASE_DIR)/$$name.txt; then \
+			cat $(BAD_CASE_DIR)/$$name.txt; echo "$$name: rejected, but not for '$$expected'"; exit 1; \
+		fi; \
+		echo "$$name: rejected as expected"; grep "^$$expected" $(BAD_CASE_DIR)/$$name.txt; \
+	done
+
+check-gds: final
+	python3 scripts/check_gds.py $(RESULT_DIR)/10_final.gds $(RESULT_DIR)/10_final.def --top $(TOP)
+
+# Each broken copy of the final GDS must be rejected for its own fault.
+check-gds-bad: final
+	@mkdir -p $(BAD_CASE_DIR)
+	timeout 600 python3 tests/cases/gds/make_bad_cases.py $(RESULT_DIR)/10_final.gds $(BAD_CASE_DIR) \
+		> $(LOG_DIR)/gds_bad_cases.log 2>&1
+	@for case in "gds_no_sram:FAIL cells" "gds_no_vias:FAIL vias" "gds_no_sealring:FAIL seal ring"; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if python3 scripts/check_gds.py $(BAD_CASE_DIR)/$$name.gds $(RESULT_DIR)/10_final.def --top $(TOP) \
+				> $(BAD_CASE_DIR)/$$name.txt; then \
+			echo "$$name: accepted, but must be rejected"; exit 1; \
+		fi; \
+		if ! grep -q "^$$expected" $(BAD_CASE_DIR)/$$name.txt; then \
+			cat $(BAD_CASE_DIR)/$$name.txt; echo "$$name: rejected, but not for '$$expected'"; exit 1; \
+		fi; \
+		echo "$$name: rejected as expected"; grep -m 3 "^FAIL" $(BAD_CASE_DIR)/$$name.txt; \
 	done
 
 ci-flow: global_place

@@ -1809,7 +1809,11 @@ module undercroft_tb;
     localparam int LATE_PHASES     = 3 - SEQUENCER_GROUP;
 
     // Shifts a toggling pattern for rounds of four cycles, then checks the sequencer group's pulses on status[3].
-    task automatic shift_and_capture(int rounds);
+    // Every chain holds the toggling pattern once 700 rounds have passed, so the power window of
+    // the shift workload starts there and ends with the last round.
+    localparam int SHIFT_WINDOW_FIRST_ROUND = 700;
+
+    task automatic shift_and_capture(int rounds, bit record_window = 1'b0);
         real rise_edge;
         real fall_edge;
         int  fall_index;
@@ -1826,6 +1830,10 @@ module undercroft_tb;
         scan_en = 1'b1;
         for (int round = 0; round < rounds + 4; round++) begin
             @(negedge core_clk);
+            if (record_window && round == SHIFT_WINDOW_FIRST_ROUND)
+                figure("shift_window_start_ns", $sformatf("%0.1f", $realtime));
+            if (record_window && round == rounds)
+                figure("shift_window_end_ns", $sformatf("%0.1f", $realtime));
             scan_in = scan_in ^ 8'hFF;
             repeat (3)
                 @(negedge core_clk);
@@ -1886,7 +1894,7 @@ module undercroft_tb;
         if (phase_toggle_time.size() != 0)
             fail($sformatf("group %0d pulsed in test mode before scan_en rose", SEQUENCER_GROUP));
 
-        shift_and_capture(2500);
+        shift_and_capture(2500, 1'b1);
         shift_and_capture(2000);
         shift_and_capture(2000);
 
