@@ -22,6 +22,10 @@ make target                script                       result
 ``place``                  ``flow/detail_place.tcl``    ``6_2_detail_place.odb``
 ``cts``                    ``flow/cts.tcl``             ``7_cts.odb``
 ``global_route``           ``flow/global_route.tcl``    ``8_global_route.odb``
+``detail_route``           ``flow/detail_route.tcl``    ``9_detail_route.odb``
+``eco``                    ``flow/eco.tcl``             ``9_1_eco.odb``
+``final``                  ``flow/final.tcl`` and two   ``10_final.odb``, ``10_final.gds``
+                           KLayout scripts
 =========================  ===========================  =====================================
 
 A stage runs again only when the content of one of its inputs changes: its script, the shared
@@ -270,72 +274,144 @@ Clock tree
 ``flow/cts.tcl`` reads ``6_2_detail_place.odb`` with both corners and the flow SDC.
 
 - ``clock_tree_synthesis -sink_clustering_enable -repair_clock_nets``, clusters of at most 8
-  sinks within 100 um, buffers every 200 um, ``-apply_ndr none``. Liberty's fanout limit of 8
-  binds clock nets too, and the tree's non-default rules stop ``repair_timing`` (ODB-0445).
+  sinks within 100 um, buffers at most 1,000 um apart, ``-apply_ndr none``. Liberty's fanout
+  limit of 8 binds clock nets too, and the tree's non-default rules stop ``repair_timing``
+  (ODB-0445). At 200 um the group trees were 13 levels deep (``runs/clock_balance.rst``).
 - Clock nets are routed on Metal3 to Metal5 (``set_routing_layers -clock``) and their wires are
   estimated on those layers (``set_wire_rc -clock -layers``), here and at global route.
-- The tree builder builds one tree for each clock net behind a gate or mux: the four group gate
-  outputs, the correlator's four gates, the adc and rx mux outputs and the ungated core_clk net.
-  It skips a net that already holds a buffer, so our own branches are cut from the built tree
-  by odb edits, and a tree buffer left without loads is removed:
+- The tree builder builds one tree for each clock net behind a gate or mux. It skips a net that
+  already holds a buffer, so our own branches are cut from the built tree by odb edits, and a
+  tree buffer left without loads is removed:
 
-  - ADC capture: the adc_clk mux drives only ``clkbuf_adc_capture`` (``sg13g2_buf_16``), which
-    drives three ``sg13g2_buf_16`` leaves of eight capture registers each, in order along the
-    west edge, and the root of the tree of the other adc_clk registers. The FIFO and front-end
-    registers are thus on a later branch.
+  - ADC capture: the adc_clk mux drives two ``sg13g2_buf_16`` beside it. ``clkbuf_adc_capture``
+    drives three leaves of eight capture registers each, in order along the west edge, and
+    ``clkbuf_adc_rest`` the tree of the other adc_clk registers.
   - Forwarded clock: the transmit clock gate and the nine registers behind the host_tx data
-    pads hang on two sibling ``sg13g2_buf_8`` leaves under ``clkbuf_host_tx``, fed from the
-    tree net above the gate's original leaf.
-  - Correlator gates (``u_lane_gate``, ``u_head_gate``, ``u_bank_gate``, ``u_peak_gate``) take
-    their clock from the group gate's own net rather than from a leaf of the group's tree.
+    pads hang on two sibling ``sg13g2_buf_8`` leaves under ``clkbuf_host_tx``.
+  - Correlator gates take their clock from the group gate's own net rather than from a leaf.
 
-- Forwarded outputs: each of the nine registers behind the host_tx data pads drives its pad
-  through four ``sg13g2_dlygate4sd3_1`` in series, for the 0.0 ns hold budget against
-  host_tx_clk (the output pads fall faster than they rise). The count is set by hand from
-  one-corner timing, since repair cannot judge these outputs (below).
+- Every clock gate output with more than one load gets an ``sg13g2_buf_16`` beside the gate
+  (``clkbuf_gate``), since ``sg13g2_lgcp_1`` is the only size.
+- Branch balance (``flow/clock_balance.tcl``): from the core_clk pad, a branch whose sinks all
+  lie more than 0.45 ns before the latest sink gets a chain of ``sg13g2_buf_8``
+  (``clkdelay``) at its root, as high as the latest sink below allows, until no branch moves.
+- Forwarded outputs: four ``sg13g2_dlygate4sd3_1`` ahead of each host_tx data pad, for the
+  0.0 ns hold budget against host_tx_clk, set by hand from one-corner timing.
 - Then ``::clock_tree_built`` is set, the SDC is read again (port budgets against the tree) and
   every clock is propagated.
 - Repair: ``repair_design``, ``repair_timing -setup`` (margin 0.05 ns), ``repair_timing -hold``
-  (margin 0.03 ns, at most 20% buffers), all at most 70% utilization, at both corners at once.
-  The forwarded outputs (``host_tx_data[*]``, ``host_tx_valid``) are set false in the session
-  before repair: with both corners loaded, the generated clock's latency mixes them. They are
-  timed one corner at a time instead.
-- Detailed placement, mirroring, ``check_placement``.
-- ``reports/7_cts.txt``: ``report_cts``, slack before repair, utilization, hold cells and area,
-  WNS and TNS for setup and hold per corner, insertion and skew per clock and corner (registers
-  and macro clock pins apart, the ADC capture registers alone), ``report_clock_skew``,
-  electrical violations and the worst path of each group. Insertion is the mean of early and
-  late arrival at each sink's active edge, counted from the clock port, as the SDC's port
-  budgets count it.
+  (margin 0.03 ns), at most 70% utilization, at both corners at once, with the forwarded
+  outputs set false (with both corners loaded their generated clock mixes the corners).
+- ``reports/7_cts.txt``: tree figures, slack per corner, insertion and skew per clock and corner
+  (registers and macro clock pins apart, the ADC capture registers alone), hold cells, balance
+  buffers, electrical violations and the worst paths.
 
 Global route
 ------------
 
 ``flow/global_route.tcl`` reads ``7_cts.odb`` with the tree built.
 
-- The Metal1 to Metal5 tracks from the floorplan stage (0.48 x 0.42 um) are checked; the stage
-  fails if they are off the cells' grid.
-- Layer adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5. Crowding
-  Metal2 slows detailed routing most.
-- ``global_route -congestion_iterations 50 -verbose``; its log, with the per-layer usage and
-  overflow table, goes to ``reports/8_global_route_log.txt``, and the congestion report, written
-  only when overflow is left, to ``reports/8_congestion.rpt``.
-- ``estimate_parasitics -global_routing`` and ``reports/8_global_route.txt``: utilization,
-  setup and hold per corner, electrical violations, worst path of each group. No repair runs at
-  this stage yet.
+- The Metal1 to Metal5 tracks from the floorplan stage (0.48 x 0.42 um) are checked.
+- Macro antennas: an ``sg13g2_antennanp`` 20 um outside the macro edge at every SRAM input pin,
+  and one beside every cell input that an SRAM output drives, since the SRAM abstracts carry no
+  antenna areas (4,894 diodes).
+- Layer adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, and
+  ``global_route -congestion_iterations 50``.
+- On the global-route estimate: branch balance again (routed clock wires detour round the
+  macros), ``repair_timing -setup`` (0.05 ns) and ``-hold`` (0.05 ns), detailed placement, and
+  global routing again. Repair inside incremental routing legalized after every move and had
+  not finished ``repair_design`` in 20 minutes, so it is not used here.
+- ``repair_antennas`` with the same diode, then ``check_antennas``.
+- ``reports/8_global_route.txt``: slack before and after repair, cells added, utilization,
+  electrical violations, worst paths; ``reports/8_global_route_log.txt`` the per-layer usage.
 
-Engineering notes from run C1 (``runs/cts_groute.rst``):
+Detailed route and ECO
+----------------------
 
-- The tree builder skips any clock net that already holds a buffer (CTS-0105), and with it
-  everything below that net. Branches of our own are therefore cut in after the tree, never
-  before.
-- With both corners in one session, host_tx_clk's latency mixes them, so the flow cannot judge
-  the forwarded outputs. We time them in a session with one corner loaded.
-- The ADC capture branch is within 11 ps of its 1.0 ns limit at slow; the pad and the
-  ``sg13g2_mux2_2`` take half of it. Any added load on the mux output costs directly.
-- core_clk is far from its 0.6 ns skew target: the 47 ungated ``u_clkrst`` registers are about
-  1.5 ns ahead of the gated trees, each gated tree spreads by 1.0 to 1.6 ns, and the correlator's
-  second-level gates come last. Hold at global route (-0.89 ns) follows from it.
+``flow/detail_route.tcl`` places plain filler (no decap), routes on eight threads and makes up
+to two rounds of antenna repair, each followed by routing again. It extracts parasitics with the
+platform's rules and reports slack at both corners (``reports/9_detail_route.txt``).
+
+``flow/eco.tcl`` mends the last misses on the routed database, with extracted parasitics:
+fillers off, ``repair_design`` (slew and capacitance), ``repair_timing`` for setup (0.02 ns) and
+hold (0.03 ns). Unchanged cells are locked through legalization, so only new and resized cells
+move, and only nets with a changed pin lose their wires before incremental routing. Filler goes
+back and the result is ``9_1_eco.odb`` (``reports/9_1_eco.txt``).
+
+Finishing
+---------
+
+``make final`` takes ``9_detail_route.odb`` to the final database, netlist and GDS in three
+steps, each with its own result, log and hash:
+
+==============  =============================  ==================================================
+step            script                         results
+==============  =============================  ==================================================
+``10_final``    ``flow/final.tcl``             ``10_final.odb``, ``10_final.def``, ``10_final.v``,
+                                               ``reports/10_final_cells.txt``
+``10_stream``   ``flow/stream_gds.py``         ``10_stream.gds``, merged with seal ring, no fill
+``10_fill``     ``flow/fill_gds.py``           ``10_final.gds``, ``reports/10_final.txt``,
+                                               ``reports/10_final.png``
+==============  =============================  ==================================================
+
+- ``flow/final.tcl`` runs ``global_connect`` and ``check_placement``, fails on any unplaced
+  instance and counts instances and area by class. The netlist leaves out the masters of LEF
+  class CORE SPACER, PAD SPACER and COVER (core fillers, pad fillers, corners, bond pads), whose
+  models have no ports or do not exist. It serves our own gate-level simulations, since sign-off
+  writes its netlist from the database.
+- ``flow/stream_gds.py`` runs in ``klayout -n sg13g2``. It reads the DEF with the flow's LEFs
+  and the kit's layer map given by full path: left to the technology file, KLayout looks for
+  them beside the DEF and, when they are not there, drops every via with only a warning. Each
+  LEF master is then replaced by its layout: standard cells, I/O cells and SRAMs from the kit's
+  ``libs.ref``, the bond pad from the platform, since the kit's bond pad PCell is centred and
+  drawn differently from ``bondpad_70x70.lef``. The step fails on a cell without layout (the
+  SRAMs' empty ``BITKIT`` cells excepted) and on a DEF without vias. The DEF's placement
+  blockages have no GDS layer and are dropped with a warning.
+- The seal ring is the kit's ``sealring`` PCell, made static as cell ``sealring`` and placed in
+  the top cell on the die outline. Its ``w`` parameter is the height and ``l`` the width; the
+  kit's ``sealring.py`` passes them the other way round, which turns the ring on a die that is
+  not square. The ring's metal lies 32.2 to 36.4 um inside the die edge, and the bond
+  pads start at 70 um.
+- ``flow/fill_gds.py`` places fill cells in the top cell, each pattern stepped from the die
+  origin and kept 5 um inside the seal ring:
+
+  =============  ==================================  ===========  ==========  ==================
+  layer          shape (um)                          step (um)    space (um)  not over
+  =============  ==================================  ===========  ==========  ==================
+  Activ          4.2 x 4.0, crossed by a 4.7 x 1.4   5.6 x 5.0    1.2         any cell
+                 GatPoly bar
+  Metal1         5.0 x 2.0, centred in a row         6.2 x 3.78   0.6         macros, pads
+  Metal2         5.0 x 2.0                           6.0 x 2.8    1.0         macros, pads
+  Metal3         2.0 x 5.0                           3.2 x 6.2    1.0         macros, pads
+  Metal4         5.0 x 2.0                           6.2 x 3.2    1.0         macros, pads
+  Metal5         2.0 x 5.0                           3.2 x 6.2    1.0         pads
+  TopMetal1, 2   8.0 x 8.0                           11.0 x 11.0  3.5         pads
+  =============  ==================================  ===========  ==========  ==================
+
+  Space is counted from every shape of the layer (drawn, pin and no-fill) in the standard
+  cells and the top cell. Activ and GatPoly fill keep 1.2 um from every cell's layout, so no
+  device layer is drawn over a cell; inside the rows the filler cells carry Activ and GatPoly
+  of their own. Metal1 fill sits between the rails of a row, so it
+  also lands on runs of filler cells. Inside the SRAMs and pad cells nothing is filled on the
+  layers they use.
+- The step measures the global density of each layer in deep mode, as the kit's deck counts it
+  (drawn and fill, less slits, over the die), and fails when a layer is outside its rule. The
+  800 um window rules and the fill shapes' own rules are left to the kit's deck.
+- ``reports/10_final.txt`` holds the cell counts, the GDS size, the seal ring and the fill and
+  density per layer. ``reports/10_final.png`` is the GDS drawn by KLayout's ``LayoutView``
+  with fill and labels hidden.
+
+``make final FINAL_DEPENDS= RESULT_DIR=DIR`` finishes a ``9_detail_route.odb`` copied into
+``DIR`` without running the stages before it.
+
+``make check-gds`` runs ``scripts/check_gds.py`` on ``10_final.gds`` and ``10_final.def``. It
+fails unless the GDS has one top cell of the design's name; every DEF master has a cell with
+layout, placed as often as the DEF places it; every via of the DEF's routing has a cell with
+layout and is placed as often; one closed EdgeSeal ring lies within 50 um of the die edge with
+every instance inside it; and every filled layer has fill. ``make check-gds-bad`` has
+``tests/cases/gds/make_bad_cases.py`` write three broken copies of the final GDS (SRAM cells
+emptied, via cells deleted, seal ring deleted) and passes only when each is rejected for its
+own fault (cells, vias, seal ring).
 
 Checks
 ------

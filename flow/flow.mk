@@ -42,7 +42,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan macros scan_replace pdn global_place scan_stitch detail_place place cts global_route detail_route \
+.PHONY: synth floorplan macros scan_replace pdn global_place scan_stitch detail_place place cts global_route detail_route eco \
 	check-floorplan check-floorplan-bad check-chains check-chains-bad ci-flow clean-flow
 
 # STAGES
@@ -81,6 +81,10 @@ global_route: cts
 detail_route: global_route
 	$(call run_stage,9_detail_route,9_detail_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_route.tcl $(RESULT_DIR)/8_global_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
+# The last timing misses are mended on the routed database, with extracted parasitics.
+eco: detail_route
+	$(call run_stage,9_1_eco,9_1_eco.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl $(RESULT_DIR)/9_detail_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 # FINISHING
 # The stream and fill steps run KLayout with the kit's technology, whose PCell library draws
 # the seal ring.
@@ -92,12 +96,12 @@ FILL_ARGS := -rd stream_file=$(RESULT_DIR)/10_stream.gds -rd gds_file=$(RESULT_D
 	-rd picture=$(REPORT_DIR)/10_final.png
 
 # FINAL_DEPENDS= on the command line finishes a database copied into RESULT_DIR by hand.
-FINAL_DEPENDS ?= detail_route
+FINAL_DEPENDS ?= eco
 
 .PHONY: final check-gds check-gds-bad
 
 final: $(FINAL_DEPENDS)
-	$(call run_stage,10_final,10_final.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl $(RESULT_DIR)/9_detail_route.odb,900,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+	$(call run_stage,10_final,10_final.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl $(RESULT_DIR)/9_1_eco.odb,900,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	$(call run_stage,10_stream,10_stream.gds,$(FLOW_DIR)/stream_gds.py $(RESULT_DIR)/10_final.def $(RESULT_DIR)/10_final_views.txt,900,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(FLOW_DIR)/stream_gds.py $(STREAM_ARGS))
 	$(call run_stage,10_fill,10_final.gds,$(FLOW_DIR)/fill_gds.py $(RESULT_DIR)/10_stream.gds $(REPORT_DIR)/10_final_cells.txt,1800,$(KLAYOUT_ENV) klayout -zz -r $(FLOW_DIR)/fill_gds.py $(FILL_ARGS))
 

@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 
 # FILES
+# A scratch run's folder can be given with -D results=FOLDER.
+[vars]
+results = "build/undercroft"
+
 [files]
-synth = "build/undercroft/1_synth.v"
-odb = "build/undercroft/10_final.odb"
-gds = "build/undercroft/10_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/10_final.odb"
+gds = "$results/10_final.gds"
 
 # MACROS
 [[macro]]

@@ -1,0 +1,102 @@
+source flow/open.tcl
+read_stage 9_detail_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set clock_layers {Metal3 Metal4 Metal5}
+set_routing_layers -signal [join $signal_layers -] -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+set_wire_rc -clock -layers $clock_layers
+
+# PARASITICS
+proc extract_routed {name} {
+    global result_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $result_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $result_dir/$name.spef
+    }
+}
+extract_routed 9_1_eco_before
+
+set tx_outputs [get_ports {host_tx_valid host_tx_data[*]}]
+set_false_path -to $tx_outputs
+set report $report_dir/9_1_eco.txt
+file delete -force $report
+proc slack_summary {label} {
+    global report
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            tee -file $report -append [list puts [format "%s %s %s: worst slack %.3f ns, tns %.3f ns" $label $corner $side $wns $tns]]
+        }
+    }
+}
+slack_summary "routed"
+
+# REPAIR
+# Repair reads the extracted parasitics of the routed wires. Only new and resized cells move in
+# legalization. Keeping the old wires of the touched nets gave non-orthogonal segments that stop
+# the router (DRT-1010), so every signal net is routed again from a fresh global route.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -max_utilization 70
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -max_utilization 70
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+set eco_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    } else {
+        incr eco_cells
+    }
+}
+tee -file $report -append [list puts "eco cells: $eco_cells"]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50
+
+# ROUTING
+set_thread_count 8
+detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1
+set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
+if {$violations > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+tee -file $report -append {check_antennas}
+
+write_stage 9_1_eco
+
+# REPORTS
+extract_routed 9_1_eco
+slack_summary "after eco"
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3}
+tee -file $report -append {report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3}
