@@ -333,15 +333,18 @@ to two rounds of antenna repair, each followed by routing again. It extracts par
 platform's rules and reports slack at both corners (``reports/9_detail_route.txt``).
 
 ``flow/eco.tcl`` mends the last misses on the routed database, with extracted parasitics:
-fillers off, ``repair_design`` (slew and capacitance), ``repair_timing`` for setup (0.02 ns) and
-hold (0.03 ns). Unchanged cells are locked through legalization, so only new and resized cells
-move, and only nets with a changed pin lose their wires before incremental routing. Filler goes
-back and the result is ``9_1_eco.odb`` (``reports/9_1_eco.txt``).
+fillers off, ``repair_timing`` for setup (0.02 ns) and hold (0.05 ns). Unchanged cells are
+locked through legalization, so only new and resized cells move. Keeping the old wires of the
+touched nets left non-orthogonal segments that stop the router (DRT-1010), so every signal net
+is routed again from a fresh global route, with one antenna round. ``repair_design`` is left
+out, because on run C2 it put ``sg13g2_buf_1`` repeaters on long SRAM BIST nets that took 1.7 ns
+each once routed again. Filler goes back and the result is ``9_1_eco.odb``
+(``reports/9_1_eco.txt``).
 
 Finishing
 ---------
 
-``make final`` takes ``9_detail_route.odb`` to the final database, netlist and GDS in three
+``make final`` takes the ECO result ``9_1_eco.odb`` to the final database, netlist and GDS in three
 steps, each with its own result, log and hash:
 
 ==============  =============================  ==================================================
@@ -391,8 +394,8 @@ step            script                         results
   Space is counted from every shape of the layer (drawn, pin and no-fill) in the standard
   cells and the top cell. Activ and GatPoly fill keep 1.2 um from every cell's layout, so no
   device layer is drawn over a cell; inside the rows the filler cells carry Activ and GatPoly
-  of their own. Metal1 fill sits between the rails of a row, so it
-  also lands on runs of filler cells. Inside the SRAMs and pad cells nothing is filled on the
+  of their own. Metal1 fill sits between the rails of a row, so it also lands on runs of
+  filler cells. Inside the SRAMs and pad cells nothing is filled on the
   layers they use.
 - The step measures the global density of each layer in deep mode, as the kit's deck counts it
   (drawn and fill, less slits, over the die), and fails when a layer is outside its rule. The
@@ -401,8 +404,8 @@ step            script                         results
   density per layer. ``reports/10_final.png`` is the GDS drawn by KLayout's ``LayoutView``
   with fill and labels hidden.
 
-``make final FINAL_DEPENDS= RESULT_DIR=DIR`` finishes a ``9_detail_route.odb`` copied into
-``DIR`` without running the stages before it.
+``make final FINAL_DEPENDS= RESULT_DIR=DIR`` finishes a ``9_1_eco.odb`` copied into ``DIR``
+without running the stages before it.
 
 ``make check-gds`` runs ``scripts/check_gds.py`` on ``10_final.gds`` and ``10_final.def``. It
 fails unless the GDS has one top cell of the design's name; every DEF master has a cell with

@@ -47,9 +47,10 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -max_utilization 70
+# repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
+# which took 1.7 ns each once routed again and left setup at -1.42 ns.
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {

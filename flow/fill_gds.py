@@ -11,7 +11,9 @@ import pya
 start = time.time()
 
 MACRO = re.compile(r"RM_IHPSG13_")
-PAD = re.compile(r"sg13g2_(IOPad|Filler\d|Corner)|bondpad_")
+# Pad fillers and corners are left out: they carry no Metal2, and metal fill may go between
+# their buses as anywhere else.
+PAD = re.compile(r"sg13g2_IOPad|bondpad_")
 SEALRING_CELL = "sealring"
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
@@ -22,6 +24,7 @@ NOFILL_DATATYPE = 23
 # Activ squares are crossed by a GatPoly bar, as in the kit's own fill, and stay 1.2 um off every
 # cell, so no device layer is drawn over a cell. Metal1 fill is centred between the rails of a
 # row (rows start on whole rows of 3.78 um from the die origin), so it also lands in filler cells.
+# Metal2 fill runs upright like the Metal2 routing, which leaves upright gaps.
 FILLS = [
     {"name": "activ", "shapes": {(1, 22): [(0.7, 0.5, 4.9, 4.5)], (5, 22): [(0.45, 1.8, 5.15, 3.2)]},
      "box": (0.0, 0.0, 5.6, 5.0), "step": (5.6, 5.0), "offset": (0.0, 0.0),
@@ -29,9 +32,14 @@ FILLS = [
     {"name": "metal1", "shapes": {(8, 22): [(0.0, 0.0, 5.0, 2.0)]},
      "box": (0.0, 0.0, 5.0, 2.0), "step": (6.2, 3.78), "offset": (0.0, 0.89),
      "keep_off": [(8, 0), (8, 2), (8, 23)], "space": 0.6, "blocked": "macros and pads"},
-    {"name": "metal2", "shapes": {(10, 22): [(0.0, 0.0, 5.0, 2.0)]},
-     "box": (0.0, 0.0, 5.0, 2.0), "step": (6.0, 2.8), "offset": (0.0, 0.0),
+    {"name": "metal2", "shapes": {(10, 22): [(0.0, 0.0, 2.0, 5.0)]},
+     "box": (0.0, 0.0, 2.0, 5.0), "step": (2.8, 6.0), "offset": (0.0, 0.0),
      "keep_off": [(10, 0), (10, 2), (10, 23)], "space": 1.0, "blocked": "macros and pads"},
+    # Routed Metal2 leaves gaps too narrow for the bars, so 1 um squares, 0.5 um off every shape
+    # (the kit's own fill keeps 0.42 um), follow in a second pass.
+    {"name": "metal2_small", "shapes": {(10, 22): [(0.0, 0.0, 1.0, 1.0)]},
+     "box": (0.0, 0.0, 1.0, 1.0), "step": (1.6, 1.6), "offset": (0.0, 0.0),
+     "keep_off": [(10, 0), (10, 2), (10, 22), (10, 23)], "space": 0.5, "blocked": "macros and pads"},
     {"name": "metal3", "shapes": {(30, 22): [(0.0, 0.0, 2.0, 5.0)]},
      "box": (0.0, 0.0, 2.0, 5.0), "step": (3.2, 6.2), "offset": (0.0, 0.0),
      "keep_off": [(30, 0), (30, 2), (30, 23)], "space": 1.0, "blocked": "macros and pads"},

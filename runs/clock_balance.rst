@@ -152,3 +152,29 @@ Not checked in C2: the ADC capture insertion after global routing, which the
 clock check read at 1.014 ns on an earlier global route database against the
 1.0 ns limit. The capture root now drives only its three leaves, and the other
 adc_clk registers hang on a second buffer beside the mux.
+
+ECO trials on C2
+----------------
+
+Detailed routing of C2 took 39 minutes on eight threads and ended with no
+router markers. Antenna checks found 35 nets after the first pass and 6 after
+one round of repair. With extracted parasitics setup improved to +0.482 ns,
+and hold was -0.094 ns at slow and -0.136 ns at fast.
+
+- The first ECO kept the routed wires and destroyed only those of the nets
+  that touch a new or resized cell. The router then stopped on wires it could
+  not read:
+
+  ::
+
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2746.08, 1077.43) end=(2746.56, 1059.66), layer Metal3 on net u_core.sweep_address\[56\]
+
+- The second ECO routed every signal net again and began with
+  ``repair_design``, which added 473 buffers for slew and capacitance. Once
+  routed again, one of them (an ``sg13g2_buf_1`` repeater on a BIST address
+  net of ``u_swa0``) took 1.74 ns and setup fell to -1.424 ns, while hold
+  reached -0.026 ns at fast. Antenna nets rose to 117, because that trial had
+  no antenna round after routing.
+
+The ECO stage now leaves out ``repair_design``, repairs setup and hold only,
+routes every signal net again and makes one antenna round.

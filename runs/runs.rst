@@ -8,7 +8,12 @@ parasitics and ideal clocks. Overflow, DRC and hold after the clock tree are
 not available before routing. From C1 on, the clock-tree rows come from
 ``reports/7_cts.txt`` (propagated clocks, placement parasitics) and the
 global-route rows from ``reports/8_global_route.txt`` (global-routing
-parasitics), with the host_tx outputs left out (see cts_groute.rst).
+parasitics), with the host_tx outputs left out (see cts_groute.rst). From C2
+on, the detailed-route and ECO rows use parasitics extracted with the
+platform's rules (``reports/9_detail_route.txt``, ``reports/9_1_eco.txt``),
+DRC counts the router's own markers at the end of detailed routing, and the
+area column gives ``report_design_area`` less the 3,581,950 µm² of macros
+(standard cells, fillers excluded).
 
 .. list-table::
    :header-rows: 1
@@ -73,5 +78,55 @@ parasitics), with the host_tx outputs left out (see cts_groute.rst).
      - not run
      - 576,213
      - cts_groute.rst
+   * - S1
+     - b04a0f5 (stitch stage, scratch folder)
+     - detailed placement
+     - -0.975
+     - -14.61
+     - -0.510 (ideal clocks)
+     - not routed
+     - not run
+     - 667,590
+     - flow.rst (Scan chains)
+   * - C2
+     - caa5d25 (scratch folder, no chains)
+     - clock tree
+     - 0.067
+     - 0.000
+     - 0.030 (slow), 0.028 (fast)
+     - not routed
+     - not run
+     - 767,597
+     - clock_balance.rst
+   * - C2
+     - caa5d25 (scratch folder, no chains)
+     - global route, after repair
+     - -0.292
+     - -1.183
+     - 0.063 (slow), -0.083 (fast)
+     - 0
+     - not run
+     - 802,946
+     - clock_balance.rst
+   * - C2
+     - caa5d25 (scratch folder, no chains)
+     - detailed route
+     - 0.482
+     - 0.000
+     - -0.094 (slow), -0.136 (fast)
+     - 0
+     - 0 router markers, 6 antenna nets left
+     - 803,502
+     - clock_balance.rst
+   * - C2
+     - caa5d25 with repair_design in the ECO
+     - ECO, routed again
+     - -1.424
+     - -10.974
+     - -0.144 (slow), -0.026 (fast)
+     - 0
+     - 117 antenna nets
+     - not read
+     - clock_balance.rst (ECO)
 
 Synthesis counts for the correlator width are in lanes.rst.
