@@ -478,7 +478,7 @@ latency requirement. Cells are counted at the first synthesis at both, and
 Floorplan and budgets
 ---------------------
 
-The die is 3,535 x 3,639 µm and the core 2,774.4 x 2,876.6 µm (run P3). The
+The die is 3,535 x 3,654 µm and the core 2,774.4 x 2,891.7 µm (frozen, see RTL freeze below). The
 core width is set by a 300 µm west strip, three macro columns of 784.48 µm
 and two 60 µm gaps. The height then gives 52% utilization for the cells and
 macros that synthesis reports. The arithmetic is in the flow notes
@@ -515,6 +515,37 @@ macros that synthesis reports. The arithmetic is in the flow notes
 Back-to-back rows abut with a 10 µm halo, and the gaps between columns carry
 soft placement blockages. The packet interface belongs in the empty slot in
 the north-east corner, beside the host pads.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README. Synthesis of
+the frozen RTL gives the figures below (``reports/synth_area.txt`` and
+``reports/2_floorplan.txt`` of the floorplan stage), and the outline that
+follows from them is fixed from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells
+     - 33,003 cells, 512,601 µm²
+   * - scan replacement allowance
+     - 76,002 µm² over 5,236 flops
+   * - macros
+     - 14, 3,581,950 µm²
+   * - pads
+     - 92, 1,324,800 µm²
+   * - core
+     - 2,774.4 x 2,891.7 µm at (380.16, 381.78)
+   * - die
+     - 3,535 x 3,654 µm
+   * - utilization
+     - 51.98% of the core (cells, scan allowance and macros)
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the outline changes only with the specification.
 
 Timing budgets at the slow corner, with 0.3 ns of setup uncertainty and 5%
 derates:

@@ -51,17 +51,20 @@ foreach inst [$block getInsts] {
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
+set status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        dict set status $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
 set eco_cells 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+        $inst setPlacementStatus [dict get $status $name]
     } else {
         incr eco_cells
     }

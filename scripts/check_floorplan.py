@@ -146,11 +146,10 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire != "NULL"} {
-        set iterator [odb::dbWireShapeItr]
-        set shape [odb::dbShape]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            set layer [$shape getTechLayer]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
             if {$layer != "NULL"} { dict set layers $kind [$layer getName] 1 }
         }
     }
