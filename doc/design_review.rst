@@ -42,7 +42,7 @@ the top-level testbench (``+test=NAME``).
      - Plain clock muxes switched by scan_en give partial or extra pulses while the enable spreads.
      - high
      - Test clock controller with clock gates, one pulse in four per group in shift, exactly two capture pulses, test_mode alone selects the adc and rx muxes.
-     - bench ``shift``; final-netlist shift and capture simulation (not yet built)
+     - bench ``shift``; ``make scan-sim`` on the final netlist (passes on run F1)
    * - R6
      - With cut-through frames the link is idle in the last scan pulse, so the functional-peak workload never happens.
      - medium
@@ -62,17 +62,17 @@ the top-level testbench (``+test=NAME``).
      - The ADC hold check binds at the slow corner, because the clock path doubles while the pad delay hardly changes.
      - high
      - adc_clk insertion to the capture registers within 1.0 ns at slow and 0.85 ns at fast, one mux at the pad, capture registers on their own spine.
-     - own clock script on the routed database (not yet built); sign-off hold on adc_data
+     - ``check-clock-tree`` on the routed database (0.881 ns slow, 0.393 ns fast on run F1); sign-off hold on adc_data
    * - R10
      - One clock leaf for the forwarding gate and nine output registers exceeds the fanout of 8, and the pads' rise and fall asymmetry breaks the 0.0 ns hold budget at fast.
      - medium
      - Two sibling leaves under one buffer, delay cells on the data outputs balanced by hand.
-     - sign-off output hold and electrical checks on host_tx (not yet run)
+     - sign-off output hold and electrical checks on host_tx (run F1, see ``runs/signoff_f1.txt``)
    * - R11
      - A 0.4 ns early SRAM clock tap leaves too little of the 0.6 ns skew target for the register trees.
      - medium
      - Tap at most 0.2 ns early, register spread within 0.4 ns, delay cells on SRAM inputs within 6.5% of cell area, unused masks tied.
-     - own skew and hold-buffer scripts (not yet built)
+     - ``check-clock-tree`` and ``check-hold-buffers`` (run F1: SRAM pins 0.254 ns after the earliest register, register spread 0.718 ns, open)
    * - C1
      - The power bytes are positive and points outside the spectrum read as zero, so every step away from lag 8 loses a large positive product. A sweep of 100 with 200 at point 20 against a reference of 100 with 200 at point 16 scores 340,000 at lag 8 and 310,000 at the true lag 4.
      - high

@@ -128,5 +128,45 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 117 antenna nets
      - not read
      - clock_balance.rst (ECO)
+   * - F1
+     - 1a39ec7
+     - clock tree
+     - 0.062
+     - 0.000
+     - 0.018 (slow), 0.030 (fast)
+     - not routed
+     - not run
+     - 733,890
+     - full_pass.rst
+   * - F1
+     - 1a39ec7
+     - global route, after repair
+     - -0.251
+     - -0.415
+     - -0.066 (slow), -0.346 (fast)
+     - 0
+     - not run
+     - 770,953
+     - full_pass.rst
+   * - F1
+     - 1a39ec7
+     - detailed route
+     - 0.294
+     - 0.000
+     - -0.099 (slow), -0.212 (fast)
+     - 0
+     - 0 router markers, 6 antenna nets left
+     - 771,574
+     - full_pass.rst
+   * - F1
+     - 8accd8a
+     - ECO, final GDS
+     - 0.286
+     - 0.000
+     - -0.123 (slow), -0.066 (fast)
+     - 0
+     - 0 router markers, 4 antenna nets; sign-off DRC in signoff_f1.txt
+     - 774,153 (744,341 cells and 29,812 diodes, final report)
+     - full_pass.rst, signoff_f1.txt
 
 Synthesis counts for the correlator width are in lanes.rst.
