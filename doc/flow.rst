@@ -384,19 +384,23 @@ step            script                         results
   Activ          4.2 x 4.0, crossed by a 4.7 x 1.4   5.6 x 5.0    1.2         any cell
                  GatPoly bar
   Metal1         5.0 x 2.0, centred in a row         6.2 x 3.78   0.6         macros, pads
-  Metal2         5.0 x 2.0                           6.0 x 2.8    1.0         macros, pads
-  Metal3         2.0 x 5.0                           3.2 x 6.2    1.0         macros, pads
-  Metal4         5.0 x 2.0                           6.2 x 3.2    1.0         macros, pads
-  Metal5         2.0 x 5.0                           3.2 x 6.2    1.0         pads
+  Metal2         2.0 x 5.0, upright                  2.8 x 6.0    1.0         macros, pads
+  Metal2         1.0 x 1.0, in what is left          1.6 x 1.6    0.5         macros, pads
+  Metal3         5.0 x 2.0                           6.2 x 3.2    1.0         macros, pads
+  Metal4         2.0 x 5.0, upright                  3.2 x 6.2    1.0         macros, pads
+  Metal5         5.0 x 2.0                           6.2 x 3.2    1.0         pads
   TopMetal1, 2   8.0 x 8.0                           11.0 x 11.0  3.5         pads
   =============  ==================================  ===========  ==========  ==================
 
-  Space is counted from every shape of the layer (drawn, pin and no-fill) in the standard
-  cells and the top cell. Activ and GatPoly fill keep 1.2 um from every cell's layout, so no
-  device layer is drawn over a cell; inside the rows the filler cells carry Activ and GatPoly
-  of their own. Metal1 fill sits between the rails of a row, so it also lands on runs of
-  filler cells. Inside the SRAMs and pad cells nothing is filled on the
-  layers they use.
+  Space is counted from every shape of the layer (drawn, pin and no-fill, and earlier fill
+  for the second Metal2 pass) in the standard cells, the pad fillers and the top cell. Activ and
+  GatPoly fill keep 1.2 um from every cell's layout, so no device layer is drawn over a cell;
+  inside the rows the filler cells carry Activ and GatPoly of their own. Metal1 fill sits
+  between the rails of a row, so it also lands on runs of filler cells. Metal2 to Metal5 fill
+  runs along the layer's routing direction, because routed wires leave long gaps that way and
+  few across, and a second pass of small squares takes what is left on Metal2. Inside the SRAMs, the I/O pad cells and the bond pads nothing is filled on the layers
+  they use. The pad fillers and corners carry no Metal2 and are filled on every metal like the
+  rest of the die.
 - The step measures the global density of each layer in deep mode, as the kit's deck counts it
   (drawn and fill, less slits, over the die), and fails when a layer is outside its rule. The
   800 um window rules and the fill shapes' own rules are left to the kit's deck.

@@ -24,7 +24,8 @@ NOFILL_DATATYPE = 23
 # Activ squares are crossed by a GatPoly bar, as in the kit's own fill, and stay 1.2 um off every
 # cell, so no device layer is drawn over a cell. Metal1 fill is centred between the rails of a
 # row (rows start on whole rows of 3.78 um from the die origin), so it also lands in filler cells.
-# Metal2 fill runs upright like the Metal2 routing, which leaves upright gaps.
+# Metal2 to Metal5 fill runs along each layer's routing direction (Metal2 and Metal4 upright),
+# because routed wires leave long gaps that way and few across.
 FILLS = [
     {"name": "activ", "shapes": {(1, 22): [(0.7, 0.5, 4.9, 4.5)], (5, 22): [(0.45, 1.8, 5.15, 3.2)]},
      "box": (0.0, 0.0, 5.6, 5.0), "step": (5.6, 5.0), "offset": (0.0, 0.0),
@@ -40,14 +41,14 @@ FILLS = [
     {"name": "metal2_small", "shapes": {(10, 22): [(0.0, 0.0, 1.0, 1.0)]},
      "box": (0.0, 0.0, 1.0, 1.0), "step": (1.6, 1.6), "offset": (0.0, 0.0),
      "keep_off": [(10, 0), (10, 2), (10, 22), (10, 23)], "space": 0.5, "blocked": "macros and pads"},
-    {"name": "metal3", "shapes": {(30, 22): [(0.0, 0.0, 2.0, 5.0)]},
-     "box": (0.0, 0.0, 2.0, 5.0), "step": (3.2, 6.2), "offset": (0.0, 0.0),
-     "keep_off": [(30, 0), (30, 2), (30, 23)], "space": 1.0, "blocked": "macros and pads"},
-    {"name": "metal4", "shapes": {(50, 22): [(0.0, 0.0, 5.0, 2.0)]},
+    {"name": "metal3", "shapes": {(30, 22): [(0.0, 0.0, 5.0, 2.0)]},
      "box": (0.0, 0.0, 5.0, 2.0), "step": (6.2, 3.2), "offset": (0.0, 0.0),
-     "keep_off": [(50, 0), (50, 2), (50, 23)], "space": 1.0, "blocked": "macros and pads"},
-    {"name": "metal5", "shapes": {(67, 22): [(0.0, 0.0, 2.0, 5.0)]},
+     "keep_off": [(30, 0), (30, 2), (30, 23)], "space": 1.0, "blocked": "macros and pads"},
+    {"name": "metal4", "shapes": {(50, 22): [(0.0, 0.0, 2.0, 5.0)]},
      "box": (0.0, 0.0, 2.0, 5.0), "step": (3.2, 6.2), "offset": (0.0, 0.0),
+     "keep_off": [(50, 0), (50, 2), (50, 23)], "space": 1.0, "blocked": "macros and pads"},
+    {"name": "metal5", "shapes": {(67, 22): [(0.0, 0.0, 5.0, 2.0)]},
+     "box": (0.0, 0.0, 5.0, 2.0), "step": (6.2, 3.2), "offset": (0.0, 0.0),
      "keep_off": [(67, 0), (67, 2), (67, 23)], "space": 1.0, "blocked": "pads"},
     {"name": "topmetal1", "shapes": {(126, 22): [(0.0, 0.0, 8.0, 8.0)]},
      "box": (0.0, 0.0, 8.0, 8.0), "step": (11.0, 11.0), "offset": (0.0, 0.0),

@@ -21,7 +21,7 @@ if {$unplaced > 0} {
 
 # CELL COUNTS
 # Masters without function (core and pad fillers, corners, bond pads) are left out of the netlist,
-# since the simulation models of some have no ports and the bond pad has none at all.
+# since some of their simulation models have no ports and the bond pad has no model.
 set physical_only {}
 array set instances {}
 array set area {}
