@@ -45,7 +45,7 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "not signed off, failed:$$failed"; exit 1; fi
 
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/undercroft -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/undercroft -j $(SIGNOFF_CORES)
 
 signoff-shift:
 	signoff run signoff/undercroft_shift.toml --only power,ir --out $(SIGNOFF_OUT)/undercroft-shift -j $(SIGNOFF_CORES)

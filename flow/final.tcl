@@ -9,6 +9,22 @@ global_connect
 check_placement
 
 set block [ord::get_db_block]
+
+# NAMES
+# The routing stage names each macro antenna diode after its pin, with the pin's bus brackets and the
+# instance path's dots. Readers of the netlist and the parasitics take those for bus bits and
+# hierarchy and miss the cell (run F1's power analysis stopped on one), so the diodes are numbered.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match antenna_* $name] && [regexp {[.\[\]]} $name]} {
+        if {[$block findInst antenna_macro_$renamed] != "NULL" || ![$inst rename antenna_macro_$renamed]} {
+            utl::error FLW 101 "cannot rename $name to antenna_macro_$renamed"
+        }
+        incr renamed
+    }
+}
+puts "macro antenna diodes renamed: $renamed"
 set unplaced 0
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
