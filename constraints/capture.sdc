@@ -16,14 +16,14 @@ set_case_analysis 0 [get_pins u_core.u_clkrst.u_test_clock.u_scan_enable_buffer/
 source [file join [file dirname [info script]] common.tcl]
 
 # PORTS
-# With test_mode high, the ADC and receive registers are clocked from core_clk's groups.
-set core_outside [at_mean_arrival core_clk]
+# With test_mode high, the ADC and receive registers are clocked from core_clk's groups. The tester's
+# budgets count from core_clk's edge at its pin.
 
-set_input_delay {*}$core_outside -max 5.0 [get_ports {adc_data[*] host_rx_valid host_rx_data[*] scan_in[*]}]
-set_input_delay {*}$core_outside -min 5.0 [get_ports {adc_data[*] host_rx_valid host_rx_data[*] scan_in[*]}]
+set_input_delay -clock core_clk -max 5.0 [get_ports {adc_data[*] host_rx_valid host_rx_data[*] scan_in[*]}]
+set_input_delay -clock core_clk -min 5.0 [get_ports {adc_data[*] host_rx_valid host_rx_data[*] scan_in[*]}]
 
-set_output_delay {*}$core_outside -max 1.0 [get_ports {laser_trig laser_step[*] status[*] scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {laser_trig laser_step[*] status[*] scan_out[*]}]
+set_output_delay -clock core_clk -max 1.0 [get_ports {laser_trig laser_step[*] status[*] scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {laser_trig laser_step[*] status[*] scan_out[*]}]
 
 set_output_delay -clock host_tx_clk -max 1.0 [get_ports {host_tx_valid host_tx_data[*]}]
 set_output_delay -clock host_tx_clk -min 0.0 [get_ports {host_tx_valid host_tx_data[*]}]

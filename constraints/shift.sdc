@@ -21,7 +21,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 # GROUPS
 foreach group {0 1 2 3} {
-    set shift_outside(shift_clk$group) [at_mean_arrival shift_clk$group]
     foreach register [all_registers -clock shift_clk$group -cells] {
         set shift_group([get_full_name $register]) shift_clk$group
     }
@@ -46,34 +45,35 @@ proc shift_clock_of {port} {
 }
 
 # SCAN PORTS
-# Chains 2g and 2g+1 belong to group g. The tester drives and strobes a quarter period after each shift edge.
+# Chains 2g and 2g+1 belong to group g. The tester drives and strobes a quarter period after each shift edge,
+# counted from core_clk's edge at its pin.
 foreach group {0 1 2 3} {
     set chains [list [expr {2 * $group}] [expr {2 * $group + 1}]]
     set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
     set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
 
-    set_input_delay {*}$shift_outside(shift_clk$group) -max 10.0 $inputs
-    set_input_delay {*}$shift_outside(shift_clk$group) -min 10.0 $inputs
-    set_output_delay {*}$shift_outside(shift_clk$group) -max 10.0 $outputs
-    set_output_delay {*}$shift_outside(shift_clk$group) -min 0.0 $outputs
+    set_input_delay -clock shift_clk$group -max 10.0 $inputs
+    set_input_delay -clock shift_clk$group -min 10.0 $inputs
+    set_output_delay -clock shift_clk$group -max 10.0 $outputs
+    set_output_delay -clock shift_clk$group -min 0.0 $outputs
 }
 
 # FUNCTIONAL PORTS
 foreach port [get_ports {adc_data[*] host_rx_valid host_rx_data[*]}] {
     set clock [shift_clock_of $port]
-    set_input_delay {*}$shift_outside($clock) -max 10.0 $port
-    set_input_delay {*}$shift_outside($clock) -min 10.0 $port
+    set_input_delay -clock $clock -max 10.0 $port
+    set_input_delay -clock $clock -min 10.0 $port
 }
 
 foreach port [get_ports {host_tx_valid host_tx_data[*] laser_trig laser_step[*] status[*]}] {
     set clock [shift_clock_of $port]
-    set_output_delay {*}$shift_outside($clock) -max 10.0 $port
-    set_output_delay {*}$shift_outside($clock) -min 0.0 $port
+    set_output_delay -clock $clock -max 10.0 $port
+    set_output_delay -clock $clock -min 0.0 $port
 }
 
 # The packet unit's clock gate passes its group's shift pulses to host_tx_clk, which is then a plain output.
 foreach cell [get_fanin -to [get_pins u_core.u_pkt.u_tx_clock_gate.u_cell/CLK] -flat -only_cells] {
     regexp {u_group_gate_(\d)\.u_cell$} [get_full_name $cell] -> tx_group
 }
-set_output_delay {*}$shift_outside(shift_clk$tx_group) -max 10.0 [get_ports host_tx_clk]
-set_output_delay {*}$shift_outside(shift_clk$tx_group) -min 0.0 [get_ports host_tx_clk]
+set_output_delay -clock shift_clk$tx_group -max 10.0 [get_ports host_tx_clk]
+set_output_delay -clock shift_clk$tx_group -min 0.0 [get_ports host_tx_clk]

@@ -199,6 +199,44 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 binds the clock nets too, yet in run F1 the first buffers of the lane and
+# bank gate trees drove 32 and 16 loads. A clock net with more than 8 loads is cut into strips of at
+# most 8 by height, each under a new buffer at its centre, until none is left; branch balance then
+# evens out the extra stage.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] <= $limit} continue
+            set loads [sort_by_y $loads]
+            set strips [expr {([llength $loads] + $limit - 1) / $limit}]
+            set size [expr {([llength $loads] + $strips - 1) / $strips}]
+            for {set strip 0} {$strip < $strips} {incr strip} {
+                set pins [lrange $loads [expr {$strip * $size}] [expr {$strip * $size + $size - 1}]]
+                set strip_net [new_buffer clkbuf_fanout_$count sg13g2_buf_8 $net [centroid $pins]]
+                move_loads $pins $strip_net
+                incr count
+            }
+            set again 1
+        }
+    }
+    return $count
+}
+set fanout_buffers [split_clock_fanout 8]
+puts "clock fanout buffers: $fanout_buffers"
+detailed_placement
+
 # BRANCH BALANCE
 source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]

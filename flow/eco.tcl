@@ -49,7 +49,9 @@ foreach inst [$block getInsts] {
 }
 # repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70
+# The setup margin covers sign-off's slow extraction, 12% above the nominal capacitance read here
+# (run F1: +0.286 ns here, -0.272 ns at sign-off).
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
@@ -89,6 +91,12 @@ detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1
 set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
 if {$violations > 0} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1
+}
+# One round left 4 nets over the ratio in run F1, so a second round follows when any is left.
+set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
+if {$violations > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
     detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

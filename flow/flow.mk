@@ -164,7 +164,7 @@ check-chains-bad: place
 	BAD_CASE_DIR=$(BAD_CASE_DIR) PLACED_ODB=$(RESULT_DIR)/6_2_detail_place.odb \
 		timeout 600 $(OPENROAD) tests/cases/chains/make_bad_cases.tcl > $(LOG_DIR)/bad_chains.log 2>&1
 	@for case in "swapped_groups:FAIL groups" "no_lockup:FAIL lockups" "first_stage_end:FAIL first stage" \
-			"controller:FAIL controller" "unbalanced:FAIL balance"; do \
+			"controller:FAIL controller" "unbalanced:FAIL balance" "ungated_out:FAIL trace"; do \
 		name=$${case%%:*}; expected=$${case#*:}; \
 		if $(CHECK_CHAINS) $(BAD_CASE_DIR)/$$name.odb > $(BAD_CASE_DIR)/$$name.txt; then \
 			echo "$$name: accepted, but must be rejected"; exit 1; \

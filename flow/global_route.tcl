@@ -104,7 +104,12 @@ set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_wi
 
 # Repair legalizes after every move in incremental routing, which took over 20 minutes at this
 # size, so repair runs on the routed estimate and the design is routed again afterwards.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+# Slew, capacitance and fanout are repaired here on the routed estimate, since the ECO leaves them
+# alone; run F1 ended with 502 slew and 12 capacitance misses at slow. The setup margin of 0.3 ns
+# covers sign-off's slow extraction, whose capacitance is 12% above the flow's nominal one: run F1's
+# flow read +0.286 ns after the ECO where sign-off read -0.272 ns.
+repair_design -max_utilization 70
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
 detailed_placement
 tee -file $report_dir/8_global_route_log.txt -append {global_route -congestion_iterations 50 -verbose \

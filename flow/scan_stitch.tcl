@@ -104,6 +104,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set scan_in($chain) [scan_pad $block "scan_in\[$chain\]" p2c]
     set scan_out($chain) [scan_pad $block "scan_out\[$chain\]" c2p]
 }
+set test_mode_net [[scan_pad $block test_mode p2c] getNet]
 
 # ORDER
 # Points are {inst root x y}. Each root's flops form one segment, ordered nearest neighbour
@@ -203,8 +204,11 @@ proc output_net {block iterm name} {
     return $net
 }
 # CHAIN ENDS
-# scan_out is read in functional mode too, so each chain ends on a flop with a functional reset.
-# A flop without one (its RESET_B tied high) would leave the pin unknown until the logic loads it.
+# Each chain ends on a flop with a functional reset, so that scan_out is known after reset in capture
+# mode too; a flop without one (its RESET_B tied high) leaves it unknown until the logic loads it.
+# The end is no synchronizer stage and no FIFO word: run F1's chains 1 and 7 ended on the ADC reset
+# synchronizer's second stage and on a byte FIFO word, which the sign-off crossing search then found
+# reaching scan_out.
 proc has_reset {flop} {
     set net [[$flop findITerm RESET_B] getNet]
     if {$net == "NULL"} {
@@ -216,15 +220,21 @@ proc has_reset {flop} {
     }
     return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
+proc can_end_chain {flop} {
+    if {[regexp {stage[12]_q|storage_q|_sync\.} [$flop getName]]} {
+        return 0
+    }
+    return [has_reset $flop]
+}
 foreach chain [array names order] {
     set points $order($chain)
     set last_root [lindex $points end 1]
     for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
         set point [lindex $points $index]
         if {[lindex $point 1] != $last_root} {
-            utl::error FLW 61 "Chain $chain has no flop with a reset in its last segment."
+            utl::error FLW 61 "Chain $chain has no flop that can end it in its last segment."
         }
-        if {[has_reset [lindex $point 0]]} {
+        if {[can_end_chain [lindex $point 0]]} {
             set order($chain) [list {*}[lreplace $points $index $index] $point]
             break
         }
@@ -236,6 +246,7 @@ foreach chain [array names order] {
 # launching flop's own clock on GATE_N, so it closes on that flop's rising edge and holds the old
 # bit while the clock is high. The next root's flop then captures it whichever root is later.
 set latch_master [$db findMaster sg13g2_dllrq_1]
+set gate_master [$db findMaster sg13g2_and2_1]
 set tie_high [$db findMaster [lindex $tie_high_cell 0]]
 set removed_ties 0
 foreach chain [lsort -integer [array names order]] {
@@ -279,10 +290,21 @@ foreach chain [lsort -integer [array names order]] {
         set previous_root $root
         set previous_flop $flop
     }
+    # OUTPUT GATE
+    # scan_out shows the chain only in test mode, so functional data never leaves by it: an AND gate
+    # with test_mode sits between the chain's last flop and the pad.
+    set gate [odb::dbInst_create $block $gate_master scan_chain${chain}_out_gate]
+    set gate_net [odb::dbNet_create $block scan_chain${chain}_out]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gate_net
+    $gate setLocation {*}[$previous_flop getLocation]
+    $gate setPlacementStatus PLACED
+
     set tie_net [$scan_out($chain) getNet]
     $scan_out($chain) disconnect
     incr removed_ties [remove_tie $tie_net]
-    $scan_out($chain) connect $previous_net
+    $scan_out($chain) connect $gate_net
 
     set chain_roots($chain) $roots
 }

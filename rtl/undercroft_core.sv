@@ -67,6 +67,16 @@ module undercroft_core #(
     // Scan chains are stitched by the flow; the ports stand here for it.
     assign scan_out = 8'b0;
 
+    // OUTPUTS IN TEST MODE
+    // A scan load leaves arbitrary values in the sequencer and the packet unit. laser_trig fires the laser
+    // and host_tx_valid frames a host word, so test_mode holds both low. Reason for this change after RTL
+    // freeze: the bench's shift test on the final netlist failed on these two outputs (run F1, gatesim).
+    logic laser_trig_core;
+    logic host_tx_valid_core;
+
+    assign laser_trig    = laser_trig_core && !test_mode;
+    assign host_tx_valid = host_tx_valid_core && !test_mode;
+
     // CONFIGURATION
     logic        run;
     logic [15:0] pulse_period;
@@ -96,7 +106,7 @@ module undercroft_core #(
         .pulse_period      (pulse_period),
         .window_delay      (window_delay),
         .hold_off          (bist_busy),
-        .laser_trig        (laser_trig),
+        .laser_trig        (laser_trig_core),
         .laser_step        (laser_step),
         .laser_phase       (laser_phase),
         .window_start      (window_start),
@@ -380,7 +390,7 @@ module undercroft_core #(
         .rst_datapath_n     (rst_datapath_n),
         .rst_fifo_n         (rst_rx_fifo_n),
         .host_tx_clk        (host_tx_clk),
-        .host_tx_valid      (host_tx_valid),
+        .host_tx_valid      (host_tx_valid_core),
         .host_tx_data       (host_tx_data),
         .result_written     (result_written),
         .result_bin         (result_bin),

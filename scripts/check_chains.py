@@ -20,6 +20,7 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$")
 CLOCK_PASS = {"sg13g2_lgcp_1": "CLK", "sg13g2_slgcp_1": "CLK"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d$")
+AND_GATE = re.compile(r"^sg13g2_and2_\d$")
 
 
 class Report:
@@ -106,6 +107,14 @@ def pad_pin(block, port, pin):
     return None
 
 
+def is_test_mode(block, net):
+    """True when net comes, through buffers, from the test_mode pad."""
+    source, inversions = through_buffers(net)
+    if source is None or inversions or source.getMTerm().getName() != "p2c":
+        return False
+    return source.getInst() == pad_pin(block, "test_mode", "p2c").getInst()
+
+
 def trace(block, chain, scan_in_pins):
     """Follows chain from its scan_out pad back to a scan_in pad. Gives the start bit, the
     elements in shift order and any fault that stopped the trace."""
@@ -136,6 +145,15 @@ def trace(block, chain, scan_in_pins):
         elif LOCKUP.match(cell) and source.getMTerm().getName() == "Q":
             elements.append(inst)
             net = inst.findITerm("D").getNet()
+        elif AND_GATE.match(cell) and source.getMTerm().getName() == "X":
+            # The test-mode output gate: the chain passes on the input that is not test_mode.
+            a, b = inst.findITerm("A").getNet(), inst.findITerm("B").getNet()
+            if is_test_mode(block, b):
+                net = a
+            elif is_test_mode(block, a):
+                net = b
+            else:
+                return None, elements[::-1], ["AND gate %s on the chain has no test_mode input" % name]
         else:
             return None, elements[::-1], ["%s/%s (%s) drives the chain, which is no chain element"
                                           % (name, source.getMTerm().getName(), cell)]

@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 # CELL CLASSES
 BUFFERS = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
+AND_GATES = re.compile(r"^sg13g2_and2_\d+$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d+$")
 LATCHES = re.compile(r"^sg13g2_dl[lh]r?q?_1$")
@@ -271,6 +272,15 @@ def trace_chain(netlist, index):
             backwards.append(Element(name, master, "latch", inverted))
             inverted = False
             net = netlist.net(name, "D")
+        elif AND_GATES.match(master) and pin == "X":
+            # The test-mode output gate: the chain passes on the input that is not test_mode.
+            if is_test_mode(netlist, netlist.net(name, "B")):
+                net = netlist.net(name, "A")
+            elif is_test_mode(netlist, netlist.net(name, "A")):
+                net = netlist.net(name, "B")
+            else:
+                chain.error = f"AND gate {name} on the chain has no test_mode input"
+                return chain
         elif master == INPUT_PAD and pin == "p2c":
             start = netlist.net(name, "pad")
             if start != f"scan_in[{index}]":

@@ -1,7 +1,7 @@
 # Broken copies of the placed database, each with one fault that the chain check must reject:
 # two links swapped between groups, a lockup latch bypassed, a synchronizer first stage at a
-# chain's end, a controller register inside a chain, and 60 flops moved between the two
-# chains of group 1.
+# chain's end, a controller register inside a chain, 60 flops moved between the two
+# chains of group 1, and an output gate that does not take test_mode.
 set case_dir $::env(BAD_CASE_DIR)
 
 proc open_case {} {
@@ -44,9 +44,11 @@ proc move_pin {iterm net} {
 proc chain_source {net} {
     while {1} {
         set driver [[$net getFirstOutput] getInst]
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]
+            && ![string match sg13g2_and2_* [[$driver getMaster] getName]]} {
             return $driver
         }
+        # Buffers and the test-mode output gate, whose A input carries the chain.
         set net [[$driver findITerm A] getNet]
     }
 }
@@ -150,3 +152,11 @@ move_pin $cut [$out_3 getNet]
 move_pin $out_2 $cut_net
 move_pin $out_3 $tail_net
 close_case $db unbalanced
+
+# OUTPUT GATE OFF TEST MODE
+# Chain 4's output gate takes its own chain bit on B in place of test_mode.
+set db [open_case]
+set block [[$db getChip] getBlock]
+set gate [$block findInst scan_chain4_out_gate]
+move_pin [$gate findITerm B] [[$gate findITerm A] getNet]
+close_case $db ungated_out
