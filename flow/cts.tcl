@@ -237,6 +237,80 @@ set fanout_buffers [split_clock_fanout 8]
 puts "clock fanout buffers: $fanout_buffers"
 detailed_placement
 
+# FAR SINKS
+# The tree builder hung a few registers on upper tree nets, far from the buffer that drives them:
+# u_peak's corrected_valid register sat 610 um below its buffer, and its clock slew was 342 ps at
+# typical in run F1 against 150 ps. A register more than 150 um from its driver moves to the nearest
+# buffer on the same net with room for another load, when that buffer is nearer, or else gets a
+# buffer of its own beside it.
+proc pin_distance {a b} {
+    lassign [centroid [list $a]] ax ay
+    lassign [centroid [list $b]] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc adopt_far_sinks {limit_um max_loads} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        # The ADC capture spine and the forwarded clock's leaves are laid out on purpose.
+        if {[string match clkbuf_adc* [[$driver getInst] getName]]
+            || [string match clkbuf_host_tx* [[$driver getInst] getName]]} continue
+        set children {}
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend children [$inst findITerm X]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst isCore]
+                      && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+                      && [pin_distance $iterm $driver] > $limit} {
+                lappend far $iterm
+            }
+        }
+        foreach iterm $far {
+            set best ""
+            set best_distance [pin_distance $iterm $driver]
+            foreach child $children {
+                if {[load_count [$child getNet]] >= $max_loads} continue
+                set distance [pin_distance $iterm $child]
+                if {$distance < $best_distance} {
+                    set best $child
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} {
+                move_loads [list $iterm] [$best getNet]
+                puts "far sink [[$iterm getInst] getName] moved to [[$best getNet] getName]"
+            } else {
+                set near [new_buffer clkbuf_far_$moved sg13g2_buf_8 $net [centroid [list $iterm]]]
+                move_loads [list $iterm] $near
+                puts "far sink [[$iterm getInst] getName] given its own buffer"
+            }
+            incr moved
+        }
+    }
+    return $moved
+}
+set far_sinks [adopt_far_sinks 150 8]
+puts "far clock sinks moved: $far_sinks"
+
 # BRANCH BALANCE
 source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]
