@@ -20,3 +20,6 @@ set_timing_derate -late 1.05 -net_delay
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The sign-off command's clock arrival helpers; the flow's branch balance reads register latencies
+# with them.
+source /opt/signoff/sdc.tcl
