@@ -319,6 +319,29 @@ set balance_window 0.45
 set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_window 0.12 sg13g2_buf_8 8]
 detailed_placement
 
+# TEST CLOCK TAP
+# In test mode the ADC registers take group 0's clock through the ADC clock mux. In run F1 the mux's
+# test input hung on a balanced group 0 leaf, so the ADC tree began where group 0's registers end and
+# its registers ran 1.5 ns behind them in shift and capture (hold -0.93 ns at slow into the read
+# pointer synchronizers). The test input now takes a buffer of its own on the top of group 0's tree,
+# after the group's gate, so that the ADC tree's end comes near the group's leaves.
+set mux_a1 [[$block findInst u_core.u_clkrst.u_adc_clock_mux.u_cell] findITerm A1]
+set gate_net [[[$block findInst u_core.u_clkrst.u_group_gate_0.u_cell] findITerm GCLK] getNet]
+set top_net ""
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_gate* [[$iterm getInst] getName]]} {
+        set top_net [[[$iterm getInst] findITerm X] getNet]
+        set top_location [[$iterm getInst] getLocation]
+    }
+}
+if {$top_net eq ""} {
+    utl::error FLW 72 "No buffer on group 0's gate output."
+}
+set tap_net [new_buffer clkbuf_adc_test sg13g2_buf_16 $top_net $top_location]
+remove_empty_buffers [move_loads [list $mux_a1] $tap_net]
+puts "ADC clock mux test input fed from [$top_net getName]"
+detailed_placement
+
 # FORWARDED OUTPUTS
 # The output pads fall faster than they rise, so each data output carries delay cells ahead of its
 # pad to meet the 0.0 ns hold budget against host_tx_clk. Timed one corner at a time.
