@@ -6,14 +6,13 @@ capture and bist. Each mode has its own SDC in ``constraints/``, and the place-a
 a fifth, ``flow.sdc``. The files share two Tcl files:
 
 - ``common.tcl`` holds what every mode has: board drivers and loads, design rules, uncertainty,
-  derates and the reset bound. It also sources the sign-off command's ``sdc.tcl``, which gives
-  ``at_mean_arrival``.
+  derates and the reset bound. It also sources the sign-off command's ``sdc.tcl``, whose register
+  latency helpers the flow's branch balance reads.
 - ``functional.tcl`` holds the port budgets and clock crossings of the functional clocking, used by
   ``func.sdc``, ``bist.sdc`` and ``flow.sdc``.
 
-Each mode file creates its clocks and sets its case analysis first, so that the port delays, which
-count from the mean clock arrival at the registers, are set after the clocks, the constants and the
-loads are known. The limits that these files meet are the specification's, in
+Each mode file creates its clocks and sets its case analysis first, then the loads and the port
+delays, which count from the clock's edge at its pin. The limits that these files meet are the specification's, in
 ``signoff/undercroft.limits.toml``. The sign-off configuration ``signoff/undercroft.toml`` names the
 modes, the pad pins that face the board, the crossings and the inserted scan.
 
@@ -91,10 +90,15 @@ tables' range instead. The pad Liberty files are given to every corner as ``extr
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the registers (``at_mean_arrival``), except those of
-the host transmit port, which count from the forwarded clock at its own port. The table gives the
-delays as written in func and bist, and the time left on chip at the slow corner before
-uncertainty.
+Budgets count from the clock's edge at its own pin, as the specification reads pad timing (the
+sign-off limits file sets no ``against`` key, so the default at pads, ``pin``, applies). The host
+transmit port counts from the forwarded clock at its own port. The clock tree's insertion delay
+is therefore the chip's to cover: an input's pad and wire must outlast the capture clock's
+insertion less the minimum delay (hold), and an output's clock insertion, clock-to-output, wire
+and pad must fit in the period less the maximum delay (setup). Run F1 set the budgets against the
+mean register arrival, which sign-off read 1.19 ns late on the adc_data minimum and 3.3 ns early on
+the core_clk outputs; from run F3 on they count from the pin edge. The table gives the delays as
+written in func and bist, and the time left on chip at the slow corner before uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +110,11 @@ uncertainty.
    * - adc_data
      - adc_clk
      - input 1.0, 6.5 ns
-     - 3.5 ns for setup; for hold, the pad and wire must outlast the capture clock's insertion less 1.0 ns
+     - 3.5 ns plus the capture insertion for setup; for hold, the pad and wire must outlast the capture clock's insertion less 1.0 ns
    * - host_rx_valid, host_rx_data
      - host_rx_clk
      - input 0.0, 9.0 ns
-     - 11 ns
+     - 11 ns plus the insertion; hold needs the pad and wire to outlast the insertion
    * - host_tx_valid, host_tx_data
      - host_tx_clk
      - output 0.0, 4.0 ns
@@ -118,21 +122,23 @@ uncertainty.
    * - laser_trig, laser_step
      - core_clk, two cycles
      - output 0.0, 8.0 ns
-     - 12 ns
+     - 12 ns, insertion included
    * - status, scan_out
      - core_clk
      - output 0.0, 1.0 ns
-     - 9 ns
+     - 9 ns, insertion included (run F1's routed chip: 3.8 ns insertion, 0.5 ns clock-to-output,
+       0.7 ns wire and 3.6 ns in the 16 mA pad at 5 pF left status[2] 0.03 ns)
    * - scan_in
      - core_clk
      - input 0.0, 5.0 ns
-     - 5 ns
+     - 5 ns plus the insertion; for hold, delay cells must cover the insertion (run F1's routed
+       chip read -3.1 ns into the first scan registers before they were added)
    * - rst_n
      - none
      - maximum delay 10 ns
      - see Exceptions
 
-In shift every port sits a quarter period (10 ns) from its own group's edge: inputs at exactly
+In shift every port sits a quarter period (10 ns) from its own group's edge at core_clk's pin: inputs at exactly
 10 ns, outputs between 0 and 10 ns. Scan bits 2g and 2g+1 belong to shift_clk<g>. The other ports
 take the group of the registers that they meet, found in the netlist when the SDC is read, because
 registers move between groups to balance them. In capture every register is on core_clk, inputs
@@ -302,7 +308,7 @@ The crossings check passed on an unplaced database of the same netlist in all fo
 ``flow.sdc`` was read in OpenROAD on that database with no warning and no unconstrained endpoint
 other than the forwarded clock's own port.
 
-Not yet run: any check on a placed, clock-built or routed database, so the port budgets as
-measured from the mean arrival, the reference pins after the tree, slack and the electrical limits
-at the pads are still to be judged. The group of each functional port in shift rests on the
+Those early runs predate the routed chip. Runs F1 and F2 judged the SDCs on the routed chip with
+the budgets against the mean arrival, and the sdc check failed on them (see Port budgets); run F3
+is the first with the budgets against the pin edge. The group of each functional port in shift rests on the
 current register assignment and is found again whenever the SDC is read.

@@ -10,13 +10,22 @@ set_routing_layers -signal [join $signal_layers -] -clock [lindex $clock_layers 
 set_wire_rc -clock -layers $clock_layers
 
 # PARASITICS
+# The kit's extraction rules are nominal. Sign-off times the slow corner with their capacitance
+# times 1.12 and the fast corner times 0.88, so the flow scales the extracted capacitance the same
+# way: run F1's ECO, on nominal parasitics at both corners, read +0.286 ns setup where sign-off read
+# -0.272 ns, and on run F1's routed database the scaled slow corner moved the worst output path by
+# 0.6 ns. The nominal SPEF is kept as well.
 proc extract_routed {name} {
     global result_dir
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $result_dir/$name.spef
+    adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $result_dir/${name}_slow.spef
+    adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef $result_dir/${name}_fast.spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $result_dir/$name.spef
+        read_spef -corner $corner $result_dir/${name}_$corner.spef
     }
 }
 extract_routed 9_1_eco_before
@@ -49,9 +58,7 @@ foreach inst [$block getInsts] {
 }
 # repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
-# The setup margin covers sign-off's slow extraction, 12% above the nominal capacitance read here
-# (run F1: +0.286 ns here, -0.272 ns at sign-off).
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
