@@ -226,18 +226,22 @@ proc can_end_chain {flop} {
     }
     return [has_reset $flop]
 }
+# The end is the eligible flop nearest the chain's end. When the last segment has none (its root
+# holds only synchronizers), it comes from an earlier segment, and stitching then puts a lockup
+# latch ahead of it like at any other change of root.
 foreach chain [array names order] {
     set points $order($chain)
-    set last_root [lindex $points end 1]
+    set found 0
     for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
         set point [lindex $points $index]
-        if {[lindex $point 1] != $last_root} {
-            utl::error FLW 61 "Chain $chain has no flop that can end it in its last segment."
-        }
         if {[can_end_chain [lindex $point 0]]} {
             set order($chain) [list {*}[lreplace $points $index $index] $point]
+            set found 1
             break
         }
+    }
+    if {!$found} {
+        utl::error FLW 61 "Chain $chain has no flop that can end it."
     }
 }
 
