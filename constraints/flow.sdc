@@ -22,6 +22,10 @@ set_input_delay -clock core_clk -max 5.0 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0.0 [get_ports {test_mode scan_en}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
+# test_mode reaches laser_trig, host_tx_valid and scan_out only through the gates that hold them in
+# test mode. Against the outputs' board budgets its 10 ns bound left 2 ns for laser_trig, which the
+# pad and the pin's buffer tree alone exceed, on a path that no sign-off mode has.
+set_false_path -from [get_ports test_mode] -to [get_ports {laser_trig host_tx_valid scan_out[*]}]
 
 # TEST CLOCK MUXES
 # With test_mode free, core_clk would also reach the ADC and receive registers through the test inputs of their
