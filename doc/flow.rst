@@ -237,6 +237,15 @@ follows the placed flops and the chain nets are buffered by the same repair as t
   the latch is open while that clock is low and holds the last bit while it is high, whichever
   root's edge comes later. The sign-off configuration lists the latches under ``[[allow]]``.
 - Every stitched SCD and every scan_out pad loses its ``sg13g2_tielo``.
+- Each chain ends on a flop with a functional reset that is neither a synchronizer stage nor a
+  FIFO word: run F1's chains 1 and 7 ended on the ADC reset synchronizer's second stage and on a
+  byte FIFO word, which sign-off's crossing search found reaching scan_out. The end is the
+  eligible flop nearest the chain's end; when the last segment has none, it comes from an
+  earlier segment behind one more lockup latch (chain 1 from run F3 on).
+- An AND gate ``scan_chain<c>_out_gate`` (``sg13g2_and2_1``, B on the test_mode pad's net) sits
+  between the chain's last flop and the scan_out pad, so functional data never leaves by
+  scan_out and the pin is low outside test mode (added after run F1, whose final netlist left
+  scan_out unknown in the four-state run).
 - The chains exist only as connections, with no OpenROAD DFT records. The Tcl and Python
   bindings cannot name a ``dbScanChain`` (``setName`` takes a ``std::string_view``), and
   ``write_def`` stops on an unnamed chain (``basic_string: construction from null``).
@@ -292,9 +301,21 @@ Clock tree
 
 - Every clock gate output with more than one load gets an ``sg13g2_buf_16`` beside the gate
   (``clkbuf_gate``), since ``sg13g2_lgcp_1`` is the only size.
+- Clock fanout (from run F3): a clock net with more than 8 loads is cut into strips of at most 8
+  by height, each under an ``sg13g2_buf_8`` (``clkbuf_fanout``); run F1's lane and bank gate
+  trees began with buffers of 32 and 16 loads, against Liberty's fanout limit of 8.
+- Far sinks (from run F3): a register more than 150 um from its clock driver moves to a nearer
+  buffer on the same net with room for a load, or gets an ``sg13g2_buf_8`` beside it
+  (``clkbuf_far``); run F1's u_peak corrected_valid register hung 610 um from its buffer with
+  342 ps clock slew at typical. The ADC capture spine and the forwarded clock's leaves are left
+  alone.
 - Branch balance (``flow/clock_balance.tcl``): from the core_clk pad, a branch whose sinks all
   lie more than 0.45 ns before the latest sink gets a chain of ``sg13g2_buf_8``
   (``clkdelay``) at its root, as high as the latest sink below allows, until no branch moves.
+- Test clock tap (from run F3): the ADC clock mux's test input takes an ``sg13g2_buf_16``
+  (``clkbuf_adc_test``) on the top net of group 0's tree, after the group gate. In run F1 it hung
+  on a balanced group 0 leaf, so in shift and capture the ADC registers ran 1.5 ns behind group
+  0 and hold into the read pointer synchronizers was -0.93 ns at slow.
 - Forwarded outputs: four ``sg13g2_dlygate4sd3_1`` ahead of each host_tx data pad, for the
   0.0 ns hold budget against host_tx_clk, set by hand from one-corner timing.
 - Then ``::clock_tree_built`` is set, the SDC is read again (port budgets against the tree) and
@@ -318,9 +339,12 @@ Global route
 - Layer adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, and
   ``global_route -congestion_iterations 50``.
 - On the global-route estimate: branch balance again (routed clock wires detour round the
-  macros), ``repair_timing -setup`` (0.05 ns) and ``-hold`` (0.05 ns), detailed placement, and
-  global routing again. Repair inside incremental routing legalized after every move and had
-  not finished ``repair_design`` in 20 minutes, so it is not used here.
+  macros), ``repair_design`` (from run F3: run F1 ended with 502 slew and 12 capacitance misses
+  at slow, and the ECO leaves them alone), ``repair_timing -setup`` (0.3 ns from run F3, 0.05 ns
+  before: sign-off's slow capacitance is 12% above the estimate's nominal) and ``-hold``
+  (0.05 ns), detailed placement, and global routing again. Repair inside incremental routing
+  legalized after every move and had not finished ``repair_design`` in 20 minutes, so it is not
+  used here.
 - ``repair_antennas`` with the same diode, then ``check_antennas``.
 - ``reports/8_global_route.txt``: slack before and after repair, cells added, utilization,
   electrical violations, worst paths; ``reports/8_global_route_log.txt`` the per-layer usage.
@@ -332,11 +356,15 @@ Detailed route and ECO
 to two rounds of antenna repair, each followed by routing again. It extracts parasitics with the
 platform's rules and reports slack at both corners (``reports/9_detail_route.txt``).
 
-``flow/eco.tcl`` mends the last misses on the routed database, with extracted parasitics:
-fillers off, ``repair_timing`` for setup (0.02 ns) and hold (0.05 ns). Unchanged cells are
+``flow/eco.tcl`` mends the last misses on the routed database, with extracted parasitics scaled
+as sign-off scales them (from run F3: capacitance times 1.12 at slow and 0.88 at fast, by
+``adjust_rc`` after RCX; run F1's ECO on nominal parasitics read +0.286 ns setup where sign-off
+read -0.272 ns): fillers off, ``repair_timing`` for setup (0.1 ns; 0.02 ns in run F1) and hold
+(0.05 ns). Unchanged cells are
 locked through legalization, so only new and resized cells move. Keeping the old wires of the
 touched nets left non-orthogonal segments that stop the router (DRT-1010), so every signal net
-is routed again from a fresh global route, with one antenna round. ``repair_design`` is left
+is routed again from a fresh global route, with one antenna round and, when nets are still over
+the ratio, a second (run F1 left 4 after one). ``repair_design`` is left
 out, because on run C2 it put ``sg13g2_buf_1`` repeaters on long SRAM BIST nets that took 1.7 ns
 each once routed again. Filler goes back and the result is ``9_1_eco.odb``
 (``reports/9_1_eco.txt``).
@@ -358,7 +386,10 @@ step            script                         results
 ==============  =============================  ==================================================
 
 - ``flow/final.tcl`` runs ``global_connect`` and ``check_placement``, fails on any unplaced
-  instance and counts instances and area by class. The netlist leaves out the masters of LEF
+  instance and counts instances and area by class. It renames the macro antenna diodes of the
+  routing stage, which carry their pin's name with bus brackets and the instance path's dots, to
+  ``antenna_macro_<n>`` (from run F2): sign-off read those names as bus bits and hierarchy, left
+  2,334 SRAM nets without parasitics and stopped its power analysis on one in run F1. The netlist leaves out the masters of LEF
   class CORE SPACER, PAD SPACER and COVER (core fillers, pad fillers, corners, bond pads), whose
   models have no ports or do not exist. It serves our own gate-level simulations, since sign-off
   writes its netlist from the database.
@@ -455,11 +486,12 @@ passes only when the check rejects each copy for its own fault.
 ``make check-chains`` runs ``scripts/check_chains.py`` under ``openroad -python`` on
 ``6_2_detail_place.odb``, or on ``CHAIN_ODB`` (``make check-chains
 CHAIN_ODB=build/undercroft/8_global_route.odb``). It walks each chain back from its scan_out
-pad, through repair buffers and delay cells, over Q to SCD and over lockup latches to a scan_in
-pad, and prints each chain's group, length, lockups and roots. It fails on:
+pad, through repair buffers and delay cells, the test-mode output gate (on its input that is
+not test_mode), over Q to SCD and over lockup latches to a scan_in pad, and prints each chain's group, length, lockups and roots. It fails on:
 
 - fewer or more than eight chains traced, or a net in a chain that is undriven, multiply
-  driven or driven by anything but a scan flop, a lockup latch, a buffer or a scan_in pad;
+  driven or driven by anything but a scan flop, a lockup latch, a buffer, an AND gate with
+  test_mode on one input or a scan_in pad;
 - a chain that does not run from ``scan_in[c]`` to ``scan_out[c]`` or holds another group than
   c/2, and a chain that mixes groups;
 - a scan flop on no chain or on two, a scan flop outside the four shift groups, or an SCE pin
@@ -469,12 +501,13 @@ pad, and prints each chain's group, length, lockups and roots. It fails on:
 - lengths more than 5% apart, taken as (longest - shortest) / longest;
 - a synchronizer first stage (``stage1_q``) or a test clock controller register on a chain.
 
-``make check-chains-bad`` has ``tests/cases/chains/make_bad_cases.tcl`` write five broken
+``make check-chains-bad`` has ``tests/cases/chains/make_bad_cases.tcl`` write six broken
 copies of the placed database: a group 0 and a group 1 flop with their SCD nets swapped, a
 lockup latch bypassed, a core-side first stage of the ADC FIFO made a scan flop at the end of
 chain 1, a controller register made a scan flop inside a correlator chain, and the last 60
-flops of chain 2 moved to the end of chain 3. It passes only when each copy is rejected for its
-own fault (groups, lockups, first stage, controller, balance).
+flops of chain 2 moved to the end of chain 3, and chain 4's output gate with its own chain bit
+on B in place of test_mode. It passes only when each copy is rejected for its own fault
+(groups, lockups, first stage, controller, balance, trace).
 
 Physical checks on the final database
 -------------------------------------

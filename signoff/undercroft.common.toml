@@ -121,7 +121,7 @@ reason = "FIFO words are read only behind the synchronized write pointer, so eve
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan registers and chains are added by the flow after synthesis; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan registers and chains are added by the flow after synthesis; the RTL leaves scan_in unread and ties scan_out low, and the flow puts an AND gate with test_mode ahead of each scan_out pad, so scan_out stays low outside test mode"
 
 [[allow]]
 what = "latch"
