@@ -547,6 +547,13 @@ follows from them is fixed from here on.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the outline changes only with the specification.
 
+Changes since the freeze:
+
+- test_mode holds laser_trig and host_tx_valid low (two AND gates in
+  ``undercroft_core``). Reason: the bench's shift test on run F1's final
+  netlist failed, because a scan load left both outputs toggling in test mode
+  (sign-off gatesim, ``runs/signoff_f1.txt``). The outline is unchanged.
+
 Timing budgets at the slow corner, with 0.3 ns of setup uncertainty and 5%
 derates:
 
