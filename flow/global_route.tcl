@@ -108,6 +108,9 @@ set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_wi
 # alone; run F1 ended with 502 slew and 12 capacitance misses at slow. The setup margin of 0.3 ns
 # covers sign-off's slow extraction, whose capacitance is 12% above the flow's nominal one: run F1's
 # flow read +0.286 ns after the ECO where sign-off read -0.272 ns.
+# sg13g2_buf_1 is kept out of repair: in run F3's first global route, repair_design put it at the
+# end of buffer trees onto SRAM bit-mask pins (1.0 ns slew at slow against the macro's 0.6 ns).
+set_dont_use sg13g2_buf_1
 repair_design -max_utilization 70
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70

@@ -226,23 +226,38 @@ proc can_end_chain {flop} {
     }
     return [has_reset $flop]
 }
-# The end is the eligible flop nearest the chain's end. When the last segment has none (its root
-# holds only synchronizers), it comes from an earlier segment, and stitching then puts a lockup
-# latch ahead of it like at any other change of root.
+# The end is the eligible flop of the last segment nearest the scan_out pad, since from run F3 on
+# the port budget counts from the clock's pin edge and F3's chain 6 ended 2 mm from its pad
+# (-1.4 ns in capture mode at global route). When the last segment has none (its root holds only
+# synchronizers), the end is the eligible flop nearest the pad in the whole chain, and stitching
+# then puts a lockup latch ahead of it like at any other change of root.
 foreach chain [array names order] {
     set points $order($chain)
-    set found 0
-    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
-        set point [lindex $points $index]
-        if {[can_end_chain [lindex $point 0]]} {
-            set order($chain) [list {*}[lreplace $points $index $index] $point]
-            set found 1
-            break
+    lassign [center [$scan_out($chain) getInst]] pad_x pad_y
+    set last_root [lindex $points end 1]
+    set best -1
+    foreach pass {last any} {
+        set best_distance -1
+        set index 0
+        foreach point $points {
+            if {($pass eq "any" || [lindex $point 1] eq $last_root) && [can_end_chain [lindex $point 0]]} {
+                set distance [expr {abs([lindex $point 2] - $pad_x) + abs([lindex $point 3] - $pad_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best $index
+                }
+            }
+            incr index
         }
+        if {$best >= 0} break
     }
-    if {!$found} {
+    if {$best < 0} {
         utl::error FLW 61 "Chain $chain has no flop that can end it."
     }
+    set point [lindex $points $best]
+    set order($chain) [list {*}[lreplace $points $best $best] $point]
+    set chain_wire($chain) [wire_length [list [list {} {} {*}[center [$scan_in($chain) getInst]]] \
+        {*}$order($chain) [list {} {} $pad_x $pad_y]]]
 }
 
 # STITCHING
