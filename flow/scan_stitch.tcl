@@ -206,9 +206,10 @@ proc output_net {block iterm name} {
 # CHAIN ENDS
 # Each chain ends on a flop with a functional reset, so that scan_out is known after reset in capture
 # mode too; a flop without one (its RESET_B tied high) leaves it unknown until the logic loads it.
-# The end is no synchronizer stage and no FIFO word: run F1's chains 1 and 7 ended on the ADC reset
-# synchronizer's second stage and on a byte FIFO word, which the sign-off crossing search then found
-# reaching scan_out.
+# The end is no synchronizer stage, no FIFO word and no register that a crossing starts from (FIFO
+# pointers, the ADC overflow flag): run F1's chains 1 and 7 ended on the ADC reset synchronizer's
+# second stage and on a byte FIFO word, which the sign-off crossing search then found reaching
+# scan_out.
 proc has_reset {flop} {
     set net [[$flop findITerm RESET_B] getNet]
     if {$net == "NULL"} {
@@ -221,7 +222,7 @@ proc has_reset {flop} {
     return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 proc can_end_chain {flop} {
-    if {[regexp {stage[12]_q|storage_q|_sync\.} [$flop getName]]} {
+    if {[regexp {stage[12]_q|storage_q|_sync\.|pointer|overflow_q} [$flop getName]]} {
         return 0
     }
     return [has_reset $flop]
