@@ -58,8 +58,10 @@ foreach inst [$block getInsts] {
 }
 # repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
+# Buffer removal is skipped: on run F3 its slew estimate asked the global router, which holds no
+# routes in this session, for pin positions and crashed (segmentation fault in getPinGridPositions).
 set_dont_use sg13g2_buf_1
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
