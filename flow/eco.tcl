@@ -28,6 +28,10 @@ proc extract_routed {name} {
         read_spef -corner $corner $result_dir/${name}_$corner.spef
     }
 }
+# Repair rebuffers nets on its own estimate, which is set to placement here: left unset, it took
+# the global router's, which holds no routes in this session, and crashed (run F3, segmentation
+# fault in getPinGridPositions). The extracted parasitics read below still time every routed net.
+estimate_parasitics -placement
 extract_routed 9_1_eco_before
 
 set tx_outputs [get_ports {host_tx_valid host_tx_data[*]}]
