@@ -28,10 +28,6 @@ proc extract_routed {name} {
         read_spef -corner $corner $result_dir/${name}_$corner.spef
     }
 }
-# Repair rebuffers nets on its own estimate, which is set to placement here: left unset, it took
-# the global router's, which holds no routes in this session, and crashed (run F3, segmentation
-# fault in getPinGridPositions). The extracted parasitics read below still time every routed net.
-estimate_parasitics -placement
 extract_routed 9_1_eco_before
 
 set tx_outputs [get_ports {host_tx_valid host_tx_data[*]}]
@@ -62,10 +58,12 @@ foreach inst [$block getInsts] {
 }
 # repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
-# Buffer removal is skipped: on run F3 its slew estimate asked the global router, which holds no
-# routes in this session, for pin positions and crashed (segmentation fault in getPinGridPositions).
+# Buffering and buffer removal are skipped. Both rebuild a net on the global router's estimate,
+# which holds no routes in this session, and on run F3 each crashed (segmentation fault in
+# getPinGridPositions); setting the estimate to placement instead clashes with the extracted
+# parasitics (EST-0104). Setup is then repaired by sizing, pin swaps, cloning and load splitting.
 set_dont_use sg13g2_buf_1
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
