@@ -454,6 +454,7 @@ module undercroft_tb;
     int          tx_burst_length = 0;
     logic [7:0]  tx_burst [0:63];
     longint      tx_burst_start_edge = 0;
+    real         tx_burst_start_time = 0.0;
     real         tx_last_byte_time = 0.0;
 
     int          result_check = CHECK_ZERO;
@@ -474,6 +475,7 @@ module undercroft_tb;
 
     logic [7:0]  read_response_address [$];
     logic [31:0] read_response_data [$];
+    real         read_response_time = 0.0;   // start of the latest read response
     logic [7:0]  error_response_code [$];
     logic [7:0]  error_response_error [$];
 
@@ -552,6 +554,7 @@ module undercroft_tb;
         if (tx_burst[1] == 8'h02) begin
             read_response_address.push_back(tx_burst[2]);
             read_response_data.push_back({tx_burst[3], tx_burst[4], tx_burst[5], tx_burst[6]});
+            read_response_time = tx_burst_start_time;
         end else begin
             error_response_code.push_back(tx_burst[2]);
             error_response_error.push_back(tx_burst[3]);
@@ -588,6 +591,7 @@ module undercroft_tb;
                 tx_in_burst = 1'b1;
                 tx_burst_length = 0;
                 tx_burst_start_edge = tx_edge;
+                tx_burst_start_time = $realtime;
             end
             if (tx_burst_length < 64)
                 tx_burst[tx_burst_length] = tx_cb.host_tx_data;
@@ -1403,10 +1407,67 @@ module undercroft_tb;
         end
     endtask
 
+    // A read received while core_clk is parked and answered once it resumes. With reset_in_park set, rst_n goes
+    // low for 16 running cycles first and is released during the park. Returns the core_clk cycles from the
+    // first edge after the park to the start of the response.
+    localparam int PARK_CYCLES = 60;
+
+    task automatic parked_read(bit reset_in_park, output int latency);
+        bit          answered;
+        logic [7:0]  address;
+        logic [31:0] value;
+        real         resumed;
+
+        latency = -1;
+        if (reset_in_park) begin
+            @(posedge core_clk);
+            #(0.4 * period_ns);
+            reset_window = 1'b1;
+            rst_n = 1'b0;
+            wait_cycles(16);
+        end
+
+        @(negedge core_clk);
+        core_clock_parked = 1'b1;
+        fork
+            begin
+                // Resume a quarter period after a falling tick of the clock loop, so that the next tick rises.
+                #((PARK_CYCLES + 0.25) * period_ns);
+                core_clock_parked = 1'b0;
+            end
+            begin
+                if (reset_in_park) begin
+                    #(period_ns);
+                    rst_n = 1'b1;
+                    reset_release_time = $realtime;
+                    reset_release_rx_edge = rx_edge;
+                    after_reset_bookkeeping();
+                    end_reset_window(8);
+                end
+                wait_rx_edge(rx_edge + 6);
+                send_bytes(read_packet(REG_ID));
+                if (!core_clock_parked)
+                    fail("core_clk resumed before the parked read was sent");
+            end
+        join
+
+        @(posedge core_clk);
+        resumed = $realtime;
+        await_read(400, answered, address, value);
+        if (!answered) begin
+            fail($sformatf("the read sent while core_clk was parked (reset %0d) was dropped", reset_in_park));
+            return;
+        end
+        check_equal("ID read while core_clk was parked", value, CHIP_ID);
+        latency = edges_between(resumed, read_response_time);
+    endtask
+
     task automatic test_reset_chip();
         bit          answered;
         logic [31:0] value;
         int          first;
+        int          latency_running;
+        int          latency_released;
         longint      offset_before;
         longint      offset_after;
 
@@ -1486,6 +1547,20 @@ module undercroft_tb;
         check_equal("window offset after rst_n across the ADC stream", 32'(offset_after), 32'(offset_before));
         reg_read(REG_STATUS, value);
         check_equal("STATUS after the ADC stream resets", value, STATUS_IDLE);
+
+        // Release with core_clk parked
+        // A read that waits in the packet FIFO while core_clk is parked is answered two cycles later when
+        // rst_n was released during the park, because the FIFO's read side then leaves reset through its
+        // two-stage synchronizer first. Both parks overflow the ADC FIFO, so a plain reset follows.
+        parked_read(1'b0, latency_running);
+        parked_read(1'b1, latency_released);
+        if (latency_running < 0 || latency_released != latency_running + 2)
+            fail($sformatf("a read parked across the rst_n release is answered %0d cycles after core_clk resumes, one parked outside reset %0d",
+                           latency_released, latency_running));
+        figure("parked_read_cycles", $sformatf("%0d", latency_running));
+        figure("parked_reset_read_cycles", $sformatf("%0d", latency_released));
+        chip_reset();
+        expect_alive_after_release("rst_n after the parked reads", 1'b0);
     endtask
 
     // PACKET ERRORS
@@ -1803,6 +1878,13 @@ module undercroft_tb;
         return int'($floor((to_time - from_time) / period_ns + 0.5));
     endfunction
 
+    // The RTL ties scan_out low, so a change in test mode means the design has scan chains.
+    int scan_out_changes = 0;
+
+    always @(scan_out)
+        if (checks_armed && test_mode)
+            scan_out_changes++;
+
     // status[3] is the sequencer's laser phase, so it shows the pulses of the sequencer's scan group. Its pulse
     // comes LATE_PHASES cycles before the end of each round.
     localparam int SEQUENCER_GROUP = 1;
@@ -1904,6 +1986,43 @@ module undercroft_tb;
         wait_cycles(20);
         expect_reg(REG_ID, CHIP_ID, "ID after test mode");
         expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after test mode");
+
+        // BIST cut by test mode
+        // The collars hold every macro enable low in test mode, so the writes issued by the BIST during a
+        // shift and capture in element 1 are lost and every macro fails. Without chains a shift pulse is
+        // a functional clock, so this is judged only where scan_out stayed low through the loads above.
+        if (scan_out_changes != 0)
+            $display("undercroft_tb: scan_out changed %0d times in test mode, so the BIST cut by test mode is not judged",
+                     scan_out_changes);
+        else begin
+            logic [31:0] value;
+            send_bytes(bist_packet());
+            wait_cycles(1500);
+            park_and_set_test_mode(1'b1);
+            wait_cycles(20);
+            shift_and_capture(64);
+            park_and_set_test_mode(1'b0);
+            wait_cycles(2);
+            checks_armed = 1'b1;
+            value = 32'h0;
+            for (int poll = 0; poll < 100 && !value[ST_BIST_DONE]; poll++) begin
+                wait_cycles(200);
+                reg_read(REG_STATUS, value);
+            end
+            check_equal("BIST bits of STATUS after a BIST cut by test mode", value & 32'h0E0, 32'h040);
+            expect_reg(REG_BIST_RESULT, 32'h3FFF, "BIST_RESULT after a BIST cut by test mode");
+
+            // Unknown addresses one bit away from BIST_RESULT still read 0
+            for (int k = 0; k < 8; k++)
+                if ((REG_BIST_RESULT ^ (8'h01 << k)) > REG_WINDOW_SAMPLE)
+                    expect_reg(REG_BIST_RESULT ^ (8'h01 << k), 32'h0,
+                               $sformatf("unknown address 0x%02x with BIST_RESULT set", REG_BIST_RESULT ^ (8'h01 << k)));
+
+            chip_reset();
+            wait_cycles(20);
+            expect_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after the reset that follows the cut BIST");
+            expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after the reset that follows the cut BIST");
+        end
     endtask
 
     // MAIN
