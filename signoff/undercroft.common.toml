@@ -133,8 +133,3 @@ reason = "lockup latches that the flow puts where a scan chain passes from one c
 module = "correlator"
 text = ["if (!shift_valid) begin", "2'b11: begin", "if (queue_count == 2'd1) begin"]
 reason = "second entry of the shift queue: estimates leave the peak stage at most once per bin slot (32 cycles at 16 lanes, 16 at 32), while fusion takes the state port only in single cycles at least four apart (the read and the write of a phase-pulse bin, six cycles apart, with bins at least 10 cycles apart), so a shift write waits at most one cycle and no estimate arrives while another waits or is taken"
-
-[[coverage.exclude]]
-module = "sram_*"
-text = ["compare_delay[1] && mismatch"]
-reason = "BIST fail bit of the collar: it is set only when the macro returns a word other than the March pattern, which needs a faulty macro; the macro models have no faults, and no functional access reaches a macro during BIST because reference loads and BIST starts are rejected while it is busy and the sequencer is held off"
