@@ -58,12 +58,18 @@ foreach inst [$block getInsts] {
 }
 # repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
-# Buffering and buffer removal are skipped. Both rebuild a net on the global router's estimate,
-# which holds no routes in this session, and on run F3 each crashed (segmentation fault in
-# getPinGridPositions); setting the estimate to placement instead clashes with the extracted
-# parasitics (EST-0104). Setup is then repaired by sizing, pin swaps, cloning and load splitting.
+
+# Repair rebuilds and resizes nets through the global router, which holds no routes after the
+# database is read. Run F3's repairs crashed there (segmentation faults in getPinGridPositions
+# and addDirtyNet), so the design is globally routed first, on the same layer adjustments as
+# below. Buffer removal stays off.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50
 set_dont_use sg13g2_buf_1
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
