@@ -62,14 +62,15 @@ foreach inst [$block getInsts] {
 # Repair rebuilds and resizes nets through the global router, which holds no routes after the
 # database is read. Run F3's repairs crashed there (segmentation faults in getPinGridPositions
 # and addDirtyNet), so the design is globally routed first, on the same layer adjustments as
-# below. Buffer removal stays off.
+# below. Buffering stays off as well as buffer removal: on run F4 it could not build a net's tree
+# from these routes (RSZ-0074).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 50
 set_dont_use sg13g2_buf_1
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
