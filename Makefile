@@ -21,8 +21,9 @@ early: place
 
 # SIGN-OFF
 # The full run rebuilds the chip to GDS, then runs the command whole, the shift workload's power
-# and IR, and the project's own checks. Every step runs even when an earlier one fails, and
-# build/signoff/summary.txt lists each verdict.
+# and IR, and the project's own checks. The command takes over two hours, mostly in DRC, so it
+# runs beside the other steps, which follow one another. Every step runs even when another fails,
+# and build/signoff/summary.txt lists each verdict.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := checks checks-bad check-chains check-chains-bad scan-sim scan-sim-bad \
 	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad
@@ -31,15 +32,21 @@ FINAL_ODB := $(RESULT_DIR)/10_final.odb
 .PHONY: signoff signoff-command signoff-shift own-checks
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@failed=""; \
-	for step in signoff-command signoff-shift $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$step CHAIN_ODB=$(FINAL_ODB) > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
-			echo "PASS $$step" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	@rm -f $(SIGNOFF_OUT)/summary.txt $(SIGNOFF_OUT)/*.verdict
+	@run_step() { \
+		if $(MAKE) --no-print-directory $$1 CHAIN_ODB=$(FINAL_ODB) > $(SIGNOFF_OUT)/$$1.log 2>&1; then \
+			echo "PASS $$1" > $(SIGNOFF_OUT)/$$1.verdict; \
 		else \
-			echo "FAIL $$step (log in $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary.txt; \
-			failed="$$failed $$step"; \
+			echo "FAIL $$1 (log in $(SIGNOFF_OUT)/$$1.log)" > $(SIGNOFF_OUT)/$$1.verdict; \
 		fi; \
+	}; \
+	run_step signoff-command & command=$$!; \
+	for step in signoff-shift $(OWN_CHECKS); do run_step $$step; done; \
+	wait $$command; \
+	failed=""; \
+	for step in signoff-command signoff-shift $(OWN_CHECKS); do \
+		cat $(SIGNOFF_OUT)/$$step.verdict | tee -a $(SIGNOFF_OUT)/summary.txt; \
+		grep -q "^PASS" $(SIGNOFF_OUT)/$$step.verdict || failed="$$failed $$step"; \
 	done; \
 	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/signoff-command.log $(SIGNOFF_OUT)/signoff-shift.log | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "not signed off, failed:$$failed"; exit 1; fi
