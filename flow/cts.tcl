@@ -344,27 +344,32 @@ detailed_placement
 
 # FORWARDED OUTPUTS
 # The output pads fall faster than they rise, so each data output carries delay cells ahead of its
-# pad to meet the 0.0 ns hold budget against host_tx_clk. Timed one corner at a time.
+# pad to meet the 0.0 ns hold budget against host_tx_clk. Timed one corner at a time. Only the pad
+# goes behind them: in run F3 a scan chain ended on host_tx_data[7]'s register, its scan_out gate
+# went behind the cells too, and setup repair on that path took them out.
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set tx_delay_count 4
 foreach port [get_ports {host_tx_valid host_tx_data[*]}] {
     set register [get_cells [string map {[ \\[ ] \\]} u_core.u_pkt.[get_full_name $port]_reg]]
     set q [[sta::sta_to_db_inst $register] findITerm Q]
     set name [string map {[ _ ] {}} [get_full_name $port]]
-    for {set i 0} {$i < $tx_delay_count} {incr i} {
-        set net [$q getNet]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
+    set pad_pin ""
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pad_pin [[$iterm getInst] findITerm c2p]
         }
+    }
+    if {$pad_pin eq ""} {
+        utl::error FLW 73 "No pad on [get_full_name $port]."
+    }
+    for {set i 0} {$i < $tx_delay_count} {incr i} {
+        set net [$pad_pin getNet]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tx_delay_cell] dly_${name}_$i]
         $inst setLocation {*}[centroid [list $q]]
         $inst setPlacementStatus PLACED
         set delayed [odb::dbNet_create $block dly_${name}_${i}_net]
         [$inst findITerm X] connect $delayed
-        move_loads $loads $delayed
+        move_loads [list $pad_pin] $delayed
         [$inst findITerm A] connect $net
     }
 }
