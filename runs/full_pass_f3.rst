@@ -128,7 +128,9 @@ and so did the ECO's routing, which left one net over the antenna ratio.
 F3: sign-off
 ------------
 
-``runs/signoff_f3.txt`` holds the verdicts. Against F2, sdc, parasitics,
+``runs/signoff_f3.txt`` holds the verdicts as they stood when this record was
+written; DRC had not reported yet, so F3 has no sign-off verdict of its own.
+Against F2, sdc, parasitics,
 gatesim, power and crossings now pass (crossings fails only on its stale
 pending row), clock slew is met, and no functional setup path misses at any
 corner. What is left:
@@ -156,3 +158,30 @@ corner. What is left:
   latest.
 - ``check-floorplan-final`` finds the ADC clock mux and capture registers
   PLACED, not FIRM, in F3's final database.
+- The rtl check, which passed on F1 and F2, compares F3's final netlist with
+  the RTL and finds 4,872 of 4,996 registers' next states different, with 104
+  RTL registers and 8 netlist registers left without a partner. The equiv
+  check passes on the same run. The cause was not found in this session.
+
+Run F4
+------
+
+F4 is a rebuild from scan stitching at commit 260298c on main, beside F3:
+chains end on the eligible flop nearest their scan_out pad and never on a
+crossing source, ``sg13g2_buf_1`` is kept out of the repairs, and the ECO
+routes globally before it repairs. Its first two ECO attempts stopped in the
+router (``addDirtyNet`` from sizing, then RSZ-0074 from buffering); the one
+that finished sizes and inserts hold buffers only.
+
+Only part of sign-off ran on F4 (``runs/signoff_f4.txt``): crossings,
+antenna, sdc and parasitics are clean (each fails only on its stale pending
+row), slew misses at slow fall from 515 to 329, the capture-mode port skew is
+1.11 ns, and slack misses are the ADC overflow synchronizer's hold in shift
+and capture (-0.29 ns), host_tx_data[3]'s output hold at fast (-0.065 ns) and
+the capture-mode scan_out setup. ``check-chains`` and ``check-x-netlist``
+pass; ``check-clock-tree`` reads 0.872 ns skew and 3.824 ns latest insertion,
+and ``check-floorplan-final`` again finds the ADC cells PLACED. DRC, LVS,
+power, IR, gatesim and the rtl check were not run on F4.
+
+The forwarded-output delay cells now go only ahead of their pads
+(``flow/cts.tcl``, after F4); no run has been built with that change.

@@ -169,4 +169,45 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 774,153 (744,341 cells and 29,812 diodes, final report)
      - full_pass.rst, signoff_f1.txt
 
+   * - F2
+     - 0a1ad2c
+     - ECO, final GDS (F1's routed database)
+     - 0.286
+     - 0.000
+     - -0.123 (slow), -0.066 (fast)
+     - 0
+     - 0 router markers, 4 antenna nets; sign-off DRC clean
+     - 774,154 (sign-off figure)
+     - full_pass_f3.rst, signoff_f2.txt
+   * - F3
+     - f3 branch, c02fc5c
+     - global route
+     - -1.415 (scan_out)
+     - -6.100
+     - 0.113 (slow), -0.224 (fast)
+     - 0
+     - not run
+     - see final
+     - full_pass_f3.rst
+   * - F3
+     - f3 branch, c02fc5c
+     - ECO, final GDS (scaled extraction)
+     - -1.778 (scan_out; func paths met)
+     - -54.2 (scan_out and test_mode reset paths)
+     - 0.116 (slow), -0.059 (fast)
+     - 0
+     - 0 router markers, 1 antenna net; sign-off DRC not reported when recorded
+     - 746,842 cells and 29,682 diodes (final report)
+     - full_pass_f3.rst, signoff_f3.txt
+   * - F4
+     - 260298c (main)
+     - ECO, final GDS (scaled extraction)
+     - -0.872
+     - -226.7 (mostly test_mode reset paths of the flow SDC)
+     - 0.020 (slow), -0.022 (fast)
+     - 0
+     - 0 antenna nets; DRC not run
+     - see signoff_f4.txt
+     - full_pass_f3.rst, signoff_f4.txt
+
 Synthesis counts for the correlator width are in lanes.rst.

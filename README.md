@@ -10,13 +10,16 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run F1](runs/undercroft_routed.png)
+![Routed chip with seal ring and fill, run F3](runs/undercroft_routed_f3.png)
 
-The design is **not signed off**. Run F1 takes the chip from RTL through scan
-stitching, clock trees, global and detailed routing, an ECO and the finishing
-stage to a GDS with seal ring and fill, and `make signoff` reached a verdict on
-it in every mode (`runs/full_pass.rst`, `runs/signoff_f1.txt`). Every miss has
-a row in `signoff/pending`.
+The design is **not signed off**. `make signoff` ran whole on run F2 (F1's
+routed chip with the antenna diodes renamed and the new fill) and reached a
+verdict in every mode: DRC, LVS, power and IR pass, and every other miss is
+listed (`runs/signoff_f2.txt`). Run F3 rebuilt the chip with the fixes for
+F1's misses; its sign-off had reached every check but DRC when recorded
+(`runs/signoff_f3.txt`), and run F4 adds later flow fixes with a partial
+sign-off (`runs/signoff_f4.txt`). The records are `runs/full_pass.rst` and
+`runs/full_pass_f3.rst`; open items stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -24,34 +27,37 @@ The RTL is frozen at the commit that adds this section. Synthesis gives 33,003
 standard cells of 512,601 µm² and 14 macros of 3,581,950 µm². With the scan
 allowance of 76,002 µm² they fill 51.98% of a 2,774.4 x 2,891.7 µm core, which
 gives a 3,535 x 3,654 µm die (doc/plan.rst, RTL freeze). From here on an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. One change
+has been made since: test_mode holds laser_trig and host_tx_valid low, because
+the bench's shift test failed on run F1's final netlist (doc/plan.rst, RTL
+freeze).
 
 ## Targets
 
-Bench figures come from the sign-off bench run of the `workload` test, flow
-figures from run F1 (`runs/runs.rst`, `runs/full_pass.rst`), built at commits
-1a39ec7 and 8accd8a.
+Bench figures come from the sign-off bench run of the `workload` test. Flow
+figures name their run (`runs/runs.rst`); F2 is commit 0a1ad2c, F3 branch
+`f3` at c02fc5c, F4 commit 260298c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,003 | F1 synthesis |
-| Core utilization | 52% | 51.98% sized, 52.52% placed without cells the tools added, 54.30% with them | F1, `check-floorplan-final` |
-| Setup, slow corner | slack of at least 0 | +0.286 ns after the ECO, flow's own extraction | F1 ECO report |
-| Hold, slow and fast | slack of at least 0 | -0.123 ns slow, -0.066 ns fast after the ECO (open) | F1 ECO report |
-| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | skew 0.718 ns, insertion 2.886 to 3.605 ns (open) | F1 `check-clock-tree` |
-| SRAM clock pins early | at most 0.2 ns before the registers | 0.254 ns after the earliest register | F1 `check-clock-tree` |
-| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | 0.852 to 0.881 ns slow, 0.360 to 0.393 ns fast | F1 `check-clock-tree` |
-| Hold buffers | under 10% of cell area | 2.25% | F1 `check-hold-buffers` |
-| Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart, 3 lockup latches | F1 `check-chains` |
-| Scan groups | equal within 4% | 1,285, 1,296, 1,305, 1,282 flops | F1 scan replacement |
-| Final-netlist shift and capture | every chain, all groups | passes | F1 `scan-sim` |
-| State read-modify-write | within 10 cycles | 6 cycles over 35,840 updates | `check-rmw` on the RTL |
-| ADC capture | adc_clk flops, no logic after the pad | each pad drives only its capture flop | F1 `check-adc-capture` |
-| Global route overflow | none | none | F1 |
-| Static IR drop, functional peak and shift | 1.6% at the workload's power | see `runs/signoff_f1.txt` | F1 sign-off |
-| DRC and LVS | no violation | see `runs/signoff_f1.txt` | F1 sign-off |
+| Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,075 | F2 sign-off, `synth_cells` |
+| Core utilization | 52% | 52.53% sized, 54.33% with the cells the tools added | F3 `check-floorplan-final` |
+| Setup, all modes, slow | slack of at least 0 | func and bist met in F3; capture scan_out outputs -1.08 ns (open) | F3 sign-off |
+| Hold, all modes | slack of at least 0 | F4: -0.29 ns shift and capture into the ADC overflow synchronizer, -0.065 ns host_tx_data[3] output at fast (open) | F4 partial sign-off |
+| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | 0.872 ns, latest 3.824 ns (open) | F4 `check-clock-tree` |
+| SRAM clock pins early | at most 0.2 ns before the registers | 0.389 ns after the earliest register | F4 `check-clock-tree` |
+| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | 0.853 to 0.882 ns slow, 0.361 to 0.394 ns fast | F4 `check-clock-tree` |
+| Hold buffers | under 10% of cell area | 1.99% | F4 `check-hold-buffers` |
+| Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart | F3 and F4 `check-chains` |
+| Final-netlist shift and capture | every chain, all groups | passes | F3 `scan-sim` |
+| No control output unknown after reset | four-state run | passes on F3's and F4's final netlists | `check-x-netlist` |
+| State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
+| Global route overflow | none | none | F3 |
+| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | func 6.32 mV VDD, shift 4.17 mV VDD (maps `runs/ir_vdd_func_f3.png`, `runs/ir_vdd_shift_f3.png`) | F3 sign-off, `scripts/ir_map.py` |
+| Power, functional peak | within the limits file | 75.9 mW (F2), shift 68.2 mW (F3) | sign-off `power_mw` |
+| DRC and LVS | no violation | both clean on F2; LVS clean on F3, F3's DRC not reported when recorded | F2 and F3 sign-off |
 
 ## Using it
 
@@ -77,7 +83,8 @@ The full run, which takes about three hours and runs outside CI:
     make signoff
 
 It builds the chip to `build/undercroft/10_final.gds` and runs `signoff run
-signoff/undercroft.toml` whole, the shift workload's power and IR
+signoff/undercroft.toml --record` whole (beside the other steps, since its DRC
+takes over two hours), the shift workload's power and IR
 (`signoff/undercroft_shift.toml`, `--only power,ir`) and the project's own
 checks, each with its broken inputs: `checks` (clock tree, hold buffers, ADC
 capture, floorplan), `check-chains`, `scan-sim`, `check-rmw`, `check-x` and
