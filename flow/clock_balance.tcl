@@ -137,3 +137,68 @@ proc balance_clock_tree {clock corner root_net window step buffer_cell max_passe
     }
     return $added
 }
+
+# In shift and capture the ADC registers take core_clk through the ADC clock mux's test input, which
+# the flow's SDC stops (the flow times them on adc_clk). Their test-mode latency is the core_clk
+# arrival at the mux's test input plus the ADC tree's delay below the mux, read on adc_clk from
+# the mux's other input. Returns the mean core_clk latency over all registers and macro clock pins
+# minus that, in ns: positive where the ADC registers are early.
+proc adc_test_tap_offset {corner} {
+    set mean {}
+    foreach clock {core_clk adc_clk} {
+        set values [dict values [clock_latency_table $clock $corner]]
+        if {![llength $values]} {
+            utl::error FLW 91 "No $clock latencies at $corner."
+        }
+        dict set mean $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    # The stop leaves no core_clk arrival on the test input itself, so it is read at the tap
+    # buffer's output and the wire's delay to the mux is added: the mean of the wire's rising arc
+    # delays over the analysis points, which differ by about 3% between the corners.
+    set mux u_core.u_clkrst.u_adc_clock_mux.u_cell
+    set input {}
+    foreach {pin clock} {clkbuf_adc_test/X core_clk u_core.u_clkrst.u_adc_clock_mux.u_cell/A0 adc_clk} {
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        set arrival [::clock_arrival::at_vertex $vertex rise]
+        if {![dict exists $arrival $clock $corner]} {
+            utl::error FLW 92 "No $clock arrival at $pin at $corner."
+        }
+        dict set input $clock [sta::time_sta_ui [dict get $arrival $clock $corner]]
+    }
+    set wire ""
+    set edges [[lindex [[get_pins clkbuf_adc_test/X] vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[get_full_name [$edge to_pin]] ne "$mux/A1"} continue
+        foreach arc [$edge timing_arcs] {
+            if {[$arc to_edge_name] eq "rise"} {
+                set delays [$edge arc_delays $arc]
+                set wire [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]]
+            }
+        }
+    }
+    $edges finish
+    if {$wire eq ""} {
+        utl::error FLW 93 "clkbuf_adc_test does not drive $mux/A1."
+    }
+    dict set input core_clk [expr {[dict get $input core_clk] + $wire}]
+    set adc_test [expr {[dict get $input core_clk] + [dict get $mean adc_clk] - [dict get $input adc_clk]}]
+    return [expr {[dict get $mean core_clk] - $adc_test}]
+}
+
+# Delay buffers go ahead of the test tap's own buffer, one at a time, until the offset lies within
+# half a step of the target at the given corner (a negative target leaves the ADC registers late).
+proc tune_adc_test_tap {corner target step buffer_cell max_buffers parasitics} {
+    set added 0
+    while {1} {
+        estimate_parasitics $parasitics
+        set offset [adc_test_tap_offset $corner]
+        puts [format "ADC test tap: registers %.3f ns before the core_clk mean at %s (target %.3f), %d delay buffers" \
+            $offset $corner $target $added]
+        if {$offset - $target < $step / 2 || $added >= $max_buffers} break
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins clkbuf_adc_test/A] \
+            -buffer_name clkdelay_adc -net_name clkdelay_adc_net
+        incr added
+    }
+    return $added
+}

@@ -341,6 +341,12 @@ set tap_net [new_buffer clkbuf_adc_test sg13g2_buf_16 $top_net $top_location]
 remove_empty_buffers [move_loads [list $mux_a1] $tap_net]
 puts "ADC clock mux test input fed from [$top_net getName]"
 detailed_placement
+# From the top of the tree the ADC registers came 1.1 ns before the core_clk mean in capture mode
+# in run F4 (port skew 1.11 ns against 0.5 ns, hold -0.29 ns into the ADC overflow synchronizer),
+# so delay buffers go ahead of the tap until they reach the mean.
+set adc_tap_buffers [tune_adc_test_tap slow 0.0 0.12 sg13g2_buf_8 16 -placement]
+puts "ADC test tap delay buffers: $adc_tap_buffers"
+detailed_placement
 
 # FORWARDED OUTPUTS
 # The output pads fall faster than they rise, so each data output carries delay cells ahead of its
@@ -395,6 +401,8 @@ set tx_outputs [get_ports {host_tx_valid host_tx_data[*]}]
 set_false_path -to $tx_outputs
 set setup_margin 0.05
 set hold_margin 0.03
+# sg13g2_buf_1 is kept out of repair, as at global route (bit-mask pins' slew).
+set_dont_use sg13g2_buf_1
 repair_design -max_utilization 70
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 

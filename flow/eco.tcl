@@ -53,9 +53,20 @@ slack_summary "routed"
 # the router (DRT-1010), so every signal net is routed again from a fresh global route.
 remove_fillers
 set before {}
+set firm_cells {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+        lappend firm_cells $inst
+    }
 }
+# The cells fixed by the plan (the ADC capture registers and the ADC clock mux at the west edge)
+# stay as they are: run F4's repair resized capture_q[0]_reg and left it and the mux PLACED, which
+# the floorplan rules of the final database reject.
+foreach inst $firm_cells {
+    $inst setDoNotTouch 1
+}
+tee -file $report -append [list puts "fixed cells kept out of repair: [llength $firm_cells]"]
 # repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
 # which took 1.7 ns each once routed again and left setup at -1.42 ns.
 
@@ -71,6 +82,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 50
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
+# Slew: the ECO's extraction is 12% above the nominal one of the global route's repair, and run
+# F4 ended with 329 slew misses at slow (SRAM bit-mask pins behind sg13g2_buf_2 fanout buffers,
+# long nets off single-drive cells). Drivers are upsized in place; buffering is off here (above).
+source flow/slew_sizing.tcl
+set slew_swaps [repair_slew_by_sizing 4 $report]
+tee -file $report -append [list puts "slew sizing: $slew_swaps drivers upsized"]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
@@ -81,6 +98,10 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+foreach inst $firm_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus FIRM
+}
 set eco_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

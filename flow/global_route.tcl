@@ -101,6 +101,11 @@ source flow/clock_balance.tcl
 set core_clk_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 set balance_window 0.45
 set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_window 0.12 sg13g2_buf_8 8 -global_routing]
+# The branch balance and the routed estimate move the core_clk mean, so the ADC test tap follows it
+# (see the tree stage). From global route to the final extraction run F4's offset grew by 0.38 ns at
+# slow (0.50 to 0.88 ns, by this measure: the core mean 3.83 to 3.74 ns, the ADC tree's mean 1.47
+# to 1.30 ns) and by 0.27 ns at fast, so the tap aims 0.35 ns late here.
+set adc_tap_buffers [tune_adc_test_tap slow -0.35 0.12 sg13g2_buf_8 16 -global_routing]
 
 # Repair legalizes after every move in incremental routing, which took over 20 minutes at this
 # size, so repair runs on the routed estimate and the design is routed again afterwards.
@@ -110,8 +115,9 @@ set balance_buffers [balance_clock_tree core_clk slow $core_clk_root $balance_wi
 # flow read +0.286 ns after the ECO where sign-off read -0.272 ns.
 # sg13g2_buf_1 is kept out of repair: in run F3's first global route, repair_design put it at the
 # end of buffer trees onto SRAM bit-mask pins (1.0 ns slew at slow against the macro's 0.6 ns).
+# Slew and capacitance get 20% of margin for the same extraction step and for the routes' detours.
 set_dont_use sg13g2_buf_1
-repair_design -max_utilization 70
+repair_design -max_utilization 70 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
 detailed_placement
@@ -137,6 +143,7 @@ tee -file $report -append {report_design_area}
 tee -file $report -append [list puts "macro antenna diodes: $diodes"]
 tee -file $report -append [list puts "repair at global route: $repair_cells cells, [format %.1f $repair_area] um^2"]
 tee -file $report -append [list puts "branch balance at global route: $balance_buffers buffers"]
+tee -file $report -append [list puts "ADC test tap at global route: $adc_tap_buffers delay buffers"]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {

@@ -1,0 +1,87 @@
+# Slew repair by sizing alone, for a routed database whose nets are all routed again afterwards.
+# repair_design would buffer, and buffering on the ECO's routes stopped OpenROAD (RSZ-0074).
+
+# The pins over their max slew in the loaded corners, from report_check_types.
+proc slew_violator_pins {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match "*VIOLATED*" $line]} {
+            utl::error FLW 95 "Unparsed slew report line: $line"
+        }
+    }
+    return $pins
+}
+
+# The next stronger master of the same cell family (sg13g2_NAME_N with a larger N), or "".
+proc stronger_master {master} {
+    if {![regexp {^(sg13g2_.+)_(\d+)$} [$master getName] -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp {^(sg13g2_.+)_(\d+)$} [$other getName] -> other_family other_drive]
+                && $other_family eq $family && $other_drive > $drive
+                && ($best eq "" || $other_drive < $best_drive)} {
+                set best $other
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+
+# Each pass upsizes, one step, the driver of every signal net that has a pin over its limit. Pad
+# pins and ports are the board's side and are left alone, as are drivers that are pads, macros,
+# fixed cells or without a stronger twin. Returns the number of swaps.
+proc repair_slew_by_sizing {max_passes report} {
+    set block [ord::get_db_block]
+    set swaps 0
+    for {set pass 0} {$pass < $max_passes} {incr pass} {
+        set pins [slew_violator_pins]
+        set drivers {}
+        set unsized 0
+        foreach name $pins {
+            if {[string first / $name] < 0} continue
+            set slash [string last / $name]
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 96 "No pin $name in the database."
+            }
+            if {[[[$iterm getInst] getMaster] isPad]} continue
+            set net [$iterm getNet]
+            # Clock nets are the tree's: a stronger clock buffer loads the level above it and moves
+            # the arrivals (trying it left an SRAM clock pin of run F4 over its limit).
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isPad] || [$master isBlock] || [$inst isDoNotTouch]
+                || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+                incr unsized
+                continue
+            }
+            dict set drivers [$inst getName] $inst
+        }
+        set swapped 0
+        dict for {name inst} $drivers {
+            set stronger [stronger_master [$inst getMaster]]
+            if {$stronger eq ""} {
+                incr unsized
+                continue
+            }
+            $inst swapMaster $stronger
+            incr swapped
+        }
+        incr swaps $swapped
+        tee -file $report -append [list puts "slew sizing pass $pass: [llength $pins] pins over, $swapped drivers upsized, $unsized left"]
+        if {!$swapped} break
+    }
+    return $swaps
+}
