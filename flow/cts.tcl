@@ -373,6 +373,9 @@ foreach port [get_ports {host_tx_valid host_tx_data[*]}] {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tx_delay_cell] dly_${name}_$i]
         $inst setLocation {*}[centroid [list $q]]
         $inst setPlacementStatus PLACED
+        # Repair leaves them alone: in run F5 it made a sg13g2_buf_16 of one and took out the others,
+        # and host_tx_valid missed its output hold by 0.88 ns at slow.
+        $inst setDoNotTouch 1
         set delayed [odb::dbNet_create $block dly_${name}_${i}_net]
         [$inst findITerm X] connect $delayed
         move_loads [list $pad_pin] $delayed
