@@ -315,9 +315,19 @@ Clock tree
 - Test clock tap (from run F3): the ADC clock mux's test input takes an ``sg13g2_buf_16``
   (``clkbuf_adc_test``) on the top net of group 0's tree, after the group gate. In run F1 it hung
   on a balanced group 0 leaf, so in shift and capture the ADC registers ran 1.5 ns behind group
-  0 and hold into the read pointer synchronizers was -0.93 ns at slow.
+  0 and hold into the read pointer synchronizers was -0.93 ns at slow. From the top of the tree
+  they came 1.23 ns before the core_clk mean in run F5 (capture-mode port skew and hold into the
+  ADC overflow synchronizer), so from commit bfae706 ``sg13g2_buf_8`` delay buffers
+  (``clkdelay_adc``) go ahead of ``clkbuf_adc_test`` one at a time until the ADC registers'
+  test-mode latency reaches the mean at slow (``tune_adc_test_tap`` in
+  ``flow/clock_balance.tcl``). The flow SDC stops core_clk at the mux's test input, so that
+  latency is read as the core_clk arrival at the tap buffer's output, plus the wire's delay to
+  the mux, plus the ADC tree's delay below the mux on adc_clk.
 - Forwarded outputs: four ``sg13g2_dlygate4sd3_1`` ahead of each host_tx data pad, for the
-  0.0 ns hold budget against host_tx_clk, set by hand from one-corner timing.
+  0.0 ns hold budget against host_tx_clk, set by hand from one-corner timing. From commit
+  98dcb81 they are kept out of repair (don't-touch): in run F5 repair had made buffers of nine
+  of them and host_tx_valid missed its output hold by 0.88 ns at slow.
+- ``sg13g2_buf_1`` is kept out of this stage's repair as well as the global route's.
 - Then ``::clock_tree_built`` is set, the SDC is read again (port budgets against the tree) and
   every clock is propagated.
 - Repair: ``repair_design``, ``repair_timing -setup`` (margin 0.05 ns), ``repair_timing -hold``
@@ -339,8 +349,11 @@ Global route
 - Layer adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, and
   ``global_route -congestion_iterations 50``.
 - On the global-route estimate: branch balance again (routed clock wires detour round the
-  macros), ``repair_design`` (from run F3: run F1 ended with 502 slew and 12 capacitance misses
-  at slow, and the ECO leaves them alone), ``repair_timing -setup`` (0.3 ns from run F3, 0.05 ns
+  macros), the ADC test tap tuned again to 0.35 ns after the core_clk mean (from run F4's data,
+  by this measure the offset grew 0.38 ns at slow from global route to the final extraction),
+  ``repair_design`` (from run F3: run F1 ended with 502 slew and 12 capacitance misses
+  at slow, and the ECO leaves them alone; from commit bfae706 with 20% slew and capacitance
+  margins, since run F5 still ended with 289 slew misses at slow), ``repair_timing -setup`` (0.3 ns from run F3, 0.05 ns
   before: sign-off's slow capacitance is 12% above the estimate's nominal) and ``-hold``
   (0.05 ns), detailed placement, and global routing again. Repair inside incremental routing
   legalized after every move and had not finished ``repair_design`` in 20 minutes, so it is not
@@ -366,7 +379,13 @@ touched nets left non-orthogonal segments that stop the router (DRT-1010), so ev
 is routed again from a fresh global route, with one antenna round and, when nets are still over
 the ratio, a second (run F1 left 4 after one). ``repair_design`` is left
 out, because on run C2 it put ``sg13g2_buf_1`` repeaters on long SRAM BIST nets that took 1.7 ns
-each once routed again. Filler goes back and the result is ``9_1_eco.odb``
+each once routed again. From commit bfae706 slew misses are mended by sizing alone
+(``flow/slew_sizing.tcl``): in up to four passes the driver of every signal net with a pin over
+its limit moves one drive strength up in its family; clock nets, pads, macros and fixed cells are
+left alone. On run F4's final database this took the flow's count from 864 pins to 352. The
+cells that the plan fixes (the ADC capture registers and the ADC clock mux) are kept out of the
+ECO's repair and set FIRM again after legalization: in runs F3 to F5 the repair resized
+``capture_q[0]`` and left it and the mux PLACED. Filler goes back and the result is ``9_1_eco.odb``
 (``reports/9_1_eco.txt``).
 
 Finishing

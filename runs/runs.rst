@@ -209,5 +209,25 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 antenna nets; DRC not run
      - see signoff_f4.txt
      - full_pass_f3.rst, signoff_f4.txt
+   * - F5
+     - bd78d2f (main), from F4's placed database
+     - global route, after repair
+     - -1.116
+     - -4.172
+     - -0.293 (slow), -0.634 (fast)
+     - 0
+     - not run
+     - 4,356,006 (design area with macros, 54%)
+     - signoff_f5.txt
+   * - F5
+     - bd78d2f (main), from F4's placed database
+     - ECO, final GDS (scaled extraction)
+     - -1.193
+     - -101.5
+     - -0.364 (slow), -0.369 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC in signoff_f5.txt
+     - 749,529 cells and 29,655 diodes (final report)
+     - signoff_f5.txt
 
 Synthesis counts for the correlator width are in lanes.rst.

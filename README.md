@@ -10,16 +10,20 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run F3](runs/undercroft_routed_f3.png)
+![Routed chip with seal ring and fill, run F5](runs/undercroft_routed_f5.png)
 
-The design is **not signed off**. `make signoff` ran whole on run F2 (F1's
-routed chip with the antenna diodes renamed and the new fill) and reached a
-verdict in every mode: DRC, LVS, power and IR pass, and every other miss is
-listed (`runs/signoff_f2.txt`). Run F3 rebuilt the chip with the fixes for
-F1's misses; its sign-off had reached every check but DRC when recorded
-(`runs/signoff_f3.txt`), and run F4 adds later flow fixes with a partial
-sign-off (`runs/signoff_f4.txt`). The records are `runs/full_pass.rst` and
-`runs/full_pass_f3.rst`; open items stand in `signoff/pending`.
+The design is **not signed off**. `make signoff` ran whole on run F5 (commit
+bd78d2f, in a clean clone whose build folder held run F4's stages up to
+detailed placement, which the content hashes kept; the chip was rebuilt from
+the clock tree on) and reached a verdict on the routed chip in every mode:
+DRCVERDICT LVS, power, IR, equiv, gatesim, crossings, sdc and antenna pass, and
+every other miss is listed in `signoff/pending` (`runs/signoff_f5.txt`). Run F2
+(commit 0a1ad2c) was the first such run (`runs/signoff_f2.txt`). The flow
+changes after F5 (commits bfae706 and 98dcb81: the ADC test clock tap tuned
+to the core_clk mean, slew sizing in the ECO, fixed cells kept out of the
+ECO's repair, the forwarded outputs' delay cells kept out of repair) are built
+to global route only, in run F6 (`runs/runs.rst`). The records are
+`runs/full_pass.rst`, `runs/full_pass_f3.rst` and `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -36,26 +40,26 @@ freeze).
 
 Bench figures come from the sign-off bench run of the `workload` test. Flow
 figures name their run (`runs/runs.rst`); F2 is commit 0a1ad2c, F3 branch
-`f3` at c02fc5c, F4 commit 260298c.
+`f3` at c02fc5c, F4 commit 260298c, F5 commit bd78d2f.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
 | Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,075 | F2 sign-off, `synth_cells` |
-| Core utilization | 52% | 52.53% sized, 54.33% with the cells the tools added | F3 `check-floorplan-final` |
+| Core utilization | 52% | 52.53% sized, 54.36% with the cells the tools added | F5 `check-floorplan-final` |
 | Setup, all modes, slow | slack of at least 0 | func and bist met in F3; capture scan_out outputs -1.08 ns (open) | F3 sign-off |
-| Hold, all modes | slack of at least 0 | F4: -0.29 ns shift and capture into the ADC overflow synchronizer, -0.065 ns host_tx_data[3] output at fast (open) | F4 partial sign-off |
-| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | 0.872 ns, latest 3.824 ns (open) | F4 `check-clock-tree` |
-| SRAM clock pins early | at most 0.2 ns before the registers | 0.389 ns after the earliest register | F4 `check-clock-tree` |
-| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | 0.853 to 0.882 ns slow, 0.361 to 0.394 ns fast | F4 `check-clock-tree` |
-| Hold buffers | under 10% of cell area | 1.99% | F4 `check-hold-buffers` |
-| Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart | F3 and F4 `check-chains` |
-| Final-netlist shift and capture | every chain, all groups | passes | F3 `scan-sim` |
-| No control output unknown after reset | four-state run | passes on F3's and F4's final netlists | `check-x-netlist` |
+| Hold, all modes | slack of at least 0 | F5: -0.453 ns shift and capture into the ADC overflow synchronizer; func -0.281 ns slow, -0.340 ns fast into the correlator queue's scan inputs; host_tx_valid output -0.882 ns slow (open) | F5 sign-off |
+| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | 1.127 ns, latest 4.249 ns (open; F4 0.872 and 3.824 ns) | F5 `check-clock-tree` |
+| SRAM clock pins early | at most 0.2 ns before the registers | 0.469 ns after the earliest register | F5 `check-clock-tree` |
+| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | 0.866 to 0.898 ns slow, 0.355 to 0.385 ns fast | F5 `check-clock-tree` |
+| Hold buffers | under 10% of cell area | 2.05% | F5 `check-hold-buffers` |
+| Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart | F3, F4 and F5 `check-chains` |
+| Final-netlist shift and capture | every chain, all groups | passes | F3 and F5 `scan-sim` |
+| No control output unknown after reset | four-state run | passes on F3's, F4's and F5's final netlists | `check-x-netlist` |
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
-| Global route overflow | none | none | F3 |
-| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | func 6.32 mV VDD, shift 4.17 mV VDD (maps `runs/ir_vdd_func_f3.png`, `runs/ir_vdd_shift_f3.png`) | F3 sign-off, `scripts/ir_map.py` |
+| Global route overflow | none | none | F3 and F5 |
+| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | func 6.44 mV VDD, shift 4.19 mV VDD (maps `runs/ir_vdd_func_f5.png`, `runs/ir_vdd_shift_f5.png`) | F5 sign-off, `scripts/ir_map.py` |
 | Power, functional peak | within the limits file | 75.9 mW (F2), shift 68.2 mW (F3) | sign-off `power_mw` |
 | DRC and LVS | no violation | both clean on F2; LVS clean on F3, F3's DRC not reported when recorded | F2 and F3 sign-off |
 
