@@ -4,6 +4,8 @@ undercroft,bench_core_reset_first_packet_rx_cycles,16
 undercroft,bench_correlator_cycles_per_bin,32
 undercroft,bench_cycles,1.00491e+06
 undercroft,bench_estimate_latency_cycles,36864
+undercroft,bench_parked_read_cycles,9
+undercroft,bench_parked_reset_read_cycles,11
 undercroft,bench_peak_window_end_ns,9.55576e+06
 undercroft,bench_peak_window_start_ns,9.51428e+06
 undercroft,bench_reset_first_packet_rx_cycles,3
@@ -11,17 +13,17 @@ undercroft,bench_rx_reset_first_packet_rx_cycles,16
 undercroft,bench_shift_window_end_ns,101185
 undercroft,bench_shift_window_start_ns,29185
 undercroft,bench_window_offset_samples,59
-undercroft,cell_area_um2,774154
+undercroft,cell_area_um2,779183
 undercroft,core_area_um2,8.02273e+06
 undercroft,die_area_um2,1.29169e+07
-undercroft,excepted_endpoints,17932
+undercroft,excepted_endpoints,17888
 undercroft,exceptions,25
-undercroft,hold_slack_ns,-0.930177
+undercroft,hold_slack_ns,-0.881706
 undercroft,max_delays_ns,10
 undercroft,multicycles,3
 undercroft,period_ns,10
-undercroft,power_mw,75.9088
-undercroft,setup_slack_ns,-0.272139
-undercroft,synth_cells,33075
-undercroft,timed_endpoints,64528
-undercroft,wire_length_um,3.23002e+06
+undercroft,power_mw,75.3132
+undercroft,setup_slack_ns,-0.804213
+undercroft,synth_cells,33107
+undercroft,timed_endpoints,64490
+undercroft,wire_length_um,3.28065e+06

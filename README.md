@@ -16,7 +16,7 @@ The design is **not signed off**. `make signoff` ran whole on run F5 (commit
 bd78d2f, in a clean clone whose build folder held run F4's stages up to
 detailed placement, which the content hashes kept; the chip was rebuilt from
 the clock tree on) and reached a verdict on the routed chip in every mode:
-DRCVERDICT LVS, power, IR, equiv, gatesim, crossings, sdc and antenna pass, and
+DRC, LVS, power, IR, equiv, gatesim, crossings, sdc and antenna pass, and
 every other miss is listed in `signoff/pending` (`runs/signoff_f5.txt`). Run F2
 (commit 0a1ad2c) was the first such run (`runs/signoff_f2.txt`). The flow
 changes after F5 (commits bfae706 and 98dcb81: the ADC test clock tap tuned
@@ -46,9 +46,9 @@ figures name their run (`runs/runs.rst`); F2 is commit 0a1ad2c, F3 branch
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,075 | F2 sign-off, `synth_cells` |
+| Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,107 | F5 sign-off, `synth_cells` |
 | Core utilization | 52% | 52.53% sized, 54.36% with the cells the tools added | F5 `check-floorplan-final` |
-| Setup, all modes, slow | slack of at least 0 | func and bist met in F3; capture scan_out outputs -1.08 ns (open) | F3 sign-off |
+| Setup, all modes, slow | slack of at least 0 | met in func, shift and bist; capture-mode outputs -0.804 ns on laser_step[5], 12 of 26 output endpoints (open) | F5 sign-off |
 | Hold, all modes | slack of at least 0 | F5: -0.453 ns shift and capture into the ADC overflow synchronizer; func -0.281 ns slow, -0.340 ns fast into the correlator queue's scan inputs; host_tx_valid output -0.882 ns slow (open) | F5 sign-off |
 | core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | 1.127 ns, latest 4.249 ns (open; F4 0.872 and 3.824 ns) | F5 `check-clock-tree` |
 | SRAM clock pins early | at most 0.2 ns before the registers | 0.469 ns after the earliest register | F5 `check-clock-tree` |
@@ -60,8 +60,8 @@ figures name their run (`runs/runs.rst`); F2 is commit 0a1ad2c, F3 branch
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
 | Global route overflow | none | none | F3 and F5 |
 | Static IR drop, functional peak and shift | 1.6% (19.2 mV) | func 6.44 mV VDD, shift 4.19 mV VDD (maps `runs/ir_vdd_func_f5.png`, `runs/ir_vdd_shift_f5.png`) | F5 sign-off, `scripts/ir_map.py` |
-| Power, functional peak | within the limits file | 75.9 mW (F2), shift 68.2 mW (F3) | sign-off `power_mw` |
-| DRC and LVS | no violation | both clean on F2; LVS clean on F3, F3's DRC not reported when recorded | F2 and F3 sign-off |
+| Power, functional peak | within the limits file | 75.3 mW, shift 68.5 mW (F5) | sign-off `power_mw` |
+| DRC and LVS | no violation | both clean on F2 and F5 | F2 and F5 sign-off |
 
 ## Using it
 
