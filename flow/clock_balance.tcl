@@ -186,19 +186,35 @@ proc adc_test_tap_offset {corner} {
     return [expr {[dict get $mean core_clk] - $adc_test}]
 }
 
-# Delay buffers go ahead of the test tap's own buffer, one at a time, until the offset lies within
-# half a step of the target at the given corner (a negative target leaves the ADC registers late).
+# Delay buffers go ahead of the test tap's own buffer until the offset lies within half a step
+# of the target at the given corner (a negative target leaves the ADC registers late). The first
+# buffer measures the step; the rest of the estimate goes in at once, then one at a time. Each
+# estimate on global routes takes about 40 s, and one at a time took run F6's global route past
+# its hour.
 proc tune_adc_test_tap {corner target step buffer_cell max_buffers parasitics} {
     set added 0
+    set first ""
     while {1} {
         estimate_parasitics $parasitics
         set offset [adc_test_tap_offset $corner]
         puts [format "ADC test tap: registers %.3f ns before the core_clk mean at %s (target %.3f), %d delay buffers" \
             $offset $corner $target $added]
+        if {$first ne "" && $added == 1 && $first - $offset > 0.01} {
+            set step [expr {$first - $offset}]
+        }
+        if {$first eq ""} {
+            set first $offset
+        }
         if {$offset - $target < $step / 2 || $added >= $max_buffers} break
-        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins clkbuf_adc_test/A] \
-            -buffer_name clkdelay_adc -net_name clkdelay_adc_net
-        incr added
+        set count 1
+        if {$added == 1} {
+            set count [expr {max(1, min($max_buffers - $added, int(round(($offset - $target) / $step)) - 1))}]
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins clkbuf_adc_test/A] \
+                -buffer_name clkdelay_adc -net_name clkdelay_adc_net
+            incr added
+        }
     }
     return $added
 }

@@ -76,7 +76,7 @@ cts: detail_place
 	$(call run_stage,7_cts,7_cts.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/6_2_detail_place.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 global_route: cts
-	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),5400,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 detail_route: global_route
 	$(call run_stage,9_detail_route,9_detail_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_route.tcl $(RESULT_DIR)/8_global_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)

@@ -229,5 +229,15 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers, 0 antenna nets; sign-off DRC in signoff_f5.txt
      - 749,529 cells and 29,655 diodes (final report)
      - signoff_f5.txt
+   * - F6
+     - bfae706, from F4's placed database
+     - global route, stopped: the stage passed its 3,600 s limit in hold repair
+     - -1.013 (before repair)
+     - not reported
+     - -0.539 (slow), -0.730 (fast), before repair
+     - not reached
+     - not run
+     - not reported
+     - this table; ADC test tap 4 delay buffers at the tree (offset -0.026 ns at slow), 8 more at global route (offset 0.472 to -0.309 ns at slow, target -0.35 ns)
 
 Synthesis counts for the correlator width are in lanes.rst.
