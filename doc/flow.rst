@@ -318,7 +318,8 @@ Clock tree
   0 and hold into the read pointer synchronizers was -0.93 ns at slow. From the top of the tree
   they came 1.23 ns before the core_clk mean in run F5 (capture-mode port skew and hold into the
   ADC overflow synchronizer), so from commit bfae706 ``sg13g2_buf_8`` delay buffers
-  (``clkdelay_adc``) go ahead of ``clkbuf_adc_test`` one at a time until the ADC registers'
+  (``clkdelay_adc``) go ahead of ``clkbuf_adc_test`` (one to measure the step, the estimate, then
+  one at a time) until the ADC registers'
   test-mode latency reaches the mean at slow (``tune_adc_test_tap`` in
   ``flow/clock_balance.tcl``). The flow SDC stops core_clk at the mux's test input, so that
   latency is read as the core_clk arrival at the tap buffer's output, plus the wire's delay to
