@@ -21,8 +21,10 @@ every other miss is listed in `signoff/pending` (`runs/signoff_f5.txt`). Run F2
 (commit 0a1ad2c) was the first such run (`runs/signoff_f2.txt`). The flow
 changes after F5 (commits bfae706 and 98dcb81: the ADC test clock tap tuned
 to the core_clk mean, slew sizing in the ECO, fixed cells kept out of the
-ECO's repair, the forwarded outputs' delay cells kept out of repair) are built
-to global route only, in run F6 (`runs/runs.rst`). The records are
+ECO's repair, the forwarded outputs' delay cells kept out of repair) are not
+built through sign-off: run F6 built the tree with them and stopped in global
+route's hold repair at the stage's time limit, which is raised since
+(`runs/runs.rst`). The records are
 `runs/full_pass.rst`, `runs/full_pass_f3.rst` and `runs/runs.rst`.
 
 ## RTL freeze
