@@ -58,9 +58,12 @@ proc slack_summary {label} {
 slack_summary "routed"
 
 # REPAIR
-# Repair reads the extracted parasitics of the routed wires. Only new and resized cells move in
-# legalization. Keeping the old wires of the touched nets gave non-orthogonal segments that stop
-# the router (DRT-1010), so every signal net is routed again from a fresh global route.
+# Repair reads the extracted parasitics of the routed wires; only new and resized cells move in
+# legalization. The global route guides of the nets that the ECO does not touch are kept: the global
+# router runs incrementally around the edits (-start_incremental before them, -end_incremental
+# after), which gives new guides to the touched nets alone. Run G4's ECO routed the whole design
+# globally again instead, and its detailed routing left 133 nets over the antenna ratio where the
+# detailed route stage had left 3 (runs/eco_g4.rst).
 remove_fillers
 set before {}
 set firm_cells {}
@@ -78,6 +81,11 @@ foreach inst $firm_cells {
     $inst setDoNotTouch 1
 }
 tee -file $report -append [list puts "fixed cells kept out of repair: [llength $firm_cells]"]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
 
 # CLOCK BALANCE ON THE EXTRACTION
 # The tree stage and global route balance the branches on estimates, and detailed routing moves
@@ -86,8 +94,9 @@ tee -file $report -append [list puts "fixed cells kept out of repair: [llength $
 # of the detailed routes, with the registers under the row 0 taps early. One pass of the branch
 # balance runs here on the scaled extraction: a branch whose sinks all lie more than the window
 # before the latest sink gets delay buffers at its driver, as many as the step gives and the
-# latest sink below allows, as high in the tree as that holds. The inserted nets carry no
-# parasitics until the ECO's own routing (below), which routes every net again, clock nets too.
+# latest sink below allows, as high in the tree as that holds. The nets that a delay buffer splits
+# get new guides; every other clock net is routed again on the guides of the routes that the
+# balance was read on.
 source flow/clock_balance.tcl
 proc balance_on_extraction {clock corner root_net window step buffer_cell} {
     set latency [clock_latency_table $clock $corner]
@@ -137,31 +146,101 @@ proc balance_on_extraction {clock corner root_net window step buffer_cell} {
 set core_clk_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 set eco_balance_buffers [balance_on_extraction core_clk slow $core_clk_root 0.3 0.12 sg13g2_buf_8]
 tee -file $report -append [list puts "clock balance on the extraction: $eco_balance_buffers delay buffers"]
-# repair_design is left out: on run C2 it put sg13g2_buf_1 repeaters on long SRAM BIST nets,
-# which took 1.7 ns each once routed again and left setup at -1.42 ns.
 
-# Repair rebuilds and resizes nets through the global router, which holds no routes after the
-# database is read. Run F3's repairs crashed there (segmentation faults in getPinGridPositions
-# and addDirtyNet), so the design is globally routed first, on the same layer adjustments as
-# below. Buffering stays off as well as buffer removal: on run F4 it could not build a net's tree
-# from these routes (RSZ-0074).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50
+# FORWARDED CLOCK LEAVES
+# The tree stage hangs the transmit clock gate and the nine registers behind the host_tx pads on two
+# sibling leaves, split by height. In run G4b clkbuf_host_tx_0 drove five loads across 1,050 by
+# 900 um (0.323 pF of wire), host_tx_data[0] and [4] beside the other leaf's loads, and their clock
+# pins read 0.29 to 0.31 ns at slow on the detailed route's extraction and up to 217 ps at typ in
+# sign-off, against 150 ps. Each load here goes to the sibling leaf whose buffer is nearest, and
+# each leaf buffer to the centre of its loads; both leaves keep one buffer each under the same
+# parent, so every load keeps the same number of stages.
+proc regroup_sibling_leaves {names} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 121 "Clock leaf $name not found."
+        }
+        lappend leaves $inst
+    }
+    set moved 0
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [$inst getLocation] x y
+            set nearest ""
+            foreach other $leaves {
+                lassign [$other getLocation] ox oy
+                set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $other
+                    set best $distance
+                }
+            }
+            if {$nearest ne $leaf} {
+                $iterm disconnect
+                $iterm connect [[$nearest findITerm X] getNet]
+                incr moved
+            }
+        }
+    }
+    foreach leaf $leaves {
+        set xs {}
+        set ys {}
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set n [llength $xs]
+        $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / double($n))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double($n))}]
+        $leaf setPlacementStatus PLACED
+        lappend ::eco_moved_cells [$leaf getName]
+    }
+    return $moved
+}
+set eco_moved_cells {}
+set tx_loads_moved [regroup_sibling_leaves {clkbuf_host_tx_0 clkbuf_host_tx_1}]
+tee -file $report -append [list puts "forwarded clock leaves: $tx_loads_moved loads moved to the nearer leaf"]
+
 set_dont_use sg13g2_buf_1
 # Slew and capacitance are repaired on the extracted parasitics as well. Run G1's ECO found 250
 # pins over after routing, most of them two-pin nets of 300 to 1,000 um off small gates (the worst
 # a sg13g2_nand2_2 at 2.58 ns), which sizing alone could not mend: 34 were left. With sg13g2_buf_1
-# kept out, the repeaters of run C2's ECO cannot recur.
+# kept out, the repeaters of run C2's ECO (sg13g2_buf_1 on long SRAM BIST nets, 1.7 ns each once
+# routed) cannot recur.
 set start [clock milliseconds]
 repair_design -max_utilization 70 -slew_margin 10 -cap_margin 10
 tee -file $report -append [list puts [format "time repair_design: %.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
+# Scan outputs: each chain leaves through an AND gate that holds scan_out low outside test mode
+# (scan_stitch.tcl), and sg13g2_and2_2 is the kit's strongest AND. In run G4 scan_chain6_out_gate
+# drove 104 fF of wire at 0.34 ns slew on its way to the pad, and scan_out[6] missed setup by
+# 0.037 ns in capture at slow, which sizing could not mend. A gate whose output has less than
+# 0.15 ns of setup slack gets an sg13g2_buf_8 beside it.
+set scan_out_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match scan_chain*_out_gate [$inst getName]]} continue
+    set pin [get_pins "[$inst getName]/X"]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < 0.15} {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name scan_out_buffer -net_name scan_out_buffer_net
+        incr scan_out_buffers
+    }
+}
+tee -file $report -append [list puts "scan output buffers: $scan_out_buffers"]
 # Slew: the ECO's extraction is 12% above the nominal one of the global route's repair, and run
 # F4 ended with 329 slew misses at slow (SRAM bit-mask pins behind sg13g2_buf_2 fanout buffers,
-# long nets off single-drive cells). Drivers are upsized in place; buffering is off here (above).
+# long nets off single-drive cells). Drivers are upsized in place.
 source flow/slew_sizing.tcl
 set slew_swaps [repair_slew_by_sizing 4 $report]
 tee -file $report -append [list puts "slew sizing: $slew_swaps drivers upsized"]
@@ -169,7 +248,8 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 set status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && $name ni $eco_moved_cells} {
         dict set status $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -189,79 +269,44 @@ foreach inst [$block getInsts] {
     }
 }
 tee -file $report -append [list puts "eco cells: $eco_cells"]
+
+global_route -end_incremental -congestion_iterations 50
+
+# Every signal wire is destroyed and routed again on its guides. The detailed router cannot take
+# its own wires back from the database in a new session: on run G4's routed database it first
+# stopped with DRT-1010 (a non-orthogonal wire) on 68 nets that the ECO had not touched, each with
+# a path that starts or ends on an extended point at a pin, and a second call in the same session
+# named the same 68 (the router seems to keep the design that it read first). With the 3,475
+# wires that hold an extended point destroyed before it read the design, its first pass read
+# 319,144 violations on the about 41,400 wires left (99,171 Metal2 minimum area, 109,274 Metal3
+# shorts), which it had routed clean in the detailed route stage.
+set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50
-
-# REPAIR ON THE ECO'S OWN GLOBAL ROUTE
-# The detailed router follows this new global route, not the routes that the repair above read, and
-# the two can differ: in run G3's ECO, u_core.u_cor.cycles[13]_reg/Q read 102 fF on the extraction
-# it was repaired on and 488 fF (nominal) once routed again, against 300 fF, and hold at fast went
-# from met to -0.165 ns. So the new routes are estimated, slew, capacitance and hold are repaired on
-# that estimate, only new and resized cells move, and the design is routed globally once more if
-# anything changed. Setup stays as repaired on the extraction.
-estimate_parasitics -global_routing
-slack_summary "eco global route"
-foreach inst $firm_cells {
-    $inst setDoNotTouch 1
-}
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-repair_design -max_utilization 70 -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 70
-set status {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        dict set status $name [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    } else {
-        incr changed_cells
-    }
-}
-tee -file $report -append [list puts "repair on the eco global route: $changed_cells new or resized cells"]
-if {$changed_cells > 0} {
-    detailed_placement
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
-    }
-}
-foreach inst $firm_cells {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus FIRM
-}
-if {$changed_cells > 0} {
-    global_route -congestion_iterations 50
-    estimate_parasitics -global_routing
-    slack_summary "eco global route, repaired"
-}
+tee -file $report -append [list puts "signal wires destroyed, to be routed again on their guides: $destroyed"]
 
 # ROUTING
-# The router's passes are capped (-droute_end_iter 7 gives passes 0 to 7, eight in all; run G4's
-# third ECO attempt made eight): in run G4's first ECO the routing after antenna repair
-# came down to one short on TopMetal1 in its sixth pass (21 minutes, the first five took 5) and
-# held it through the eighth, which had taken 14 minutes for half of its tiles when the stage was
-# stopped. The full routing before it needed seven passes to reach no marker, as did run G3's
-# longest. A marker left at the cap is in reports/9_1_eco_drc.rpt, and sign-off's routing and
-# decks checks fail on it.
-set eco_route_iterations 7
-set_thread_count 8
+# The router's passes are capped at 24 (-droute_end_iter 23 gives passes 0 to 23). Run G4's
+# detailed route stage needed 7 passes after its first antenna repair and 14 after its second (the
+# last seven with one marker each) to reach none. A cap of 8 passes, set after run G4's first
+# ECO attempts had held one TopMetal1 short for 21 minutes a pass, left run G5's first ECO
+# (routing on kept guides) at 16 and then 40 markers after the antenna rounds, each count still
+# falling when the cap stopped it. A marker left at the cap is in reports/9_1_eco_drc.rpt, and
+# sign-off's routing and decks checks fail on it.
+set eco_route_iterations 23
+set_thread_count 7
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+# Antenna repair inserts diodes only, in one iteration a round. With three iterations on the routed
+# database the router warns (GRT-0121: one iteration when the source is detailed routing), and in
+# run G4's ECO the third iteration put 10 jumpers on 8 nets (GRT-0302); the TopMetal1 short that
+# the routing after it held to its cap (net6200 against net7574, 557 um on one track) came with
+# them. The rounds below repeat the repair while any net is over.
 # Diodes go on nets that the flow holds dont_touch too (the forwarded outputs' delay chains):
 # run G4's first ECO stopped with ODB-0373 when antenna repair met net6034, between wire6035 and
 # dly_host_tx_data_0_0. The hold is lifted for the repair alone and set again after it.
@@ -273,7 +318,7 @@ proc repair_antennas_on_held_nets {margin} {
             $net setDoNotTouch 0
         }
     }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $margin
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only -ratio_margin $margin
     foreach net $held {
         $net setDoNotTouch 1
     }
