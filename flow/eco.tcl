@@ -292,53 +292,29 @@ foreach net [$block getNets] {
 tee -file $report -append [list puts "signal wires destroyed, to be routed again on their guides: $destroyed"]
 
 # ROUTING
-# The router's passes are capped at 24 (-droute_end_iter 23 gives passes 0 to 23). Run G4's
-# detailed route stage needed 7 passes after its first antenna repair and 14 after its second (the
-# last seven with one marker each) to reach none. A cap of 8 passes, set after run G4's first
-# ECO attempts had held one TopMetal1 short for 21 minutes a pass, left run G5's first ECO
-# (routing on kept guides) at 16 and then 40 markers after the antenna rounds, each count still
-# falling when the cap stopped it. A marker left at the cap is in reports/9_1_eco_drc.rpt, and
-# sign-off's routing and decks checks fail on it.
+# The router's passes are capped at 24 (-droute_end_iter 23 gives passes 0 to 23); a marker left at
+# the cap is in reports/9_1_eco_drc.rpt, and sign-off's routing and decks checks fail on it. On the
+# kept guides the routing reached no marker in five passes in run G5 (12,998, 2,136, 1,805, 74, 0).
 set eco_route_iterations 23
 set_thread_count 7
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
-# Antenna repair inserts diodes only, in one iteration a round. With three iterations on the routed
-# database the router warns (GRT-0121: one iteration when the source is detailed routing), and in
-# run G4's ECO the third iteration put 10 jumpers on 8 nets (GRT-0302); the TopMetal1 short that
-# the routing after it held to its cap (net6200 against net7574, 557 um on one track) came with
-# them. The rounds below repeat the repair while any net is over.
-# Diodes go on nets that the flow holds dont_touch too (the forwarded outputs' delay chains):
-# run G4's first ECO stopped with ODB-0373 when antenna repair met net6034, between wire6035 and
-# dly_host_tx_data_0_0. The hold is lifted for the repair alone and set again after it.
-proc repair_antennas_on_held_nets {margin} {
-    set held {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isDoNotTouch]} {
-            lappend held $net
-            $net setDoNotTouch 0
-        }
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -diode_only -ratio_margin $margin
-    foreach net $held {
-        $net setDoNotTouch 1
-    }
-}
+
+# ANTENNAS
+# The ECO checks the antenna rules and repairs none: every attempt at repair on this database left
+# router markers. After its routing, 25 nets of run G5 were over the ratio, among them the
+# macro-pin-buffer nets that cross swa3 and swb2 on TopMetal1 in one column (x 1,044 to 1,101 um).
+# Diode insertion (sg13g2_antennanp, one iteration a round) and the routing after it left 16 markers
+# at a cap of 8 passes and 11 after 14 passes, shorts between those nets on TopMetal1 and against
+# the macros' VDD and VSS on Metal4; in run G4's ECO, with every net routed globally again, the
+# same step held one TopMetal1 short (net6200 against net7574, 557 um on one track) with
+# jumpers and without (runs/eco_g5.rst). The diodes that the detailed route stage's antenna rounds
+# placed stay in the database. The nets over the ratio are in reports/9_1_eco_antenna.txt, and
+# sign-off's antenna check fails on them.
 set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
-if {$violations > 0} {
-    repair_antennas_on_held_nets 10
-    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
-}
-# One round left 4 nets over the ratio in run F1, and two left one in run G1 (net3029 at a macro
-# pin buffer's input, 286.79 against 200), so rounds follow while any is left, up to four.
-foreach margin {20 30 40} {
-    set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
-    if {$violations == 0} break
-    repair_antennas_on_held_nets $margin
-    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
-}
-# The antenna repair's legalization leaves every cell it passes PLACED: run G1's ADC clock mux and
-# capture_q[0] and [12] were FIRM after detailed routing and PLACED after the ECO, at the same
-# locations. The fixed cells are set FIRM again, and one that moved stops the stage.
+tee -file $report -append [list puts "antenna nets after routing, not repaired: $violations"]
+# Legalization can leave a cell that it passes PLACED: run G1's ADC clock mux and capture_q[0] and
+# [12] were FIRM after detailed routing and PLACED after the ECO, at the same locations. The fixed
+# cells are set FIRM again, and one that moved stops the stage.
 foreach inst $firm_cells {
     if {[$inst getLocation] ne [dict get $firm_location [$inst getName]]} {
         utl::error FLW 120 "Fixed cell [$inst getName] moved in the ECO."
