@@ -401,33 +401,49 @@ platform's rules and reports slack at both corners (``reports/9_detail_route.txt
 as sign-off scales them (from run F3: capacitance times 1.12 at slow and 0.88 at fast, by
 ``adjust_rc`` after RCX, whose factors count from the extraction and stay in force for the next
 one, so from commit e46f1e7 they are set back to 1.0 before it; up to run F5 the fast corner was
-read at 0.79 and, after the ECO, the slow corner at 1.42; run F1's ECO on nominal parasitics read +0.286 ns setup where sign-off
-read -0.272 ns): fillers off, ``repair_timing`` for setup (0.1 ns; 0.02 ns in run F1) and hold
-(0.05 ns). Unchanged cells are
-locked through legalization, so only new and resized cells move. Keeping the old wires of the
-touched nets left non-orthogonal segments that stop the router (DRT-1010), so every signal net
-is routed again from a fresh global route. From commit 50eea09 that new global route is estimated
-and ``repair_design`` (10% margins) and hold repair (0.05 ns, at most 5% buffers) run on it before
-detailed routing, only new and resized cells move, and the design is routed globally again if
-anything changed: in run G3 the ECO's routing took one net from 102 fF on the extraction it had
-repaired on to 488 fF, against 300 fF, and hold at fast from met to -0.165 ns. Detailed routing
-follows, with one antenna round and, while nets are still over
-the ratio, up to three more at growing margins (run F1 left 4 after one round; run G1 left one,
-a macro pin buffer's input at 286.79 against 200, after two). ``repair_design`` was left
-out up to run G1, because on run C2 it put ``sg13g2_buf_1`` repeaters on long SRAM BIST nets that
-took 1.7 ns each once routed again; from commit bb5ac3e it runs again, with ``sg13g2_buf_1`` kept
-out and 10% margins, since run G1's ECO found 250 pins over after routing, most on two-pin nets
-of 300 to 1,000 um off small gates, and sizing left 34. From commit bfae706 slew misses are also
-mended by sizing (``flow/slew_sizing.tcl``): in up to four passes the driver of every signal net with a pin over
-its limit moves one drive strength up in its family; clock nets, pads, macros and fixed cells are
-left alone. On run F4's final database this took the flow's count from 864 pins to 352. The
-cells that the plan fixes (the ADC capture registers and the ADC clock mux) are kept out of the
-ECO's repair and set FIRM again after legalization: in runs F3 to F5 the repair resized
-``capture_q[0]`` and left it and the mux PLACED. Run G1 showed by reading each stage's database
-that they were still FIRM after detailed routing and PLACED after the ECO, at the same
-locations: the antenna repair's legalization had reset them. From commit bb5ac3e they are set
-FIRM again after the last antenna round, and one that moved stops the stage. Filler goes back and the result is ``9_1_eco.odb``
-(``reports/9_1_eco.txt``).
+read at 0.79 and, after the ECO, the slow corner at 1.42; run F1's ECO on nominal parasitics read
++0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit 8fcbda4 (run G5,
+``runs/eco_g5.rst``):
+
+- Fillers off, and the global router started incrementally (``global_route -start_incremental``),
+  so that only the nets that the edits below touch get new guides; every other net keeps the
+  guides of the detailed route stage.
+- One pass of the core_clk branch balance on the scaled extraction (from commit dfc49dc): a branch
+  whose sinks all lie more than 0.3 ns before the latest sink gets ``sg13g2_buf_8`` delay buffers
+  at its driver. Run G5 added 25; the sinks' spread went from 0.714 ns (run G4b's sign-off
+  parasitics) to 0.382 ns on the ECO's own extraction.
+- The two forwarded-clock leaves are regrouped: each load goes to the sibling leaf whose buffer is
+  nearest, and each leaf buffer to the centre of its loads (from commit 6c8807f). In run G4b one
+  leaf drove five loads across about 1 mm and its registers' clock pins read up to 217 ps at typ in
+  sign-off, against 150 ps; after the ECO they read 0.12 to 0.13 ns at slow.
+- Scan output gates (``scan_chain*_out_gate``, ``sg13g2_and2_2``, the kit's strongest AND) with
+  less than 0.15 ns of setup slack get an ``sg13g2_buf_8`` beside them: run G4b's scan_out[6]
+  missed setup by 0.037 ns in capture.
+- ``repair_design`` (10% margins, ``sg13g2_buf_1`` kept out, since on run C2 it put
+  ``sg13g2_buf_1`` repeaters on long SRAM BIST nets that took 1.7 ns each once routed), setup
+  repair by sizing (0.1 ns), slew repair by sizing (``flow/slew_sizing.tcl``: in up to four passes
+  the driver of every signal net with a pin over its limit moves one drive strength up in its
+  family) and hold repair (0.05 ns). Unchanged cells are locked through legalization, so only new,
+  resized and regrouped cells move. The cells that the plan fixes (the ADC capture registers and
+  the ADC clock mux) are kept out of repair and set FIRM again afterwards, and one that moved stops
+  the stage (runs F3 to F5 resized ``capture_q[0]`` and left it and the mux PLACED).
+- ``global_route -end_incremental``, then every signal wire is destroyed and routed again on its
+  guides, on seven threads, with at most 24 passes. The router cannot take its own wires back from
+  the database in a new session: on run G4's routed database it stopped with DRT-1010 on 68 kept
+  nets, and with the 3,475 wires that hold an extended point destroyed it read 319,144 violations
+  on the rest in its first pass. On the kept guides run G5 reached no marker in five passes.
+- Antenna rules are checked, and no repair is made (commit 8fcbda4): on this database every
+  attempt at diode insertion and routing again left markers (16 at a cap of 8 passes; 3 at a
+  cap of 24, then 14 after a second round),
+  between macro-pin-buffer nets that cross the SRAMs swa3 and swb2 on TopMetal1 in one column and
+  against the macros' supplies on Metal4. Run G5 left 25 nets over the ratio, and sign-off's
+  antenna check fails on them.
+
+Up to run G4 the ECO routed the whole design globally again before detailed routing, estimated
+that global route and repaired on it (commit 50eea09), and made up to four antenna rounds; on run
+G4's database its routing left 133 nets over the antenna ratio and, after their repair, one
+TopMetal1 short that no pass removed (``runs/eco_g4.rst``). Filler goes back and the result is
+``9_1_eco.odb`` (``reports/9_1_eco.txt``).
 
 Finishing
 ---------

@@ -389,5 +389,55 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 1 short on TopMetal1 (net6200, net7574, 557 um on one track) after eight passes
      - not written
      - eco_g4.rst
+   * - G5 attempts 1 to 3
+     - not committed (kept wires)
+     - ECO, stopped in routing
+     - as G4
+     - as G4
+     - as G4
+     - 0
+     - DRT-1010 on 68 kept nets; then 319,144 violations on the kept wires in the first pass
+     - not written
+     - eco_g5.rst
+   * - G5 attempt 4
+     - not committed (guides kept, cap 8 passes, antenna rounds)
+     - ECO done in 4,011 s
+     - -0.582 (flow-only test_mode reset path)
+     - not read
+     - +0.063 (slow), +0.010 (fast), ECO's scaled extraction
+     - 0
+     - 41 router markers over swa3 and swb2 after three antenna rounds
+     - not read
+     - eco_g5.rst
+   * - G5 attempt 5
+     - not committed (174bfa7's ECO with diode-only antenna repair)
+     - ECO, stopped by hand in the routing after the first antenna round
+     - as G4
+     - as G4
+     - as G4
+     - 0
+     - 1 marker from the sixth pass on, as with jumpers in G4's third attempt
+     - not written
+     - eco_g5.rst
+   * - G5 attempt 6
+     - 6c8807f (cap 24 passes, antenna rounds)
+     - ECO, stopped by hand in the third antenna round
+     - as attempt 4
+     - as attempt 4
+     - as attempt 4
+     - 0
+     - 3 markers after the first antenna round (24 passes), 14 after the second, over swa3 and swb2
+     - not written
+     - eco_g5.rst
+   * - G5 attempt 7
+     - not committed (commands as 8fcbda4: no antenna repair)
+     - ECO done in 1,615 s
+     - -0.584 (flow-only test_mode reset path)
+     - not read
+     - +0.063 (slow), +0.010 (fast), ECO's scaled extraction
+     - 0
+     - 0 router markers; 25 antenna nets
+     - not read
+     - eco_g5.rst; core_clk skew 0.382 ns, insertion 3.564 ns on the ECO's extraction
 
 Synthesis counts for the correlator width are in lanes.rst.
