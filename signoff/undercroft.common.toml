@@ -66,18 +66,6 @@ name = [
 ]
 reason = "the output pads drive the 5 pF board load, above their Liberty limits of 2.1 pF (16 mA) and 2.6 pF (30 mA) but inside their delay tables, which reach 15 pF and 30 pF"
 
-[[timing.macro_pin]]
-name = [
-    "IO_BOND_u_pad_host_tx_clk/pad",
-    "IO_BOND_u_pad_host_tx_valid/pad",
-    "IO_BOND_gen_host_tx_data_pad*/pad",
-    "IO_BOND_u_pad_laser_trig/pad",
-    "IO_BOND_gen_laser_step_pad*/pad",
-    "IO_BOND_gen_status_pad*/pad",
-    "IO_BOND_gen_scan_out_pad*/pad",
-]
-reason = "the bond pads of the output pads above, on the same nets: the pins that face the 5 pF board load, where the slew is the pad's drive into that load (1.39 to 1.56 ns at slow in run G5)"
-
 # CROSSINGS
 [[crossing]]
 scheme = "static"
