@@ -29,7 +29,8 @@ early: place
 # and build/signoff/summary.txt lists each verdict.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := checks checks-bad check-chains check-chains-bad scan-sim scan-sim-bad bist-sim bist-sim-bad \
-	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad
+	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad \
+	check-pad-load check-pad-load-bad
 FINAL_ODB := $(RESULT_DIR)/10_final.odb
 
 .PHONY: signoff signoff-command signoff-shift own-checks

@@ -91,3 +91,30 @@ check-bad-clock-reference:
 
 checks-bad: check-bad-clock_late_leaf check-bad-adc_clock_buffer check-bad-adc_buffer check-bad-hold_area \
 	check-bad-sram_delay check-bad-core_shrunk
+
+# OUTPUT PAD LOAD
+# Stands in for sign-off's slew item on the output pads' bond pads, which it judges against the
+# design-wide limit and refuses to list as board-facing pins: the SDC's board load must lie inside
+# the load index of every delay and transition table of each output pad master in the final
+# netlist, at each corner. The bad case sets a 40 pF load, beyond the 30 mA pad's 30 pF.
+PAD_LOAD_CHECK := python3 scripts/check_pad_load.py
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_LIBS := $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+PAD_LOAD_NETLIST ?= $(RESULT_DIR)/10_final.v
+
+.PHONY: check-pad-load check-pad-load-bad
+check-pad-load:
+	$(call run_check,pad_load,$(PAD_LOAD_CHECK) $(PAD_LOAD_NETLIST) constraints/common.tcl $(IO_LIBS))
+
+check-pad-load-bad:
+	@mkdir -p $(BAD_DIR)
+	@sed 's/^set_load [0-9.]* \[all_outputs\]/set_load 40.0 [all_outputs]/' constraints/common.tcl > $(BAD_DIR)/pad_load.tcl
+	@grep -q "^set_load 40.0 \[all_outputs\]" $(BAD_DIR)/pad_load.tcl || { echo "check-pad-load-bad: could not write the broken copy"; exit 1; }
+	@if $(PAD_LOAD_CHECK) $(PAD_LOAD_NETLIST) $(BAD_DIR)/pad_load.tcl $(IO_LIBS) > $(BAD_DIR)/pad_load.txt 2>&1; then \
+		cat $(BAD_DIR)/pad_load.txt; echo "check-pad-load-bad: a 40 pF load passed"; exit 1; \
+	elif grep -q "^FAIL sg13g2_IOPadOut30mA .* 40 pF outside" $(BAD_DIR)/pad_load.txt; then \
+		echo "check-pad-load-bad: a 40 pF load rejected as expected"; \
+	else \
+		cat $(BAD_DIR)/pad_load.txt; echo "check-pad-load-bad: rejected, but not for the 30 mA pad's load range"; exit 1; \
+	fi
