@@ -224,3 +224,35 @@ This is the third attempt at the clock targets. Insertion is met; skew is
 not. The ECO's balance on the extraction (25 delay buffers on the scaled
 extraction, ``runs/eco_g4.rst``) is aimed at the remaining spread, and its
 run had not finished when this was written.
+
+Run G5 (``runs/eco_g5.rst``) made one pass of the branch balance on the
+scaled extraction of run G4's routing in its ECO: 25 ``sg13g2_buf_8`` delay
+buffers on the branches whose sinks all lay more than 0.3 ns before the
+latest (2.868 to 3.568 ns at slow before). ``check-clock-tree`` in run G5's
+``make signoff``, on sign-off's slow parasitics (``runs/signoff_g5.txt``):
+
+.. code-block:: text
+
+   core_clk registers: 4784 sinks, insertion 3.182 to 3.564 ns
+   core_clk SRAM clock pins: 15 pins on 14 macros, insertion 3.255 to 3.391 ns
+   PASS core_clk skew            0.382 ns over 4799 sinks (limit 0.6 ns)
+   FAIL core_clk insertion       3.564 ns latest (limit 3.5 ns)
+   PASS register spread          0.382 ns (limit 0.4 ns)
+   PASS SRAM clock early         earliest SRAM pin 0.073 ns after the earliest register
+   PASS adc_clk insertion slow   0.870 to 0.903 ns
+   PASS adc_clk insertion fast   0.356 to 0.386 ns
+
+The skew target is met. The latest sinks, the correlator lanes' ``lag_sum``
+registers, stand at 3.564 ns, 0.064 ns over the insertion limit. Run G4b's
+3.472 ns had been read on the nominal extraction (its check ran without
+sign-off's parasitics, and extracted its own); on the scaled extraction the
+same routing read 3.568 ns, so the insertion target was not met on sign-off's
+parasitics in run G4b either. The balance adds delay to early branches only.
+The latest registers hang below two clock gates in series, the group gate's
+clone at tap (1,1) and the correlator's spill gate, both ``sg13g2_lgcp_1``;
+read with sign-off's slow parasitics on a register of the same local tree
+(``gen_lag[2].gen_part[0].accumulator[9]``, 3.208 ns), the gates take 0.274
+and 0.408 ns, and the spill gate's clock pin slews at 0.24 ns on the ECO's own
+extraction. A faster path
+there (the spill gate taken from the tap directly, or a stronger drive at its
+input) was not tried.
