@@ -248,11 +248,10 @@ registers, stand at 3.564 ns, 0.064 ns over the insertion limit. Run G4b's
 sign-off's parasitics, and extracted its own); on the scaled extraction the
 same routing read 3.568 ns, so the insertion target was not met on sign-off's
 parasitics in run G4b either. The balance adds delay to early branches only.
-The latest registers hang below two clock gates in series, the group gate's
-clone at tap (1,1) and the correlator's spill gate, both ``sg13g2_lgcp_1``;
-read with sign-off's slow parasitics on a register of the same local tree
-(``gen_lag[2].gen_part[0].accumulator[9]``, 3.208 ns), the gates take 0.274
-and 0.408 ns, and the spill gate's clock pin slews at 0.24 ns on the ECO's own
-extraction. A faster path
-there (the spill gate taken from the tap directly, or a stronger drive at its
-input) was not tried.
+The latest register, ``lag_sum[51]``, hangs below the group gate 2 clone at
+tap (1,1), four ``sg13g2_buf_8`` delay buffers that the balance passes before the ECO
+put there (``clkdelay8559``, ``7694``, ``7635``, ``7636``: 0.41 ns) and the
+correlator's bank gate (``sg13g2_lgcp_1``, 0.28 ns), read with sign-off's slow
+parasitics and the flow's constraints. One delay buffer fewer on that branch
+would take about 0.1 ns off the latest sinks below it; that was not tried in
+this session.
