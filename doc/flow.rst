@@ -410,8 +410,8 @@ read at 0.79 and, after the ECO, the slow corner at 1.42; run F1's ECO on nomina
   guides of the detailed route stage.
 - One pass of the core_clk branch balance on the scaled extraction (from commit dfc49dc): a branch
   whose sinks all lie more than 0.3 ns before the latest sink gets ``sg13g2_buf_8`` delay buffers
-  at its driver. Run G5 added 25; the sinks' spread went from 0.714 ns (run G4b's sign-off
-  parasitics) to 0.382 ns on the ECO's own extraction.
+  at its driver. Run G5 added 25; the sinks' spread at slow on the scaled extraction went from
+  0.700 ns before the ECO to 0.382 ns after it (sign-off's parasitics).
 - The two forwarded-clock leaves are regrouped: each load goes to the sibling leaf whose buffer is
   nearest, and each leaf buffer to the centre of its loads (from commit 6c8807f). In run G4b one
   leaf drove five loads across about 1 mm and its registers' clock pins read up to 217 ps at typ in
