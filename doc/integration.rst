@@ -12,14 +12,13 @@ and receives frames and register reads on an 8-bit link with a forwarded
 clock. Packets, frames and registers are specified in the interface note.
 This note gives what the board and the tester need in addition.
 
-Measured figures below come from run G3 (commit 9386cbf), the release 1.0
-run, unless another run is named; figures that were not read again on G3
-still name run F5 (commit bd78d2f). Run G4b, run G4's detailed route
-finished without the ECO, is the latest database; its figures are in Items
-not signed off and ``runs/signoff_g4b.txt``. Neither is signed off. The
-pinout table was generated from G3's final database; G4 kept G3's
-floorplan, pads and placement up to the clock tree, so pads, sides and
-coordinates are the same.
+Measured figures below come from run G5 (the ECO of commit 8fcbda4 on run
+G4's detailed route), the release 1.0 run, unless another run is named;
+figures that were not read again on G5 name run G3 (commit 9386cbf) or run
+F5 (commit bd78d2f). Run G5 is not signed off; its open items are in Items
+not signed off and ``runs/signoff_g5.txt``. The pinout table was generated
+from G3's final database; G4 and G5 kept G3's floorplan, pads and placement
+up to the clock tree, so pads, sides and coordinates are the same.
 
 Pinout
 ------
@@ -309,8 +308,8 @@ Scan test
 The chip has eight scan chains in four groups, two chains per group. Chains
 2g and 2g+1 run from ``scan_in[2g]`` and ``scan_in[2g+1]`` to ``scan_out[2g]``
 and ``scan_out[2g+1]``. The lengths below come from the flow's scan stitch
-report of run G1, whose stitched placement run G3 took over. The
-``check-chains`` and ``scan-sim`` checks found the same lengths on G3's final
+report of run G1, whose stitched placement runs G3 to G5 took over. The
+``check-chains`` and ``scan-sim`` checks found the same lengths on G5's final
 database and netlist.
 
 .. list-table::
@@ -397,7 +396,7 @@ pulses per group, and no difference against the synthesized netlist over the
 5,168 chain registers and 68 registers off the chains. On run G3 it passed
 again: it traced the eight chains (642, 643, 645, 645, 652, 653, 641 and 641
 registers) and simulated 1,979 rounds of the gate-level netlist against the
-synthesized one.
+synthesized one, and on run G5 the same (1,979 rounds).
 
 Memory BIST
 -----------
@@ -446,7 +445,7 @@ zeros, so the references must be loaded after it.
 
 A BIST takes 10,304 core_clk cycles from the start to ``bist_done`` in the
 testbench on the RTL, as run F5's sign-off recorded it. The BIST simulation
-of run G3's final netlist passed, as run F5's had, with ``BIST_RESULT`` 0 and
+of run G5's final netlist passed, as run G3's had, with ``BIST_RESULT`` 0 and
 ``STATUS`` 0x000000C2, and found ``bist_done`` at its first poll after 10,440 cycles
 (it polls every 256 cycles). Its record is "Memory BIST on the final netlist"
 (Results). A BIST that a scan test cuts short ends with ``bist_done`` set,
@@ -458,8 +457,8 @@ Hand-off views
 
 ``make handoff`` writes these views from the final database into
 ``build/undercroft/handoff/`` (not committed), with ``views.txt`` listing
-them; a view that cannot be written stops the target. It was run on run G3's
-final database (commit 9386cbf), where it wrote all fifteen in about three
+them; a view that cannot be written stops the target. It was run on run G5's
+final database (commit 8fcbda4), where it wrote all fifteen in about two
 minutes. Each Liberty model is written in a session of its own with one
 corner loaded, so that the fast model does not take the slow corner's
 delays.
@@ -512,7 +511,7 @@ Static IR drop
 
 The specification allows 2% of the supply at 1.25 times each workload's
 current. The limit at the workload's own current is therefore 1.6%, which is
-19.2 mV at 1.2 V. Sign-off analyses both workloads on run G3's final
+19.2 mV at 1.2 V. Sign-off analyses both workloads on run G5's final
 database at the typical corner (1.2 V, 25 C), with power from the workload's
 activity over the window below.
 
@@ -525,43 +524,44 @@ activity over the window below.
      - VDD drop
      - VSS drop
    * - functional peak: a sweep's last scan pulse with the correlator busy and the previous frame streaming
-     - ``workload``, 9,514,285 to 9,555,765 ns (41,480 ns)
-     - 76.21 mW
-     - 6.00 mV (0.500%)
-     - 4.72 mV (0.393%)
+     - ``workload``, 9.51428e6 to 9.55576e6 ns as the command prints them (about 41,480 ns)
+     - 75.91 mW
+     - 5.82 mV (0.485%)
+     - 4.53 mV (0.378%)
    * - shift: all four groups shifting a toggling pattern
      - ``shift``, 29,185 to 101,185 ns (72,000 ns)
-     - 64.17 mW
-     - 4.76 mV (0.397%)
-     - 3.91 mV (0.326%)
+     - 62.96 mW
+     - 4.36 mV (0.363%)
+     - 3.41 mV (0.284%)
 
-Both workloads pass on both rails in run G3's sign-off. The drops are the
-sign-off command's own figures for each rail (its ``ir`` items and the
-worst-case lines of its analysis logs). The maps are
-``runs/ir_vdd_func_g3.png``, ``runs/ir_vss_func_g3.png``,
-``runs/ir_vdd_shift_g3.png`` and ``runs/ir_vss_shift_g3.png``
+Both workloads pass on both rails in run G5's sign-off (the release run for
+the functional peak, ``make signoff``'s shift run for shift). The drops are
+the sign-off command's worst-case lines of its analysis logs for each rail.
+The maps are ``runs/ir_vdd_func_g5.png``, ``runs/ir_vss_func_g5.png``,
+``runs/ir_vdd_shift_g5.png`` and ``runs/ir_vss_shift_g5.png``
 (``scripts/ir_map.py``, 25 um cells, scale 0 to 19.2 mV); the worst spot of
-both rails lies at the clock tree's branch buffer clktree_row2_0 in a column gap
-(1,496, 2,276 um). The analysis is static, with ideal supplies at the pads
-(six pin shapes per core rail on TopMetal2). The pads' own current is left
-out, and IOVDD and IOVSS were not analysed, since they feed no logic cell or
-SRAM.
+both rails lies in the channel between the middle and upper macro rows, by
+the column gap at x = 1,464 to 1,524 um: (1,452, 2,140) um on VDD in both
+workloads, (1,440, 2,136) um on VSS in the functional peak and (1,434, 2,136)
+um in shift. The analysis is static, with ideal supplies at the pads (six pin
+shapes per core rail on TopMetal2). The pads' own current is left out, and
+IOVDD and IOVSS were not analysed, since they feed no logic cell or SRAM.
 
 Correlator throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
 The testbench's ``workload`` run measures the correlator through the
-``CORR_CYCLES`` and ``ESTIMATE_LATENCY`` registers. Run G3's sign-off
-recorded the figures below from the run on the RTL (bench). The same run,
-with its checks of both counters, also passed on run G3's final netlist
-(gatesim, zero delay).
+``CORR_CYCLES`` and ``ESTIMATE_LATENCY`` registers. Run G5's sign-off
+recorded the figures below from the run on the RTL (bench), as run G3's had.
+The same run, with its checks of both counters, also passed on run G5's
+final netlist (gatesim, zero delay).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Specification
-     - Measured, run G3
+     - Measured, run G5
    * - correlator search time per bin (``bench_correlator_cycles_per_bin``)
      - 512/M cycles, 32 at the 16 lanes built
      - 32 cycles
@@ -572,73 +572,30 @@ with its checks of both counters, also passed on run G3's final netlist
 Items not signed off
 --------------------
 
-Run G4b (``runs/signoff_g4b.txt``) is the latest database: run G4's detailed
-route, with clock and signal nets routed up to TopMetal2, finished to GDS
-without the ECO, whose two attempts stopped (``runs/eco_g4.rst``). Its
-release run's figures, as the pending list gives them:
+Run G5 (``runs/signoff_g5.txt``) is the release 1.0 database: run G4's
+detailed route, with clock and signal nets routed up to TopMetal2, finished
+by the ECO of commit 8fcbda4 (``runs/eco_g5.rst``). Its release run's
+figures, as the pending list gives them:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in run G4b
+     - Figure in run G5
      - Cause, as far as found
-   * - slack (setup)
-     - met in every mode and corner but capture output ``scan_out[6]``, -0.037 ns at slow (G3 -0.439 ns)
-     - chain 6 ends on the eligible flop nearest its pad; no ECO ran
    * - slack (hold)
-     - -0.091 ns at fast in shift and capture into the ADC FIFO's read pointer synchronizer (15 endpoints); -0.021 ns at slow and -0.045 ns at typ into ``frame_number_q[5]``'s scan input in shift, capture and bist
-     - the ECO's hold repair on the extraction did not run on this database
-   * - clocks
-     - port skew within the bar in every mode; clock-pin slew at typ 217 ps against 150 ps on ``host_tx_data[0]``'s register and three more pins
-     - not yet traced
-   * - electrical
-     - 41 slew misses at slow: 29 output ports into 5 pF (1.39 to 1.56 ns against 1.0 ns) and six internal nets of up to 1.09 ns; no capacitance miss
-     - the kit's strongest output pad does not meet 1.0 ns into 5 pF; the internal nets had no ECO
+     - -0.091 ns at fast (4 endpoints) and -0.009 ns at typ (2) in shift and capture, from ``rd_pointer_gray_q`` into the ADC FIFO's read pointer synchronizers; setup met in every mode and corner, hold met in func and bist
+     - in shift and capture the launch comes under core_clk's group gate 0 at 1.42 ns (fast) and the capture through the ADC test tap's delay chain at about 1.69 ns; the flow's SDC stops core_clk at the ADC clock mux's test input, so no repair stage times these paths
+   * - electrical (slew)
+     - 34 misses at slow: the 29 output pads' bond pads at 1.39 to 1.56 ns into 5 pF, and 5 internal pins at 1.04 to 1.05 ns; 19 at typ, all bond pads (1.026 ns); none at fast; no capacitance or fanout miss
+     - the bond pads carry the pads' own slew into the board load, and the sign-off command refuses to list them as board-facing pins (``check-pad-load`` stands in: 5 pF lies inside the pads' tables); the 5 internal pins came with the ECO's routing, after its slew repair
    * - antenna
-     - three nets, one on TopMetal1 at ``macro_pin_buffer_793/A`` (ratio 1,891.89 against 200)
-     - the detailed route stage makes two antenna rounds; the ECO's later rounds did not run
-   * - core_clk skew (own check)
-     - 0.714 ns over registers and SRAM clock pins at slow against 0.6 ns; latest insertion 3.472 ns within 3.5 ns
-     - the registers under the row 0 taps come 0.3 to 0.4 ns before the middle channel's after detailed routing; third attempt
+     - 25 nets over the ratio, worst ``_13801_`` on Metal4 at ``_28821_/A1`` (367.32 against 200)
+     - the ECO makes no antenna repair: every repair attempt on this database left router markers over the SRAMs swa3 and swb2
+   * - core_clk insertion (own check)
+     - latest 3.564 ns at slow against 3.5 ns, at the correlator lanes' ``lag_sum`` registers; skew 0.382 ns and register spread 0.382 ns are met
+     - the ECO's balance adds delay to early branches only and does not lower the latest; run G4b's 3.472 ns was read on the nominal extraction, and on the scaled one its latest sink read 3.568 ns
 
-Run G3's items follow.
-
-Run G3 is not signed off. Its ``make signoff`` run and its ``--release`` run
-read the same final database; the lines are in ``runs/signoff_g3.txt``.
-Lock, design, size, structure, placement, crossings, coverage, bench,
-mutants, gatesim, equivalence (in the make signoff run), rtl, parasitics, corners, macros, exceptions,
-constrained, SDC, routing and power pass, and so do the items of IR, antenna
-and grid, which the command failed only on their stale pending rows (since
-removed). The items below
-are open, as the pending list gives them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure in run G3
-     - Cause, as far as found
-   * - slack (setup)
-     - -0.332 ns at slow in func, capture and bist (25 endpoints, corrected to peak_left in the correlator's peak stage); func output setup -0.138 ns on ``status[2]``; capture output setup -0.439 ns on ``scan_out[6]``
-     - the clock arrivals moved in routing (next rows); chain 6 ends on the eligible flop nearest its pad, which lies 1.36 ns of wire from it
-   * - slack (hold)
-     - -0.165 ns at fast in func, shift and capture, ``host_tx_data[7]`` to ``host_tx_data[4]``'s scan input; -0.105 ns at typ in shift and capture into the ADC FIFO's read pointer synchronizer
-     - the ECO routes every net again after its hold repair; its own report read the same -0.165 ns after routing
-   * - clocks (port skew)
-     - 0.764 ns at slow in func and bist, 0.768 ns in capture, against 0.5 ns; ``host_tx_data[0]``'s register at 4.43 ns against a mean of 3.67 ns
-     - the top tree's routes are not held: one branch took 2,302 um of wire for a 548 um run
-   * - electrical
-     - 94 slew misses at slow (worst 3.658 ns against 1.0 ns), one capacitance miss (555 fF against 300 fF), 32 slew misses at typ and 6 at fast
-     - the worst net grew from 102 fF to 488 fF in the ECO's own routing, after its repair
-   * - core_clk skew (own check)
-     - 1.306 ns over registers and SRAM clock pins at slow against 0.6 ns, latest insertion 4.430 ns against 3.5 ns
-     - as for the port skew; the tree stage read 0.292 ns and 3.310 ns
-
-The release run's DRC, which leaves the kit's extra rules out at this size,
-and LVS passed on run G3; DRC with the extra rules, in ``make signoff``, had
-not reported when this note was written. Run G1, with the same netlist,
-passed DRC with the extra rules and LVS. The release run's equivalence
-check failed on 28 points (the SRAM clock inputs, ``host_tx_clk`` and the
-transmit clock gate) that the ``make signoff`` run proved on the same
-database; the cause was not found (``runs/signoff_g3.txt``).
+Port skew, clock-pin slew at typ and setup, open on run G4b, pass on run G5.
+The earlier release runs' items are in ``runs/signoff_g4b.txt`` (run G4b) and
+``runs/signoff_g3.txt`` (run G3).

@@ -90,12 +90,12 @@ same detailed route finished without an ECO (`runs/signoff_g4b.txt`).
 | No control output unknown after reset | four-state run | passes on G5's final netlist and on the RTL | `check-x-netlist`, `check-x` |
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
 | Global route overflow | none | none | G4 |
-| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G5: IR_FUNC; shift 4.36 mV VDD, 3.41 mV VSS (maps `runs/ir_vdd_func_g5.png`, `runs/ir_vss_func_g5.png`, `runs/ir_vdd_shift_g5.png`, `runs/ir_vss_shift_g5.png`) | G5 sign-off `ir` |
-| Power, functional peak | within the limits file | G5: POWER_FUNC mW, shift 62.96 mW | G5 sign-off `power_mw` |
+| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G5: func 5.82 mV VDD, 4.53 mV VSS; shift 4.36 mV VDD, 3.41 mV VSS (maps `runs/ir_vdd_func_g5.png`, `runs/ir_vss_func_g5.png`, `runs/ir_vdd_shift_g5.png`, `runs/ir_vss_shift_g5.png`) | G5 sign-off `ir` |
+| Power, functional peak | within the limits file | G5: 75.91 mW, shift 62.96 mW | G5 sign-off `power_mw` |
 | Antenna | no violation | G5: 25 nets (open; worst 367.32 against 200 on Metal4); the ECO makes no antenna repair | G5 release run |
 | Grid, routing | no violation | G5: both pass | G5 release run |
-| DRC and LVS | no violation | G5: DRC_LVS; G1: DRC with the extra rules passes | G5 release run, `runs/signoff_g1_drc.txt` |
-| Equivalence | final netlist equal to the synthesized one | G5: EQUIV | G5 release run `equiv` |
+| DRC and LVS | no violation | G5: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | G5 release run, `runs/signoff_g1_drc.txt` |
+| Equivalence | final netlist equal to the synthesized one | G5: passes | G5 release run `equiv` |
 
 ## Release 1.0
 
@@ -107,8 +107,16 @@ database). `make eco` ran the ECO (1,339 s) and `make final` the final stage
 SIGNOFF_CORES=6`, `signoff run signoff/undercroft.toml --release -j 6` and
 `make handoff HANDOFF_DEPENDS=`. The lines are in `runs/signoff_g5.txt`.
 
-- `--release`: RELEASE_VERDICT
-- `make signoff`: MAKE_SIGNOFF_VERDICT
+- `--release`: `SIGNOFF FAIL undercroft (not signed off): 26 passed; failed:
+  antenna, slack, clocks, electrical`. DRC (the kit's main rules, as a release
+  takes them at this size), LVS, equiv, rtl, mutants, gatesim, IR, power,
+  routing, grid and record pass; `clocks` failed only on its stale pending
+  row (below).
+- `make signoff` (1 h 14 min after the final stage): `signoff run --record`
+  gave `SIGNOFF FAIL undercroft (not signed off): 25 passed; failed: clocks;
+  open: antenna, slack, electrical`, with DRC and LVS passing; the shift
+  workload's power and IR pass; the target ends `not signed off, failed:
+  signoff-command checks`.
 - Both sign-off runs read the pending list of commit 8fcbda4, whose rows were
   written from run G4b; its `undercroft:clocks` row failed because nothing
   fails under it any more. The rows were rewritten from these runs afterwards
@@ -141,7 +149,7 @@ macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan and chain checks together with their deliberately broken
 inputs.
 
-The full run, which takes several hours and runs outside CI (run G3 took about 2 h 55 min from the stitched placement to the final GDS; run G5's ECO and final stage took 29 min and its `make signoff` MAKE_SIGNOFF_TIME; DRC runs the kit's main rules, as a release does at this size, set in `signoff/undercroft.toml`; with the extra rules run G1's DRC took 3 h 15 min):
+The full run, which takes several hours and runs outside CI (run G3 took about 2 h 55 min from the stitched placement to the final GDS; run G5's ECO and final stage took 29 min and its `make signoff` 1 h 14 min beside the release run (1 h 11 min); DRC runs the kit's main rules, as a release does at this size, set in `signoff/undercroft.toml`; with the extra rules run G1's DRC took 3 h 15 min):
 
     make signoff
 
