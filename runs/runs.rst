@@ -439,5 +439,15 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers; 25 antenna nets
      - not read
      - eco_g5.rst; core_clk skew 0.382 ns, insertion 3.564 ns on the ECO's extraction
+   * - G5
+     - 8fcbda4 (ECO on G4's detailed route, clean clone)
+     - final GDS, make signoff, release run, hand-off views
+     - +0.134 (setup met in every mode)
+     - not read
+     - -0.091 (fast, shift and capture), -0.009 (typ)
+     - 0
+     - 0 router markers; DRC (main rules) and LVS pass; 25 antenna nets
+     - 44,531 standard cells, 756,926 µm² (final report)
+     - signoff_g5.txt; release 1.0; SIGNOFF FAIL on antenna, slack, clocks (stale row), electrical (26 passed); core_clk skew 0.382 ns, insertion 3.564 ns
 
 Synthesis counts for the correlator width are in lanes.rst.
