@@ -26,7 +26,8 @@ early: place
 # The full run rebuilds the chip to GDS, then runs the command whole, the shift workload's power
 # and IR, and the project's own checks. The command takes over two hours, mostly in DRC, so it
 # runs beside the other steps, which follow one another. Every step runs even when another fails,
-# and build/signoff/summary.txt lists each verdict.
+# and build/signoff/summary.txt lists each verdict. The command's steps take their verdict from its
+# last line, since it exits 0 on SIGNOFF OPEN; the shift run is partial by design (power and IR).
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := checks checks-bad check-chains check-chains-bad scan-sim scan-sim-bad bist-sim bist-sim-bad \
 	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad \
@@ -39,7 +40,14 @@ signoff: final
 	@rm -f $(SIGNOFF_OUT)/summary.txt $(SIGNOFF_OUT)/*.verdict
 	@run_step() { \
 		if $(MAKE) --no-print-directory $$1 CHAIN_ODB=$(FINAL_ODB) > $(SIGNOFF_OUT)/$$1.log 2>&1; then \
-			echo "PASS $$1" > $(SIGNOFF_OUT)/$$1.verdict; \
+			verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(SIGNOFF_OUT)/$$1.log | tail -n 1); \
+			case "$$1:$$verdict" in \
+			signoff-*:PASS) echo "PASS $$1 (SIGNOFF PASS)" ;; \
+			signoff-shift:PARTIAL) echo "PASS $$1 (SIGNOFF PARTIAL, every check it ran passed)" ;; \
+			signoff-*:) echo "FAIL $$1 (no verdict in $(SIGNOFF_OUT)/$$1.log)" ;; \
+			signoff-*:*) echo "$$verdict $$1 (SIGNOFF $$verdict, not signed off)" ;; \
+			*) echo "PASS $$1" ;; \
+			esac > $(SIGNOFF_OUT)/$$1.verdict; \
 		else \
 			echo "FAIL $$1 (log in $(SIGNOFF_OUT)/$$1.log)" > $(SIGNOFF_OUT)/$$1.verdict; \
 		fi; \
