@@ -114,8 +114,8 @@ done with each:
    * - K1
      - The budget's maxima add to about 3.48 ns of insertion (3.65 ns with the 5% derate) against 3.5 ns, and 3.3 ns before balance leaves nothing for routing.
      - must fix
-     - Open. Two trial changes took the latest sink from 4.36 ns to 3.33 ns at placement: trunk stages of up to 800 µm, and small local root buffers that unload the gate cells. Hanging unit clones on the tap with a combined enable was not taken, since it changes the gating logic of the RTL.
-     - ``check-clock-tree`` on the routed database
+     - Two trial changes took the latest sink from 4.36 ns to 3.33 ns at placement: trunk stages of up to 800 µm, and small local root buffers that unload the gate cells. Hanging unit clones on the tap with a combined enable was not taken, since it changes the gating logic of the RTL. After routing the latest sink still missed (run G1 3.753 ns, run G5 3.564 ns), so from run G6 the ECO first takes delay buffers of the earlier balance passes off the latest branch. Closed on run G6: latest sink 3.478 ns at slow with 0.386 ns of skew, 0.022 ns inside the target. The check takes the mean of early and late arrival, so the figure carries no derate.
+     - ``check-clock-tree`` on the routed database (run G6, sign-off's slow parasitics)
    * - K2
      - A 0.45 ns balance window leaves no room for routing and derate within 0.6 ns of skew and 0.4 ns of register spread, and most spread lies inside one tap.
      - must fix
@@ -129,13 +129,13 @@ done with each:
    * - K4
      - The receive mux path has no stages, trim or budget.
      - should fix
-     - The receive mux stands beside the centre (1,667 µm, 1,908 µm), not at the east pad, and its clone hangs on the channel 2 node, which leaves out the H. It has no trim. Open until G1's figures.
-     - sign-off clocks (capture port skew)
+     - The receive mux stands beside the centre (1,667 µm, 1,908 µm), not at the east pad, and its clone hangs on the channel 2 node, which leaves out the H. Run G1, with no trim, put the receive registers 0.828 ns early against the core_clk mean in capture (limit 0.5 ns) and read -0.626 ns of hold at slow into the packet FIFO's write pointer synchronizer in shift and capture. From commit bb5ac3e the receive test tap is trimmed to the core_clk mean at the tree stage and at global route, as the ADC tap is. Closed on run G6: the clocks check passes 41 of 41 items, and hold into that synchronizer reads +0.013 ns at fast.
+     - sign-off clocks (capture port skew) and shift and capture hold (runs G1 and G6)
    * - K5
      - The SRAM clock pins have no placement rule, and a late macro clock adds hold delay cells on 700 to 1,000 SRAM inputs.
      - should fix
-     - The macro pins are sinks of the balance like the registers. The rule is the project's check: at most 0.2 ns ahead of the earliest register. Open until G1's figures.
-     - ``check-clock-tree``, ``check-hold-buffers``
+     - The macro pins are sinks of the balance like the registers. The rule is the project's check: at most 0.2 ns ahead of the earliest register. Closed on run G1 and held since: the earliest SRAM clock pin came 0.085 ns after the earliest register in G1 and 0.072 ns after it in G6. Hold repair in G1 left 2 delay cells on 2 SRAM input pins (0.00% of the cell area), and hold cells in G6 come to 1.07% of the cell area.
+     - ``check-clock-tree``, ``check-hold-buffers`` (runs G1 and G6)
    * - K6
      - Links within a group between local trees rest on hold repair against up to 0.6 ns of skew, and the lockup latch sentence no longer fits.
      - should fix
@@ -159,8 +159,8 @@ done with each:
    * - K10
      - Cloned gates add latches with no RTL counterpart, which may break equivalence.
      - should fix
-     - Sign-off's equiv and rtl checks take clock gates as enables, clones included. Open until G1's final netlist is checked.
-     - sign-off equiv and rtl
+     - Sign-off's equiv and rtl checks take clock gates as enables, clones included. Closed: both pass 6 of 6 items on run G1's final netlist, and on run G6's in the make signoff run and in the release run. Run G3's release run once failed equiv on 28 points (host_tx_clk, the transmit clock gate, which is not cloned, and 26 SRAM clock inputs) while its make signoff run proved every point on the same database. The cause was not found, and the failure has not come back in runs G4b, G5 and G6.
+     - sign-off equiv and rtl (runs G1 and G6)
    * - K11
      - Clone enables span the whole core and lose about 1.3 ns of the cycle. Unit gates must stay open in shift.
      - note

@@ -464,6 +464,78 @@ G4's database its routing left 133 nets over the antenna ratio and, after their 
 TopMetal1 short that no pass removed (``runs/eco_g4.rst``). Filler goes back and the result is
 ``9_1_eco.odb`` (``reports/9_1_eco.txt``).
 
+Flow timing against sign-off
+----------------------------
+
+Every repair stage times the chip with ``constraints/flow.sdc`` at the slow and fast corners. It
+holds func's clocks, port budgets and crossings, with test_mode and scan_en left free (Timing
+constraints, Modes and case analysis). Sign-off times the four mode SDCs at slow, typical and
+fast. The two differ in the classes of path below, and a path that only sign-off times is
+repaired only where a flow step was written for it. The figures are run G6's, from the ECO's
+report for the flow and from the run's sign-off record and worst paths for sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Paths
+     - Timed by
+     - Covered by
+   * - test_mode's reset bypass into the registers' RESET_B pins, and scan_en into the test
+       clock controller
+     - flow only
+     - Nothing needs covering, because every sign-off mode holds test_mode and scan_en by case
+       analysis. After the ECO the bypass is still the flow's worst setup path, -0.647 ns at
+       slow from test_mode to ``u_core.u_cor.u_peak.u_divider.divisor[19]_reg/RESET_B``.
+       Sign-off times the same bypass from rst_n in shift and capture (+1.296 ns into that
+       register in shift at slow).
+   * - The scan enable, from ``u_core.u_clkrst.u_test_clock.u_scan_enable_gate`` to every SCE
+       pin
+     - flow only
+     - Not covered by sign-off, which holds the enable in every mode. The flow's setup and hold
+       repair at one core_clk period is its only timing. The controller changes the enable four
+       cycles ahead of the next gate pulse, so that setup check is pessimistic.
+   * - ADC and receive registers against core_clk registers in shift and capture: the FIFO
+       pointer synchronizers, the other paths between those domains and the core, and the scan
+       links into and out of a mux's segment in the chains of groups 0 and 3
+     - sign-off only
+     - The flow stops core_clk at the test inputs of the ADC and receive clock muxes, so it
+       times these paths as bounded crossings on adc_clk and host_rx_clk, with no hold check.
+       The tree stage and global route trim both test taps against the core_clk mean as the
+       flow reads it. After run G5 read -0.091 ns of hold at fast into the ADC FIFO's read
+       pointer synchronizers, the ECO puts a delay cell ahead of each first stage
+       (``flow/eco.tcl``, ADC FIFO READ POINTER SYNCHRONIZERS). The others depend on sign-off's
+       hold check in each mode and corner alone. Run G6's worst hold, +0.013 ns at fast in shift and
+       capture into the packet FIFO's write pointer synchronizer, is one of these paths, and no
+       flow step repairs it.
+   * - Port budgets of shift and capture
+     - sign-off only
+     - The flow times every port with the functional budgets. In shift each port sits a quarter
+       period from its group's edge, and capture times adc_data and host_rx on core_clk at
+       5.0 ns and the laser and host_tx outputs at 0.0 to 1.0 ns in one cycle. Sign-off's slack
+       and port skew checks cover them in each mode and corner, and both pass in run G6.
+       Capture's status and scan_out budgets equal the functional ones, so the flow sees those,
+       among them run G6's worst setup (+0.250 ns in capture at slow, into scan_out[0]).
+   * - The forwarded outputs host_tx_valid and host_tx_data
+     - sign-off only
+     - Every repair stage sets them false, because with both corners loaded their generated
+       clock mixes the corners. They rest on the tree stage's four delay cells ahead of each of
+       the nine pads, set by hand from one-corner timing and kept out of repair, on the ECO's
+       regrouping of the forwarded clock's two leaves, and on sign-off's output setup and hold
+       in each mode and corner, which pass in run G6.
+   * - Paths that miss only at the typical corner
+     - sign-off only
+     - The flow loads the slow and fast corners alone, so only sign-off's timing at typ covers
+       them. Run G5 read -0.009 ns of hold at typ, and run G6's least hold there is +0.027 ns
+       (shift and capture).
+
+Two classes are constrained differently but need nothing more. The flow times the scan shift
+paths between core_clk registers at one core_clk period with every group on the same edge,
+which is no looser than shift's 40 ns group clocks 10 ns apart. It also leaves the BIST enable
+free, as func does, so the paths through the macros' BIST ports are in its graph, and sign-off's
+bist mode times a subset of them with the enable held (run G6: setup +0.317 ns at slow, hold
++0.031 ns at fast, as in func).
+
 Finishing
 ---------
 
