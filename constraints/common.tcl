@@ -16,9 +16,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # RESET
 # rst_n is asserted asynchronously and released through a synchronizer in each domain, or drives the registers
-# directly in test mode, so it is bounded like a clock crossing and has no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# directly in test mode, so it is bounded like a clock crossing and has no hold check. Both end on registers:
+# without -to, every antenna diode on a reset net counted as an endpoint of both (run G6 added four in shift
+# and capture).
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers]
 
 # The sign-off command's clock arrival helpers; the flow's branch balance reads register latencies
 # with them.
