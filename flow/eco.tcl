@@ -267,8 +267,13 @@ tee -file $report -append [list puts "scan output buffers: $scan_out_buffers"]
 source flow/slew_sizing.tcl
 set_max_transition 0.8 [current_design]
 set slew_swaps [repair_slew_by_sizing 4 $report]
-set_max_transition 1.0 [current_design]
 tee -file $report -append [list puts "slew sizing to 0.8 ns: $slew_swaps drivers upsized"]
+# A driver with no stronger twin (sg13g2_a22oi_1, for one) that is still over gets an sg13g2_buf_4
+# beside it, which takes the net's wire. In run G6 _28803_ (sg13g2_a22oi_1) was left at sizing
+# and drove wire2571/A at 1.066 ns at slow in sign-off.
+set slew_buffers [buffer_unsized_slew_drivers sg13g2_buf_4 $report]
+set_max_transition 1.0 [current_design]
+tee -file $report -append [list puts "slew buffers beside drivers with no stronger master: $slew_buffers"]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 # ADC FIFO READ POINTER SYNCHRONIZERS IN SHIFT AND CAPTURE
 # In shift and capture the ADC registers take core_clk through the ADC clock mux's test input,
@@ -366,58 +371,101 @@ tee -file $report -append [list puts "antenna on the global routes: $guide_anten
 if {$guide_antenna_nets > 0 && ![llength $guide_antenna_pins]} {
     utl::error FLW 125 "check_antennas found $guide_antenna_nets nets but the report names no pin."
 }
-global_route -start_incremental
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set guide_diodes 0
-set guide_clock_pins 0
-foreach name $guide_antenna_pins {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 126 "No instance for antenna pin $name."
+# LONG NETS
+# check_antennas on the global routes does not foresee most of what detailed routing leaves over
+# the ratio: of run G6's 19 pins over after routing, 17 read below the ratio on the guides, seven
+# of them below 0.1 of it (runs/antenna_g6.rst). Every one of the 19 lies on a net whose guides
+# add up to more than 500 um, and one diode at the pin itself takes its cumulative ratio from 200
+# to above 3,200. Every input pin of a standard cell on such a net therefore gets a diode as well.
+# Clock nets stay out (see below).
+set long_net_guides 500.0
+set long_net_pins {}
+set long_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
     }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 127 "No pin or net for antenna pin $name."
+    if {[ord::dbu_to_microns $length] <= $long_net_guides} continue
+    incr long_nets
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [$master isPad]
+            || [$master getName] eq "sg13g2_antennanp"} continue
+        lappend long_net_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    set net [$iterm getNet]
-    # Clock nets get no diode: in run G6's attempt C two diodes sat on clock nets, one on the
-    # trunk (clktree_trunk_0_net), every core_clk sink came about 0.02 ns later than in attempt B,
-    # and the latest read 3.505 ns against the 3.5 ns target; no clock net broke an antenna rule
-    # after routing in attempts A to C.
-    if {[$net getSigType] eq "CLOCK"} {
-        incr guide_clock_pins
-        continue
-    }
-    set diode [odb::dbInst_create $block $diode_master antenna_eco_$guide_diodes]
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    set fixed_net [$net isDoNotTouch]
-    if {$fixed_net} {
-        $net setDoNotTouch 0
-    }
-    [$diode findITerm A] connect $net
-    if {$fixed_net} {
-        $net setDoNotTouch 1
-    }
-    incr guide_diodes
 }
-set status {}
-foreach inst [$block getInsts] {
-    if {![string match antenna_eco_* [$inst getName]]} {
-        dict set status [$inst getName] [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] ni {FIRM COVER}} {
-            $inst setPlacementStatus LOCKED
+if {$long_nets == 0} {
+    utl::error FLW 129 "No net has guides longer than $long_net_guides um: the guides were not read."
+}
+set guide_only_pins [llength $guide_antenna_pins]
+foreach name $long_net_pins {
+    if {$name ni $guide_antenna_pins} {
+        lappend guide_antenna_pins $name
+    }
+}
+tee -file $report -append [list puts "long nets (guides over $long_net_guides um): $long_nets nets, [llength $long_net_pins] input pins; pins for diodes with the guide check's $guide_only_pins: [llength $guide_antenna_pins]"]
+# Each pin gets an sg13g2_antennanp beside its cell; only the new diodes move in legalization.
+# A net held fixed is freed for the diode's connection only.
+proc place_antenna_diodes {pins prefix} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set placed 0
+    set clock_pins 0
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 126 "No instance for antenna pin $name."
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 127 "No pin or net for antenna pin $name."
+        }
+        set net [$iterm getNet]
+        # Clock nets get no diode: in run G6's attempt C two diodes sat on clock nets, one on the
+        # trunk (clktree_trunk_0_net), every core_clk sink came about 0.02 ns later than in
+        # attempt B, and the latest read 3.505 ns against the 3.5 ns target; no clock net broke an
+        # antenna rule after routing in attempts A to C.
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_pins
+            continue
+        }
+        set diode [odb::dbInst_create $block $diode_master ${prefix}_$placed]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        set fixed_net [$net isDoNotTouch]
+        if {$fixed_net} {
+            $net setDoNotTouch 0
+        }
+        [$diode findITerm A] connect $net
+        if {$fixed_net} {
+            $net setDoNotTouch 1
+        }
+        incr placed
+    }
+    set status {}
+    foreach inst [$block getInsts] {
+        if {![string match ${prefix}_* [$inst getName]]} {
+            dict set status [$inst getName] [$inst getPlacementStatus]
+            if {[$inst getPlacementStatus] ni {FIRM COVER}} {
+                $inst setPlacementStatus LOCKED
+            }
         }
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $status [$inst getName]]
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $status [$inst getName]]
+        }
     }
+    return [list $placed $clock_pins]
 }
+global_route -start_incremental
+lassign [place_antenna_diodes $guide_antenna_pins antenna_eco] guide_diodes guide_clock_pins
 global_route -end_incremental -congestion_iterations 50
 tee -file $report -append [list puts "antenna diodes placed before detailed routing: $guide_diodes (pins on clock nets left out: $guide_clock_pins)"]
 
@@ -430,19 +478,40 @@ set_thread_count 7
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
 # ANTENNAS
-# After routing the ECO checks the antenna rules and repairs nothing more: every attempt at repair
-# after routing on this database left router markers. In run G5, 25 nets were over the ratio after
-# routing, among them the macro-pin-buffer nets that cross swa3 and swb2 on TopMetal1 in one column
-# (x 1,044 to 1,101 um). Diode insertion (sg13g2_antennanp, one iteration a round) and the routing
-# after it left 16 markers at a cap of 8 passes and 11 after 14 passes, shorts between those nets
-# on TopMetal1 and against the macros' VDD and VSS on Metal4; in run G4's ECO, with every net routed
-# globally again, the same step held one TopMetal1 short (net6200 against net7574, 557 um on one
-# track) with jumpers and without (runs/eco_g5.rst). With the diodes placed on the global routes'
-# findings before routing (above), run G6's trial left 14 nets over the ratio where the same ECO
-# without them left 22; 13 of the 14 had not been over on the global routes (runs/eco_g6.rst).
-# The diodes that the detailed route stage's antenna rounds placed stay in the database. The nets
-# over the ratio are in reports/9_1_eco_antenna.txt, and sign-off's antenna check fails on them.
-set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
+# After routing, rounds of diodes at the pins that check_antennas finds over the ratio, each
+# round legalizing its diodes alone, giving new guides to their nets and routing again to the
+# router's end, until no net is over the ratio, for up to four rounds. Run G5's rounds after
+# routing (repair_antennas, diodes only) left router markers over the SRAMs swa3 and swb2: seven
+# nets that cross them on TopMetal1 in one column were moved by the rounds (runs/eco_g5.rst).
+# The diodes on every long net's pins before routing (above) leave the rounds few nets to move.
+# Markers left at the end of a round are counted from the router's report; sign-off's routing and
+# decks checks fail on them.
+proc route_markers {file} {
+    if {![file exists $file]} {
+        utl::error FLW 131 "Router report $file is missing."
+    }
+    set f [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $f]]
+    close $f
+    return $count
+}
+set antenna_rounds 4
+for {set round 0} {1} {incr round} {
+    set violations [check_antennas -report_file $report_dir/9_1_eco_antenna_$round.txt]
+    set markers [route_markers $report_dir/9_1_eco_drc.rpt]
+    tee -file $report -append [list puts "antenna round $round: $violations nets over the ratio after routing, $markers router markers"]
+    if {$violations == 0 || $round == $antenna_rounds} break
+    set round_pins [antenna_pins_from_report $report_dir/9_1_eco_antenna_$round.txt]
+    if {![llength $round_pins]} {
+        utl::error FLW 130 "check_antennas found $violations nets but the report names no pin."
+    }
+    global_route -start_incremental
+    lassign [place_antenna_diodes $round_pins antenna_round${round}] round_diodes round_clock_pins
+    global_route -end_incremental -congestion_iterations 50
+    tee -file $report -append [list puts "antenna round $round: $round_diodes diodes (pins on clock nets left out: $round_clock_pins)"]
+    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+}
+file copy -force $report_dir/9_1_eco_antenna_$round.txt $report_dir/9_1_eco_antenna.txt
 tee -file $report -append [list puts "antenna nets after routing: $violations"]
 # Legalization can leave a cell that it passes PLACED: run G1's ADC clock mux and capture_q[0] and
 # [12] were FIRM after detailed routing and PLACED after the ECO, at the same locations. The fixed

@@ -85,3 +85,40 @@ proc repair_slew_by_sizing {max_passes report} {
     }
     return $swaps
 }
+
+# After sizing, each signal net whose driver has no stronger twin and still has a pin over the
+# limit gets a buffer beside the driver. Returns the number of buffers.
+proc buffer_unsized_slew_drivers {buffer_cell report} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach name [slew_violator_pins] {
+        if {[string first / $name] < 0} continue
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 97 "No pin $name in the database."
+        }
+        if {[[[$iterm getInst] getMaster] isPad]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isPad] || [$master isBlock] || [$inst isDoNotTouch]
+            || [$inst getPlacementStatus] in {FIRM LOCKED} || [stronger_master $master] ne ""} continue
+        dict set drivers [$inst getName] [list $inst $driver]
+    }
+    set added 0
+    dict for {name item} $drivers {
+        lassign $item inst driver
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$driver getNet] getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name slew_buffer -net_name slew_buffer_net
+        tee -file $report -append [list puts "slew buffer beside $name ([[$inst getMaster] getName])"]
+        incr added
+    }
+    return $added
+}
