@@ -10,26 +10,6 @@ check_placement
 
 set block [ord::get_db_block]
 
-# BOND PADS
-# The bond pads are physical only: each joins its pad by overlap in the layout, and its pin leaves
-# the pad's net. Timing then ends the board side at the pad cell's own pin, whose 5 pF load stays
-# inside its Liberty tables, where with the pin on the net the bond pad carried the pad's slew
-# (1.39 to 1.56 ns at slow in run G6) against the on-chip limit.
-set bond_pins 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "bondpad_70x70"} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-            incr bond_pins
-        }
-    }
-}
-if {$bond_pins != 92} {
-    utl::error FLW 102 "Expected 92 bond pad pins on pad nets, found $bond_pins."
-}
-puts "bond pad pins left off the pad nets: $bond_pins"
-
 # NAMES
 # The routing stage names each macro antenna diode after its pin, with the pin's bus brackets and the
 # instance path's dots. Readers of the netlist and the parasitics take those for bus bits and
