@@ -469,70 +469,6 @@ lassign [place_antenna_diodes $guide_antenna_pins antenna_eco] guide_diodes guid
 global_route -end_incremental -congestion_iterations 50
 tee -file $report -append [list puts "antenna diodes placed before detailed routing: $guide_diodes (pins on clock nets left out: $guide_clock_pins)"]
 
-# REPAIR WITH THE DIODES
-# Each diode adds 1.1 fF and a short wire to its net. In trial X1, with the diodes and no repair
-# after them, the flow's extraction read setup -0.062 ns (+0.250 ns without them, run G6), hold
-# -0.008 ns at fast, and 49 diode pins over the 1.0 ns slew limit at slow (up to 1.49 ns, on reset
-# and fanout nets driven by sg13g2_buf_1). Slew, capacitance and timing are repaired once more with
-# the diodes in place, on placement estimates (the global routes' estimate would route again after
-# every move); only new and resized cells move, and their nets get new guides.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-        tee -file $report -append [list puts [format "with the diodes, placement estimate %s %s: worst slack %.3f ns" $corner $side $wns]]
-    }
-}
-set before_diode_repair {}
-foreach inst [$block getInsts] {
-    dict set before_diode_repair [$inst getName] [[$inst getMaster] getName]
-}
-# The fixed cells are not held dont_touch here, since repair_design stops (RSZ-3006) when it cannot
-# buffer a net ahead of a dont_touch load (net6550 into capture_q[20]_reg/SCE in trial X3); a
-# fixed cell that repair resizes gets its own master back.
-set firm_masters {}
-foreach inst $firm_cells {
-    dict set firm_masters [$inst getName] [$inst getMaster]
-}
-global_route -start_incremental
-repair_design -max_utilization 70 -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
-set status {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_diode_repair $name] && [dict get $before_diode_repair $name] eq [[$inst getMaster] getName]} {
-        dict set status $name [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] ni {FIRM COVER}} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-detailed_placement
-set diode_repair_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
-    } else {
-        incr diode_repair_cells
-    }
-}
-set firm_restored 0
-foreach inst $firm_cells {
-    set master [dict get $firm_masters [$inst getName]]
-    if {[$inst getMaster] ne $master} {
-        $inst swapMaster $master
-        incr firm_restored
-    }
-    if {[$inst getLocation] ne [dict get $firm_location [$inst getName]]} {
-        utl::error FLW 132 "Fixed cell [$inst getName] moved in the repair with the diodes."
-    }
-    $inst setPlacementStatus FIRM
-}
-global_route -end_incremental -congestion_iterations 50
-tee -file $report -append [list puts "repair with the diodes: $diode_repair_cells cells new or resized, $firm_restored fixed cells given their master back"]
 
 # ROUTING
 # The router's passes are capped at 24 (-droute_end_iter 23 gives passes 0 to 23); a marker left at
@@ -540,6 +476,58 @@ tee -file $report -append [list puts "repair with the diodes: $diode_repair_cell
 # kept guides the routing reached no marker in five passes in run G5 (12,998, 2,136, 1,805, 74, 0).
 set eco_route_iterations 23
 set_thread_count 7
+detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+
+# REPAIR ON THE ROUTES
+# Each diode adds 1.1 fF and a short wire to its net. In trial X1, with the diodes and no repair
+# after them, sign-off read setup -0.062 ns (+0.250 ns in run G6), hold -0.008 ns at fast and 152
+# slew misses at slow (up to 1.49 ns, on reset and fanout trees of sg13g2_buf_1 and _2 with up to
+# thirteen loads). The routed design is extracted, drivers are sized for slew and setup, and hold
+# is repaired; the changed cells are legalized alone and their nets routed again. Buffering for
+# slew is left out: in trial X3, repair_design on placement estimates before routing put 887
+# buffers on 485 nets, and routing left 29 nets over the antenna ratio and 5 markers on TopMetal1
+# over an SRAM.
+extract_routed 9_1_eco_routed
+slack_summary "routed with the diodes"
+set before_route_repair {}
+foreach inst [$block getInsts] {
+    dict set before_route_repair [$inst getName] [[$inst getMaster] getName]
+}
+foreach inst $firm_cells {
+    $inst setDoNotTouch 1
+}
+global_route -start_incremental
+set_max_transition 0.9 [current_design]
+set route_slew_swaps [repair_slew_by_sizing 4 $report]
+set_max_transition 1.0 [current_design]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
+set status {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_route_repair $name] && [dict get $before_route_repair $name] eq [[$inst getMaster] getName]} {
+        dict set status $name [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] ni {FIRM COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+detailed_placement
+set route_repair_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+        $inst setPlacementStatus [dict get $status $name]
+    } else {
+        incr route_repair_cells
+    }
+}
+foreach inst $firm_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus FIRM
+}
+global_route -end_incremental -congestion_iterations 50
+tee -file $report -append [list puts "repair on the routes: $route_slew_swaps drivers upsized for slew, $route_repair_cells cells new or resized in all"]
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
 # ANTENNAS
