@@ -85,6 +85,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+# Over the SRAMs the nets that the ECO guides again keep off Metal4, where the macros' own supplies
+# lie, and take at most half of TopMetal1. In run G7's first attempt the routing left 25 and then
+# 28 markers over one SRAM at x 1,761 to 1,777 um: shorts and spacing between nets crossing it on
+# TopMetal1 beside a VSS stripe, and against the macro's VSS and VDD on Metal4 (trial X3 left 5
+# at the same place, run G5 left 41 over swa3 and swb2). The edges stay open for the pins.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set region [list [expr {[ord::dbu_to_microns [$box xMin]] + 10.0}] [expr {[ord::dbu_to_microns [$box yMin]] + 10.0}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] - 10.0}] [expr {[ord::dbu_to_microns [$box yMax]] - 10.0}]]
+    set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
+    set_global_routing_region_adjustment $region -layer TopMetal1 -adjustment 0.5
+}
 global_route -start_incremental
 
 # CLOCK BALANCE ON THE EXTRACTION
@@ -471,10 +484,11 @@ tee -file $report -append [list puts "antenna diodes placed before detailed rout
 
 
 # ROUTING
-# The router's passes are capped at 24 (-droute_end_iter 23 gives passes 0 to 23); a marker left at
+# The router's passes are capped at 48 (-droute_end_iter 47 gives passes 0 to 47); a marker left at
 # the cap is in reports/9_1_eco_drc.rpt, and sign-off's routing and decks checks fail on it. On the
-# kept guides the routing reached no marker in five passes in run G5 (12,998, 2,136, 1,805, 74, 0).
-set eco_route_iterations 23
+# kept guides the routing reached no marker in five passes in run G5 (12,998, 2,136, 1,805, 74, 0);
+# in trial X1 the last two markers held from pass 15 to pass 18, and none was left at pass 19.
+set eco_route_iterations 47
 set_thread_count 7
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
