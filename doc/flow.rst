@@ -402,8 +402,9 @@ as sign-off scales them (from run F3: capacitance times 1.12 at slow and 0.88 at
 ``adjust_rc`` after RCX, whose factors count from the extraction and stay in force for the next
 one, so from commit e46f1e7 they are set back to 1.0 before it; up to run F5 the fast corner was
 read at 0.79 and, after the ECO, the slow corner at 1.42; run F1's ECO on nominal parasitics read
-+0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit a96deff (run G6,
-``runs/eco_g6.rst``; run G5, ``runs/eco_g5.rst``, had all but the trim, the 0.8 ns sizing
++0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit 0973ae0 (release 1.1; run G6,
+``runs/eco_g6.rst``, had all but the long-net diodes, the slew buffers, the repair on the routes
+and the antenna rounds; run G5, ``runs/eco_g5.rst``, also lacked the trim, the 0.8 ns sizing
 target, the read pointer delay cells, the antenna diodes before routing and a buffer on every
 scan output gate):
 
@@ -432,7 +433,9 @@ scan output gate):
   repair by sizing (0.1 ns), slew repair by sizing (``flow/slew_sizing.tcl``: in up to four passes
   the driver of every signal net with a pin over 0.8 ns moves one drive strength up in its
   family; routing again moved two of run G5's nets from 0.80 and 0.86 ns to 1.05 and 1.04 ns)
-  and hold repair (0.05 ns). After hold repair, each first stage of the ADC FIFO's read pointer
+  and hold repair (0.05 ns). A driver that has no stronger twin and is still over 0.8 ns gets an
+  ``sg13g2_buf_4`` beside it (from commit 9751c0d; in run G6 ``_28803_``, an
+  ``sg13g2_a22oi_1``, left ``wire2571/A`` at 1.066 ns at slow in sign-off). After hold repair, each first stage of the ADC FIFO's read pointer
   synchronizers gets an ``sg13g2_dlygate4sd3_1`` ahead of D (from commit a3b5283): in shift and
   capture those paths run on core_clk through the ADC clock mux's test input, which the flow's
   SDC stops, and run G5 read -0.091 ns of hold there at fast. In run G6 the worst hold in shift
@@ -441,22 +444,37 @@ scan output gate):
   the ADC clock mux) are kept out of repair and set FIRM again afterwards, and one that moved stops
   the stage (runs F3 to F5 resized ``capture_q[0]`` and left it and the mux PLACED).
 - ``global_route -end_incremental``, then every signal wire is destroyed and routed again on its
-  guides, on seven threads, with at most 24 passes. The router cannot take its own wires back from
+  guides, on seven threads, with at most 48 passes (24 up to commit 0973ae0). From commit 0ac5fe1
+  the nets that the ECO guides again keep off Metal4 over the SRAMs and take at most half of
+  TopMetal1 there (region adjustments 10 um inside each macro's edge): run G7's first attempt left
+  25, then 28 markers over one SRAM at x 1,761 to 1,777 um, shorts and spacing between nets that
+  cross it on TopMetal1 beside a VSS stripe and against the macro's supplies on Metal4. The router cannot take its own wires back from
   the database in a new session: on run G4's routed database it stopped with DRT-1010 on 68 kept
   nets, and with the 3,475 wires that hold an extended point destroyed it read 319,144 violations
   on the rest in its first pass. On the kept guides run G5 reached no marker in five passes.
 - Before detailed routing, with every signal wire destroyed, ``check_antennas`` reads the global
-  routes, and each pin that it finds over a ratio gets an ``sg13g2_antennanp`` beside its cell,
-  legalized and routed globally with the others (from commit 8be048e; 241 pins on run G4's
-  database). Pins on clock nets get none (from commit a96deff): in attempt C a diode on the
-  core_clk trunk made every sink about 0.02 ns later.
-- After routing, antenna rules are checked and nothing more is repaired (from commit 8fcbda4): on
-  this database every attempt at diode insertion and routing again left markers (16 at a cap of
-  8 passes; 3 at a cap of 24, then 14 after a second round), between macro-pin-buffer nets that
-  cross the SRAMs swa3 and swb2 on TopMetal1 in one column and against the macros' supplies on
-  Metal4. Run G5 left 25 nets over the ratio; with the diodes above, run G6 left 18 (attempt C
-  14), 15 of which had not been over on the global routes, and sign-off's antenna check fails on
-  them.
+  routes, and each pin that it finds over a ratio gets an ``sg13g2_antennanp`` beside its cell
+  (from commit 8be048e; 241 pins on run G4's database). From commit 9751c0d so does every input
+  pin of a standard cell on a net whose guides add up to more than 500 um (1,810 nets and 5,493
+  pins on run G4's database): in run G6, 17 of the 19 pins over the ratio after routing had read
+  below it on the guides, most because the router joined the net's diode above the gate's own
+  branch, and all 19 lay on such nets (``runs/antenna_g6.rst``). The diodes are legalized alone
+  and routed globally. Pins on clock nets get none (from commit a96deff): in attempt C a diode on
+  the core_clk trunk made every sink about 0.02 ns later.
+- After the first detailed route, the design is extracted and repaired once more (from commit
+  0973ae0): drivers are sized for slew (to 0.9 ns) and setup, hold gets up to 2% of buffers, the
+  changed cells alone are legalized, their nets get new guides, and routing runs again. Trial X1,
+  with the long-net diodes and no such repair, read setup -0.062 ns, hold -0.008 ns and 152 slew
+  misses at slow in sign-off, on reset and fanout trees that the diodes load. Trial X3 repaired
+  before routing on placement estimates instead, buffered 485 nets, and routing left 29 nets
+  over the antenna ratio and 5 markers on TopMetal1 over an SRAM.
+- Antenna rounds after routing (from commit 9751c0d): ``check_antennas``, a diode at each pin
+  still over, new guides for those nets, routing to the router's end, until the check reads zero
+  (four rounds at most). A net that the flow holds fixed is freed for the diode's connection.
+  Up to run G6 nothing was repaired after routing, since rounds of ``repair_antennas`` on the
+  guide-only diodes had left markers between macro-pin-buffer nets that cross the SRAMs swa3 and
+  swb2 on TopMetal1 in one column (run G5). With the long-net diodes, trial X1 left 6 nets after
+  routing and none after one round, with no marker.
 
 Up to run G4 the ECO routed the whole design globally again before detailed routing, estimated
 that global route and repaired on it (commit 50eea09), and made up to four antenna rounds; on run

@@ -500,4 +500,55 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 44,536 standard cells, 756,993 µm² (final report)
      - signoff_g6.txt; release 1.0; make signoff SIGNOFF OPEN (27 passed; open antenna, electrical on the bond pads); release run FAIL on antenna, electrical, record; every own check passes; core_clk skew 0.386 ns, insertion 3.478 ns
 
+   * - X1
+     - 9751c0d without the slew buffers (ECO on G4's detailed route, clean clone)
+     - ECO, final, partial sign-off (antenna, slack, electrical, clocks, routing)
+     - -0.062 (sign-off, func, capture and bist; 4 endpoints)
+     - -0.204 (sign-off, func)
+     - -0.008 (sign-off, fast, lanes accumulator to product)
+     - 0
+     - 0 router markers; 0 antenna nets (6 after routing, 0 after one round); routing passes
+     - not read
+     - antenna_g6.rst; 5,526 diodes before routing; 152 slew misses at slow
+   * - X2
+     - 9751c0d with the bond pads' pins off the pad nets (clean clone)
+     - ECO stopped by hand after the slew buffers (35), superseded by X3
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - antenna_g6.rst
+   * - X3
+     - 26ed65b (X2 with repair after the diodes on placement estimates)
+     - ECO stopped by hand in antenna round 2
+     - -1.439 (flow, placement estimate, before repair)
+     - not read
+     - -0.022 (flow, placement estimate, before repair)
+     - not read
+     - 5 router markers on TopMetal1 and Metal5 over an SRAM; 29 antenna nets after routing, 2 after round 1
+     - not read
+     - antenna_g6.rst; repair_design put 887 buffers on 485 nets
+   * - X4
+     - 0973ae0 (repair on the routes; clean clone, common constraints of a31efbb)
+     - ECO stopped by hand during routing: run G7 ran the same ECO on identical stages
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - antenna_g6.rst
+   * - Bond pad trial
+     - G6's final database with the bond pads' pins off the pad nets (script outside the flow)
+     - sign-off's structure, electrical, lvs and drc checks
+     - not run
+     - not run
+     - not run
+     - not read
+     - structure and DRC pass; LVS fails with 76 shorts (pad nets joined to unconnected bond pad pins); electrical no longer judges the bond pads, 2 internal pins over at slow (wire2571/A and _28803_/Y at 1.066 ns, as in G6)
+     - as G6
+     - signoff/pending (electrical rows); the change was reverted
+
 Synthesis counts for the correlator width are in lanes.rst.
