@@ -513,6 +513,10 @@ foreach inst $firm_cells {
 global_route -start_incremental
 set_max_transition 0.9 [current_design]
 set route_slew_swaps [repair_slew_by_sizing 4 $report]
+# A driver that sizing cannot help any more gets an sg13g2_buf_8 beside it: run G7's
+# repair on the routes left 10 such drivers, and sign-off read 35 internal pins over at slow (worst
+# _28798_/A2 at 1.433 ns); on G7's stages with the buffers (trial R3) it read 4, on one net.
+set route_slew_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
 set_max_transition 1.0 [current_design]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
@@ -541,7 +545,7 @@ foreach inst $firm_cells {
     $inst setPlacementStatus FIRM
 }
 global_route -end_incremental -congestion_iterations 50
-tee -file $report -append [list puts "repair on the routes: $route_slew_swaps drivers upsized for slew, $route_repair_cells cells new or resized in all"]
+tee -file $report -append [list puts "repair on the routes: $route_slew_swaps drivers upsized for slew, $route_slew_buffers slew buffers, $route_repair_cells cells new or resized in all"]
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
 # ANTENNAS
