@@ -402,8 +402,8 @@ as sign-off scales them (from run F3: capacitance times 1.12 at slow and 0.88 at
 ``adjust_rc`` after RCX, whose factors count from the extraction and stay in force for the next
 one, so from commit e46f1e7 they are set back to 1.0 before it; up to run F5 the fast corner was
 read at 0.79 and, after the ECO, the slow corner at 1.42; run F1's ECO on nominal parasitics read
-+0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit 0973ae0 (release 1.1; run G6,
-``runs/eco_g6.rst``, had all but the long-net diodes, the slew buffers, the repair on the routes
++0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit f48dbca (release 1.1, run G7, had all but the post-route slew buffers; run G6,
+``runs/eco_g6.rst``, had all but the long-net diodes, the slew buffers, the repair on the routes, the region adjustments over the SRAMs
 and the antenna rounds; run G5, ``runs/eco_g5.rst``, also lacked the trim, the 0.8 ns sizing
 target, the read pointer delay cells, the antenna diodes before routing and a buffer on every
 scan output gate):
@@ -467,7 +467,10 @@ scan output gate):
   with the long-net diodes and no such repair, read setup -0.062 ns, hold -0.008 ns and 152 slew
   misses at slow in sign-off, on reset and fanout trees that the diodes load. Trial X3 repaired
   before routing on placement estimates instead, buffered 485 nets, and routing left 29 nets
-  over the antenna ratio and 5 markers on TopMetal1 over an SRAM.
+  over the antenna ratio and 5 markers on TopMetal1 over an SRAM. From commit f48dbca a driver
+  that sizing cannot help any more gets an ``sg13g2_buf_8`` beside it: run G7 ended with 35
+  internal pins over 1.0 ns at slow in sign-off, 34 of them on seven nets whose drivers had no
+  stronger twin, and trial R3 on G7's stages with the buffers read 4 pins on one net (1.102 ns).
 - Antenna rounds after routing (from commit 9751c0d): ``check_antennas``, a diode at each pin
   still over, new guides for those nets, routing to the router's end, until the check reads zero
   (four rounds at most). A net that the flow holds fixed is freed for the diode's connection.

@@ -222,7 +222,18 @@ output folder of its own.
      - 5,526 (242 pins from the guide check)
      - first routing clean at pass 6; after the repair on the routes (54 drivers upsized, 57 cells
        new or resized) 9 nets over, then 3, 2 and 0 after rounds 0 to 2, no router marker
-     - see ``runs/signoff_g7.txt``
+     - antenna, routing, DRC and LVS pass; setup +0.128 ns, hold +0.037 ns; electrical open at
+       slow: 35 internal pins, 34 of them on seven nets whose drivers could not be sized further
+       (worst ``_28798_/A2`` at 1.433 ns); core_clk insertion 3.535 ns against 3.5 ns
+       (``runs/signoff_g7.txt``)
+   * - R3
+     - G7's flow with an ``sg13g2_buf_8`` beside each driver that the repair on the routes cannot
+       size further, after the sizing; on G7's stages (not a clean checkout)
+     - 5,526
+     - 10 slew buffers; 8, 3 and 0 nets over the ratio after rounds 0 to 1, no router marker
+     - antenna and routing pass; setup +0.130 ns, hold +0.037 ns; 4 internal pins over at slow,
+       all on the net into ``macro_pin_buffer_269/A`` (1.102 ns); ``check-clock-tree``: insertion
+       3.535 ns, skew 0.393 ns
 
 X1 showed the cost of the diodes. Each adds 1.1 fF and a short wire to its net (median 3.8 um from
 the cell of its pin, 99% within 33 um). The reset and fanout trees driven by ``sg13g2_buf_1`` and

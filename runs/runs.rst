@@ -550,5 +550,35 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - structure and DRC pass; LVS fails with 76 shorts (pad nets joined to unconnected bond pad pins); electrical no longer judges the bond pads, 2 internal pins over at slow (wire2571/A and _28803_/Y at 1.066 ns, as in G6)
      - as G6
      - signoff/pending (electrical rows); the change was reverted
+   * - G7 first attempt
+     - 0973ae0 (clean checkout and empty build folder; stages up to the detailed route byte-identical to G4's)
+     - ECO stopped by hand in its first antenna round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 25 router markers after the first routing, 28 after the repair on the routes, over one SRAM at x 1,761 to 1,777 um; 4 antenna nets after routing
+     - not read
+     - antenna_g6.rst
+   * - G7
+     - 253e43b (the same checkout and build folder; ECO of 0ac5fe1)
+     - final GDS, make signoff, release run, hand-off views
+     - +0.128 (setup met in every mode)
+     - 0
+     - +0.037 (fast, shift and capture)
+     - 0
+     - 0 router markers; DRC (main rules) and LVS pass; antenna passes (9, 3, 2, 0 nets over the ECO's rounds)
+     - 44,576 standard cells, 757,982 µm², and 10,820 diodes, 58,895 µm² (final report)
+     - signoff_g7.txt; release 1.1; make signoff SIGNOFF OPEN (28 passed; open electrical: 35 internal pins at slow, the bond pads); own check ``checks`` fails on core_clk insertion 3.535 ns (skew 0.395 ns)
+   * - R3
+     - 253e43b with a buffer beside each driver that the repair on the routes cannot size (ECO on G7's stages, not a clean checkout)
+     - ECO, final, partial sign-off (antenna, slack, electrical, clocks, routing) and check-clock-tree
+     - +0.130 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 router markers; antenna and routing pass (8, 3, 0 nets over the rounds)
+     - not read
+     - antenna_g6.rst; 4 internal pins over at slow (one net, 1.10 ns on the flow's extraction); core_clk insertion 3.535 ns
 
 Synthesis counts for the correlator width are in lanes.rst.
