@@ -15,6 +15,24 @@ proc slew_violator_pins {} {
     return $pins
 }
 
+# The net of a pin from the slew report, or NULL for a port or a pad's pin, which are the board's
+# side.
+proc violator_net {name} {
+    if {[string first / $name] < 0} {
+        return NULL
+    }
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 96 "No pin $name in the database."
+    }
+    if {[[[$iterm getInst] getMaster] isPad]} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
 # The next stronger master of the same cell family (sg13g2_NAME_N with a larger N), or "".
 proc stronger_master {master} {
     if {![regexp {^(sg13g2_.+)_(\d+)$} [$master getName] -> family drive]} {
@@ -46,15 +64,7 @@ proc repair_slew_by_sizing {max_passes report} {
         set drivers {}
         set unsized 0
         foreach name $pins {
-            if {[string first / $name] < 0} continue
-            set slash [string last / $name]
-            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-            if {$iterm eq "NULL"} {
-                utl::error FLW 96 "No pin $name in the database."
-            }
-            if {[[[$iterm getInst] getMaster] isPad]} continue
-            set net [$iterm getNet]
+            set net [violator_net $name]
             # Clock nets are the tree's: a stronger clock buffer loads the level above it and moves
             # the arrivals (trying it left an SRAM clock pin of run F4 over its limit).
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -92,15 +102,7 @@ proc buffer_unsized_slew_drivers {buffer_cell report} {
     set block [ord::get_db_block]
     set drivers {}
     foreach name [slew_violator_pins] {
-        if {[string first / $name] < 0} continue
-        set slash [string last / $name]
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL"} {
-            utl::error FLW 97 "No pin $name in the database."
-        }
-        if {[[[$iterm getInst] getMaster] isPad]} continue
-        set net [$iterm getNet]
+        set net [violator_net $name]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
