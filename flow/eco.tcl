@@ -162,11 +162,13 @@ set core_clk_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 # (sign-off read 3.564 ns, against the insertion limit of 3.5 ns). The latest sinks lay below two
 # delay buffers that the global route stage's balance had put on the row 1 trunk (clkdelay8533 and
 # 8534, 0.096 and 0.100 ns), above every register of row 1 (3.182 to 3.568 ns). Before the balance,
-# delay buffers come off the branches that reach above 3.46 ns (flow/clock_balance.tcl); on run
-# G4's routing that takes those two and leaves the latest sink at 3.454 ns by this reading. The
-# balance then counts the sinks below them earlier by each buffer's arrival step.
+# delay buffers come off the branches that reach above 3.40 ns (flow/clock_trim.tcl); on run G4's
+# routing that takes those two and clkdelay8535 (0.172 ns) and leaves the latest sink at 3.372 ns by
+# this reading. The balance then counts the sinks below them earlier by each buffer's arrival step.
+# With 3.46 ns run G7 read 3.454 ns here and 3.535 ns in sign-off, after the routing with the
+# antenna diodes; with 3.40 ns trial R4 on G7's stages read 3.373 ns in sign-off.
 set core_clk_latency [clock_latency_table core_clk slow]
-lassign [trim_late_branches core_clk slow $core_clk_root 3.46 $core_clk_latency] core_clk_latency trimmed
+lassign [trim_late_branches core_clk slow $core_clk_root 3.40 $core_clk_latency] core_clk_latency trimmed
 foreach {name step} $trimmed {
     tee -file $report -append [list puts [format "latest branch: delay buffer %s removed (%.3f ns)" $name $step]]
 }
