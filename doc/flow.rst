@@ -412,7 +412,8 @@ scan output gate):
   so that only the nets that the edits below touch get new guides; every other net keeps the
   guides of the detailed route stage.
 - Delay buffers from the earlier balance passes come off every core_clk branch that reaches above
-  3.46 ns at slow on the scaled extraction (``flow/clock_trim.tcl``, from commit a3b5283): on run
+  3.40 ns at slow on the scaled extraction (3.46 ns up to commit 5f28ec2; run G7 then read 3.535 ns
+  in sign-off after the routing with the antenna diodes, trial R4 with 3.40 ns 3.373 ns) (``flow/clock_trim.tcl``, from commit a3b5283): on run
   G4's routing, ``clkdelay8533`` and ``clkdelay8534`` on the row 1 trunk (0.196 ns together),
   which took the latest sink as counted from 3.568 to 3.454 ns. Run G6 then read 3.478 ns on
   sign-off's parasitics (run G5, without the trim, 3.564 ns against the 3.5 ns target).

@@ -458,8 +458,8 @@ Hand-off views
 
 ``make handoff`` writes these views from the final database into
 ``build/undercroft/handoff/`` (not committed), with ``views.txt`` listing
-them; a view that cannot be written stops the target. It was run on run G6's
-final database (commit a96deff), where it wrote all fifteen in under three
+them; a view that cannot be written stops the target. It was run on run G7's
+final database (release 1.1), where it wrote all fifteen in under three
 minutes. Each Liberty model is written in a session of its own with one
 corner loaded, so that the fast model does not take the slow corner's
 delays.

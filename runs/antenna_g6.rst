@@ -234,6 +234,15 @@ output folder of its own.
      - antenna and routing pass; setup +0.130 ns, hold +0.037 ns; 4 internal pins over at slow,
        all on the net into ``macro_pin_buffer_269/A`` (1.102 ns); ``check-clock-tree``: insertion
        3.535 ns, skew 0.393 ns
+   * - R4
+     - R3 with the ECO's latest-branch trim at 3.40 ns instead of 3.46 ns (commit 5f28ec2); on
+       G7's stages
+     - 5,526
+     - 14 slew buffers; 9, 1 and 0 nets over the ratio after rounds 0 to 1, no router marker
+     - antenna and routing pass; setup +0.217 ns; no internal slew miss at slow (29 bond pads);
+       hold -0.008 ns at fast in shift and capture, ``rd_pointer_gray_q[0]_reg`` to the packet
+       byte FIFO's ``g_pointer_sync[0].u_rd_pointer_sync.stage1_q_reg`` (2 endpoints), a path
+       that only sign-off times; ``check-clock-tree``: insertion 3.373 ns, skew 0.365 ns
 
 X1 showed the cost of the diodes. Each adds 1.1 fF and a short wire to its net (median 3.8 um from
 the cell of its pin, 99% within 33 um). The reset and fanout trees driven by ``sg13g2_buf_1`` and

@@ -580,5 +580,15 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers; antenna and routing pass (8, 3, 0 nets over the rounds)
      - not read
      - antenna_g6.rst; 4 internal pins over at slow (one net, 1.10 ns on the flow's extraction); core_clk insertion 3.535 ns
+   * - R4
+     - 5f28ec2 (R3 with the latest-branch trim at 3.40 ns; ECO on G7's stages, not a clean checkout)
+     - ECO, final, partial sign-off (antenna, slack, electrical, clocks, routing) and check-clock-tree
+     - +0.217 (sign-off)
+     - 0
+     - -0.008 (sign-off, fast, shift and capture, packet byte FIFO read pointer synchronizer; 2 endpoints)
+     - 0
+     - 0 router markers; antenna and routing pass (9, 1, 0 nets over the rounds); no internal slew miss
+     - not read
+     - antenna_g6.rst; core_clk insertion 3.373 ns, skew 0.365 ns on sign-off's parasitics
 
 Synthesis counts for the correlator width are in lanes.rst.
