@@ -290,7 +290,7 @@ set slew_buffers [buffer_unsized_slew_drivers sg13g2_buf_4 $report]
 set_max_transition 1.0 [current_design]
 tee -file $report -append [list puts "slew buffers beside drivers with no stronger master: $slew_buffers"]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
-# ADC FIFO READ POINTER SYNCHRONIZERS IN SHIFT AND CAPTURE
+# FIFO READ POINTER SYNCHRONIZERS IN SHIFT AND CAPTURE
 # In shift and capture the ADC registers take core_clk through the ADC clock mux's test input,
 # which the flow's SDC stops, so the read pointer's paths into the first synchronizer stages are
 # timed on core_clk by sign-off alone. Run G5 read -0.091 ns of hold there at fast (launch under
@@ -298,9 +298,16 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -max_utilization 70
 # an sg13g2_dlygate4sd3_1 ahead of D: on run G5's final database with sign-off's fast parasitics
 # and the shift constraints, that cell gave 0.25 ns and hold slack +0.146 to +0.170 ns. In func
 # the paths are bounded crossings (set_max_delay 10 ns), which the cell leaves far inside.
-set rd_sync_pins [get_pins u_core.u_afe.u_fifo.g_pointer_sync*.u_rd_pointer_sync.stage1_q_reg/D]
-if {[llength $rd_sync_pins] != 4} {
-    utl::error FLW 123 "Expected 4 read pointer synchronizer first stages, found [llength $rd_sync_pins]."
+# The packet byte FIFO is the same case on the receive side: its read pointer leaves group gate 3
+# and its first synchronizer stages take core_clk through the receive clock mux's test input.
+# Trial R4 on run G7's stages read hold -0.008, -0.003, +0.001, +0.009 and +0.055 ns there at fast
+# in shift and capture, so its five first stages get the same cell. In func these paths are the
+# core_clk to host_rx_clk crossing, bounded at 10 ns.
+set rd_sync_pins [concat \
+    [get_pins u_core.u_afe.u_fifo.g_pointer_sync*.u_rd_pointer_sync.stage1_q_reg/D] \
+    [get_pins u_core.u_pkt.u_byte_fifo.g_pointer_sync*.u_rd_pointer_sync.stage1_q_reg/D]]
+if {[llength $rd_sync_pins] != 9} {
+    utl::error FLW 123 "Expected 9 read pointer synchronizer first stages (4 ADC FIFO, 5 packet byte FIFO), found [llength $rd_sync_pins]."
 }
 foreach pin $rd_sync_pins {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
