@@ -575,24 +575,102 @@ proc route_markers {file} {
     close $f
     return $count
 }
-set antenna_rounds 4
-for {set round 0} {1} {incr round} {
-    set violations [check_antennas -report_file $report_dir/9_1_eco_antenna_$round.txt]
-    set markers [route_markers $report_dir/9_1_eco_drc.rpt]
-    tee -file $report -append [list puts "antenna round $round: $violations nets over the ratio after routing, $markers router markers"]
-    if {$violations == 0 || $round == $antenna_rounds} break
-    set round_pins [antenna_pins_from_report $report_dir/9_1_eco_antenna_$round.txt]
-    if {![llength $round_pins]} {
-        utl::error FLW 130 "check_antennas found $violations nets but the report names no pin."
+# Each call runs the rounds once; TAG keeps the diode names and reports of later calls apart.
+proc antenna_rounds {tag} {
+    global report report_dir eco_route_iterations
+    set antenna_rounds 4
+    for {set round 0} {1} {incr round} {
+        set file $report_dir/9_1_eco_antenna_${tag}$round.txt
+        set violations [check_antennas -report_file $file]
+        set markers [route_markers $report_dir/9_1_eco_drc.rpt]
+        tee -file $report -append [list puts "antenna round ${tag}$round: $violations nets over the ratio after routing, $markers router markers"]
+        if {$violations == 0 || $round == $antenna_rounds} break
+        set round_pins [antenna_pins_from_report $file]
+        if {![llength $round_pins]} {
+            utl::error FLW 130 "check_antennas found $violations nets but the report names no pin."
+        }
+        global_route -start_incremental
+        lassign [place_antenna_diodes $round_pins antenna_round${tag}${round}] round_diodes round_clock_pins
+        global_route -end_incremental -congestion_iterations 50
+        tee -file $report -append [list puts "antenna round ${tag}$round: $round_diodes diodes (pins on clock nets left out: $round_clock_pins)"]
+        detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+    }
+    file copy -force $file $report_dir/9_1_eco_antenna.txt
+    return $violations
+}
+set violations [antenna_rounds ""]
+tee -file $report -append [list puts "antenna nets after routing: $violations"]
+
+# SLEW AFTER THE ANTENNA ROUNDS
+# Routing again after the repair on the routes, and the rounds' diodes, move some nets' slews
+# after that repair: trial R5 on run G7's stages read u_core.u_cor.u_peak.corrected[1]_reg/Q
+# (sg13g2_sdfrbpq_1, a long net with three diodes from before routing) at 1.022 ns at slow, in
+# sign-off and in this stage's own last report, with 7 pins over on the net; its slow
+# capacitance had grown from 124 fF on the extraction of the repair to 150 fF on the final one.
+# The routed design is extracted again, and each signal net with a pin over 0.95 ns has its
+# driver sized one step or, with no stronger twin, an sg13g2_buf_8 beside it. The changed cells
+# are legalized alone, their nets routed again and the antenna rounds run again, up to twice.
+set closing_limit 0.95
+for {set closing 0} {$closing < 2} {incr closing} {
+    extract_routed 9_1_eco_closing
+    set_max_transition $closing_limit [current_design]
+    set closing_pins 0
+    foreach name [slew_violator_pins] {
+        set net [violator_net $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        # The bond pads' pins lie on nets that their pad cell drives, which are the board's side.
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
+        incr closing_pins
+    }
+    tee -file $report -append [list puts "slew after the antenna rounds, pass $closing: $closing_pins pins over $closing_limit ns on signal nets with a core driver"]
+    if {!$closing_pins} {
+        set_max_transition 1.0 [current_design]
+        break
+    }
+    set before_closing {}
+    foreach inst [$block getInsts] {
+        dict set before_closing [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach inst $firm_cells {
+        $inst setDoNotTouch 1
     }
     global_route -start_incremental
-    lassign [place_antenna_diodes $round_pins antenna_round${round}] round_diodes round_clock_pins
+    set closing_swaps [repair_slew_by_sizing 4 $report]
+    set closing_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
+    set_max_transition 1.0 [current_design]
+    set status {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_closing $name] && [dict get $before_closing $name] eq [[$inst getMaster] getName]} {
+            dict set status $name [$inst getPlacementStatus]
+            if {[$inst getPlacementStatus] ni {FIRM COVER}} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+    }
+    detailed_placement
+    set closing_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+        } else {
+            incr closing_cells
+        }
+    }
+    foreach inst $firm_cells {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus FIRM
+    }
     global_route -end_incremental -congestion_iterations 50
-    tee -file $report -append [list puts "antenna round $round: $round_diodes diodes (pins on clock nets left out: $round_clock_pins)"]
+    tee -file $report -append [list puts "slew after the antenna rounds, pass $closing: $closing_swaps drivers upsized, $closing_buffers buffers, $closing_cells cells new or resized in all"]
+    if {!$closing_swaps && !$closing_buffers} break
     detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+    set violations [antenna_rounds "closing${closing}_"]
+    tee -file $report -append [list puts "antenna nets after routing, slew pass $closing: $violations"]
 }
-file copy -force $report_dir/9_1_eco_antenna_$round.txt $report_dir/9_1_eco_antenna.txt
-tee -file $report -append [list puts "antenna nets after routing: $violations"]
+
 # Legalization can leave a cell that it passes PLACED: run G1's ADC clock mux and capture_q[0] and
 # [12] were FIRM after detailed routing and PLACED after the ECO, at the same locations. The fixed
 # cells are set FIRM again, and one that moved stops the stage.
