@@ -610,9 +610,18 @@ tee -file $report -append [list puts "antenna nets after routing: $violations"]
 # The routed design is extracted again, and each signal net with a pin over 0.95 ns has its
 # driver sized one step or, with no stronger twin, an sg13g2_buf_8 beside it. The changed cells
 # are legalized alone, their nets routed again and the antenna rounds run again, up to twice.
+# Extraction rewrites the wires in the database: on trial R5's final database a fresh session's
+# extract_parasitics took net _00006_'s wire from 20 entries to 4. The router writes its whole
+# design back at the end of each call, so an extraction followed by routing leaves no trace, but
+# run G8's first ECO with this pass ended on the extraction that found nothing to size, and
+# sign-off's routing check read 16,804 Metal2 minimum-area violations (2,029 on Metal3, 604 on
+# Metal4) and its DRC 6 Metal2 width and spacing errors. The stage therefore routes once more
+# when its last step was an extraction.
 set closing_limit 0.95
+set wires_extracted 0
 for {set closing 0} {$closing < 2} {incr closing} {
     extract_routed 9_1_eco_closing
+    set wires_extracted 1
     set_max_transition $closing_limit [current_design]
     set closing_pins 0
     foreach name [slew_violator_pins] {
@@ -667,8 +676,14 @@ for {set closing 0} {$closing < 2} {incr closing} {
     tee -file $report -append [list puts "slew after the antenna rounds, pass $closing: $closing_swaps drivers upsized, $closing_buffers buffers, $closing_cells cells new or resized in all"]
     if {!$closing_swaps && !$closing_buffers} break
     detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+    set wires_extracted 0
     set violations [antenna_rounds "closing${closing}_"]
     tee -file $report -append [list puts "antenna nets after routing, slew pass $closing: $violations"]
+}
+if {$wires_extracted} {
+    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+    set violations [check_antennas -report_file $report_dir/9_1_eco_antenna.txt]
+    tee -file $report -append [list puts "routed once more after the last extraction: $violations nets over the antenna ratio, [route_markers $report_dir/9_1_eco_drc.rpt] router markers"]
 }
 
 # Legalization can leave a cell that it passes PLACED: run G1's ADC clock mux and capture_q[0] and
