@@ -529,30 +529,38 @@ set route_slew_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
 set_max_transition 1.0 [current_design]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
-set status {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_route_repair $name] && [dict get $before_route_repair $name] eq [[$inst getMaster] getName]} {
-        dict set status $name [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] ni {FIRM COVER}} {
-            $inst setPlacementStatus LOCKED
+# Legalizes the cells that are new or have another master than in BEFORE (instance name to master
+# name), every other cell held where it stands, then frees the fixed cells and sets them FIRM
+# again. Returns the number of new or resized cells.
+proc legalize_changed_cells {before} {
+    global firm_cells
+    set status {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            dict set status $name [$inst getPlacementStatus]
+            if {[$inst getPlacementStatus] ni {FIRM COVER}} {
+                $inst setPlacementStatus LOCKED
+            }
         }
     }
-}
-detailed_placement
-set route_repair_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
-    } else {
-        incr route_repair_cells
+    detailed_placement
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+        } else {
+            incr changed
+        }
     }
+    foreach inst $firm_cells {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus FIRM
+    }
+    return $changed
 }
-foreach inst $firm_cells {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus FIRM
-}
+set route_repair_cells [legalize_changed_cells $before_route_repair]
 global_route -end_incremental -congestion_iterations 50
 tee -file $report -append [list puts "repair on the routes: $route_slew_swaps drivers upsized for slew, $route_slew_buffers slew buffers, $route_repair_cells cells new or resized in all"]
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
@@ -648,30 +656,7 @@ for {set closing 0} {$closing < 2} {incr closing} {
     set closing_swaps [repair_slew_by_sizing 4 $report]
     set closing_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
     set_max_transition 1.0 [current_design]
-    set status {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_closing $name] && [dict get $before_closing $name] eq [[$inst getMaster] getName]} {
-            dict set status $name [$inst getPlacementStatus]
-            if {[$inst getPlacementStatus] ni {FIRM COVER}} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-    }
-    detailed_placement
-    set closing_cells 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $status $name]} {
-            $inst setPlacementStatus [dict get $status $name]
-        } else {
-            incr closing_cells
-        }
-    }
-    foreach inst $firm_cells {
-        $inst setDoNotTouch 0
-        $inst setPlacementStatus FIRM
-    }
+    set closing_cells [legalize_changed_cells $before_closing]
     global_route -end_incremental -congestion_iterations 50
     tee -file $report -append [list puts "slew after the antenna rounds, pass $closing: $closing_swaps drivers upsized, $closing_buffers buffers, $closing_cells cells new or resized in all"]
     if {!$closing_swaps && !$closing_buffers} break
