@@ -114,8 +114,8 @@ done with each:
    * - K1
      - The budget's maxima add to about 3.48 ns of insertion (3.65 ns with the 5% derate) against 3.5 ns, and 3.3 ns before balance leaves nothing for routing.
      - must fix
-     - Two trial changes took the latest sink from 4.36 ns to 3.33 ns at placement: trunk stages of up to 800 µm, and small local root buffers that unload the gate cells. Hanging unit clones on the tap with a combined enable was not taken, since it changes the gating logic of the RTL. After routing the latest sink still missed (run G1 3.753 ns, run G5 3.564 ns), so from run G6 the ECO first takes delay buffers of the earlier balance passes off the latest branch. Met on run G6: latest sink 3.478 ns at slow with 0.386 ns of skew, 0.022 ns inside the target. Open again on run G7 (release 1.1): 3.535 ns after the ECO's routing with the antenna diodes; the ECO at the head trims to 3.40 ns, and trial R4 read 3.373 ns. The check takes the mean of early and late arrival, so the figure carries no derate.
-     - ``check-clock-tree`` on the routed database (runs G6 and G7, sign-off's slow parasitics)
+     - Two trial changes took the latest sink from 4.36 ns to 3.33 ns at placement: trunk stages of up to 800 µm, and small local root buffers that unload the gate cells. Hanging unit clones on the tap with a combined enable was not taken, since it changes the gating logic of the RTL. After routing the latest sink still missed (run G1 3.753 ns, run G5 3.564 ns), so from run G6 the ECO first takes delay buffers of the earlier balance passes off the latest branch. Met on run G6: latest sink 3.478 ns at slow with 0.386 ns of skew, 0.022 ns inside the target. Short again on run G7 (release 1.1): 3.535 ns after the ECO's routing with the antenna diodes. From commit 5f28ec2 the ECO trims to 3.40 ns; closed on run G8 (release 1.2): latest sink 3.369 ns with 0.374 ns of skew, 0.131 ns inside the target. The check takes the mean of early and late arrival, so the figure carries no derate.
+     - ``check-clock-tree`` on the routed database (runs G6 to G8, sign-off's slow parasitics)
    * - K2
      - A 0.45 ns balance window leaves no room for routing and derate within 0.6 ns of skew and 0.4 ns of register spread, and most spread lies inside one tap.
      - must fix

@@ -13,17 +13,17 @@ undercroft,bench_rx_reset_first_packet_rx_cycles,16
 undercroft,bench_shift_window_end_ns,101185
 undercroft,bench_shift_window_start_ns,29185
 undercroft,bench_window_offset_samples,59
-undercroft,cell_area_um2,816877
+undercroft,cell_area_um2,816935
 undercroft,core_area_um2,8.02273e+06
 undercroft,die_area_um2,1.29169e+07
 undercroft,excepted_endpoints,17796
 undercroft,exceptions,23
-undercroft,hold_slack_ns,0.037364
+undercroft,hold_slack_ns,0.014334
 undercroft,max_delays_ns,10
 undercroft,multicycles,3
 undercroft,period_ns,10
-undercroft,power_mw,76.0554
-undercroft,setup_slack_ns,0.12843
+undercroft,power_mw,75.9934
+undercroft,setup_slack_ns,0.213834
 undercroft,synth_cells,33151
 undercroft,timed_endpoints,64502
-undercroft,wire_length_um,3.38205e+06
+undercroft,wire_length_um,3.3735e+06
