@@ -402,7 +402,7 @@ as sign-off scales them (from run F3: capacitance times 1.12 at slow and 0.88 at
 ``adjust_rc`` after RCX, whose factors count from the extraction and stay in force for the next
 one, so from commit e46f1e7 they are set back to 1.0 before it; up to run F5 the fast corner was
 read at 0.79 and, after the ECO, the slow corner at 1.42; run F1's ECO on nominal parasitics read
-+0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit f48dbca (release 1.1, run G7, had all but the post-route slew buffers; run G6,
++0.286 ns setup where sign-off read -0.272 ns). Its steps, as of commit 0a034b1 (release 1.2, run G8; release 1.1, run G7, had all but the post-route slew buffers, the 3.40 ns trim, the packet byte FIFO's delay cells and the slew pass after the antenna rounds; run G6,
 ``runs/eco_g6.rst``, had all but the long-net diodes, the slew buffers, the repair on the routes, the region adjustments over the SRAMs
 and the antenna rounds; run G5, ``runs/eco_g5.rst``, also lacked the trim, the 0.8 ns sizing
 target, the read pointer delay cells, the antenna diodes before routing and a buffer on every
@@ -439,8 +439,10 @@ scan output gate):
   ``sg13g2_a22oi_1``, left ``wire2571/A`` at 1.066 ns at slow in sign-off). After hold repair, each first stage of the ADC FIFO's read pointer
   synchronizers gets an ``sg13g2_dlygate4sd3_1`` ahead of D (from commit a3b5283): in shift and
   capture those paths run on core_clk through the ADC clock mux's test input, which the flow's
-  SDC stops, and run G5 read -0.091 ns of hold there at fast. In run G6 the worst hold in shift
-  and capture, +0.013 ns at fast, lies elsewhere. Unchanged cells are locked through
+  SDC stops, and run G5 read -0.091 ns of hold there at fast. From commit ca663a2 so does each
+  first stage of the packet byte FIFO's read pointer synchronizers, whose capture runs through
+  the receive clock mux's test input: trial R4 read -0.008 ns of hold there at fast in shift and
+  capture, and trial R5 with the cells +0.014 ns as the worst hold of any path. Unchanged cells are locked through
   legalization, so only new, resized and regrouped cells move. The cells that the plan fixes (the ADC capture registers and
   the ADC clock mux) are kept out of repair and set FIRM again afterwards, and one that moved stops
   the stage (runs F3 to F5 resized ``capture_q[0]`` and left it and the mux PLACED).
@@ -479,6 +481,18 @@ scan output gate):
   guide-only diodes had left markers between macro-pin-buffer nets that cross the SRAMs swa3 and
   swb2 on TopMetal1 in one column (run G5). With the long-net diodes, trial X1 left 6 nets after
   routing and none after one round, with no marker.
+- A slew pass after the antenna rounds (from commit ffd1dee): the routed design is extracted
+  again, each signal net with a core driver and a pin over 0.95 ns has its driver sized one step
+  (or, with no stronger twin, an ``sg13g2_buf_8`` beside it), the changed cells are legalized
+  alone, their nets routed again and the antenna rounds run again, up to two passes. Trial R5
+  read 7 pins over 1.0 ns at slow on one net after the rounds (``corrected[1]_reg/Q``, 1.022 ns),
+  whose capacitance the routing after the repair on the routes had raised from 124 to 150 fF.
+  Extraction rewrites the wires in the database (``extract_parasitics`` took one net's wire from
+  20 entries to 4 on R5's final database), and the router writes its whole design back at the
+  end of each call, so the stage routes once more when its last step was an extraction (from
+  commit 0a034b1): run G8's second attempt ended on the extraction that found nothing to size,
+  and sign-off's routing check read 16,804 Metal2 minimum-area violations and its DRC 6 Metal2
+  width and spacing errors. Run G8 read no internal slew miss.
 
 Up to run G4 the ECO routed the whole design globally again before detailed routing, estimated
 that global route and repaired on it (commit 50eea09), and made up to four antenna rounds; on run
@@ -525,8 +539,9 @@ report for the flow and from the run's sign-off record and worst paths for sign-
        times these paths as bounded crossings on adc_clk and host_rx_clk, with no hold check.
        The tree stage and global route trim both test taps against the core_clk mean as the
        flow reads it. After run G5 read -0.091 ns of hold at fast into the ADC FIFO's read
-       pointer synchronizers, the ECO puts a delay cell ahead of each first stage
-       (``flow/eco.tcl``, ADC FIFO READ POINTER SYNCHRONIZERS). The others depend on sign-off's
+       pointer synchronizers, and trial R4 -0.008 ns into the packet byte FIFO's, the ECO puts a
+       delay cell ahead of each of their nine first stages (``flow/eco.tcl``, FIFO READ POINTER
+       SYNCHRONIZERS). The others depend on sign-off's
        hold check in each mode and corner alone. Run G6's worst hold, +0.013 ns at fast in shift and
        capture into the packet FIFO's write pointer synchronizer, is one of these paths, and no
        flow step repairs it.

@@ -12,14 +12,14 @@ and receives frames and register reads on an 8-bit link with a forwarded
 clock. Packets, frames and registers are specified in the interface note.
 This note gives what the board and the tester need in addition.
 
-Measured figures below come from run G7 (``make signoff`` in a clean
-checkout, flow of commit 253e43b), the release 1.1 run, unless another run is
-named; figures that were not read again on G7 name run G6 (commit a96deff,
-release 1.0), run G3 (commit 9386cbf) or run F5 (commit bd78d2f). Run G7 is
-not signed off; its open items are in Items not signed off and
-``runs/signoff_g7.txt``. The pinout table was generated from G3's final
-database; G4 to G7 kept G3's floorplan, pads and placement up to the clock
-tree, so pads, sides and coordinates are the same.
+Measured figures below come from run G8 (``make signoff`` in a clean
+checkout, flow of commit 0a034b1), the release 1.2 run, where G8 is named;
+figures that name run G7 (flow of commit 253e43b, release 1.1), run G6
+(commit a96deff, release 1.0), run G3 (commit 9386cbf) or run F5 (commit
+bd78d2f) were not read again on G8. Run G8 is not signed off; its open item
+is in Items not signed off and ``runs/signoff_g8.txt``. The pinout table was
+generated from G3's final database; G4 to G8 kept G3's floorplan, pads and
+placement up to the clock tree, so pads, sides and coordinates are the same.
 
 Pinout
 ------
@@ -512,7 +512,7 @@ Static IR drop
 
 The specification allows 2% of the supply at 1.25 times each workload's
 current. The limit at the workload's own current is therefore 1.6%, which is
-19.2 mV at 1.2 V. Sign-off analyses both workloads on run G7's final
+19.2 mV at 1.2 V. Sign-off analyses both workloads on run G8's final
 database at the typical corner (1.2 V, 25 C), with power from the workload's
 activity over the window below.
 
@@ -526,20 +526,20 @@ activity over the window below.
      - VSS drop
    * - functional peak: a sweep's last scan pulse with the correlator busy and the previous frame streaming
      - ``workload``, 9.51428e6 to 9.55576e6 ns as the command prints them (about 41,480 ns)
-     - 76.06 mW
+     - 75.99 mW
      - 5.84 mV (0.487%)
      - 4.55 mV (0.379%)
    * - shift: all four groups shifting a toggling pattern
      - ``shift``, 29,185 to 101,185 ns (72,000 ns)
-     - 63.70 mW
+     - 63.64 mW
      - 4.44 mV (0.370%)
      - 3.47 mV (0.289%)
 
-Both workloads pass on both rails in run G7's sign-off (``make signoff``'s
+Both workloads pass on both rails in run G8's sign-off (``make signoff``'s
 record run for the functional peak, its shift run for shift). The drops are
 the sign-off command's worst-case lines of its analysis logs for each rail.
-The maps are ``runs/ir_vdd_func_g7.png``, ``runs/ir_vss_func_g7.png``,
-``runs/ir_vdd_shift_g7.png`` and ``runs/ir_vss_shift_g7.png``
+The maps are ``runs/ir_vdd_func_g8.png``, ``runs/ir_vss_func_g8.png``,
+``runs/ir_vdd_shift_g8.png`` and ``runs/ir_vss_shift_g8.png``
 (``scripts/ir_map.py``, 25 um cells, scale 0 to 19.2 mV); the worst spot of
 both rails lies in the channel between the middle and upper macro rows, by
 the column gap at x = 1,464 to 1,524 um: (1,452, 2,140) um on VDD in both
@@ -552,9 +552,9 @@ Correlator throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
 The testbench's ``workload`` run measures the correlator through the
-``CORR_CYCLES`` and ``ESTIMATE_LATENCY`` registers. Run G7's sign-off
+``CORR_CYCLES`` and ``ESTIMATE_LATENCY`` registers. Run G8's sign-off
 recorded the figures below from the run on the RTL (bench), as run G3's had.
-The same run, with its checks of both counters, also passed on run G7's
+The same run, with its checks of both counters, also passed on run G8's
 final netlist (gatesim, zero delay).
 
 .. list-table::
@@ -562,7 +562,7 @@ final netlist (gatesim, zero delay).
 
    * - Figure
      - Specification
-     - Measured, run G7
+     - Measured, run G8
    * - correlator search time per bin (``bench_correlator_cycles_per_bin``)
      - 512/M cycles, 32 at the 16 lanes built
      - 32 cycles
@@ -573,29 +573,28 @@ final netlist (gatesim, zero delay).
 Items not signed off
 --------------------
 
-Run G7 (``runs/signoff_g7.txt``) is the release 1.1 database: run G4's
+Run G8 (``runs/signoff_g8.txt``) is the release 1.2 database: run G4's
 placement and tree, routed again in a clean checkout, and finished by the ECO
-of commit 0ac5fe1 (``runs/antenna_g6.rst``). Its ``make signoff`` run ends
-``SIGNOFF OPEN``, with the items below open.
+of commit 0a034b1 (``runs/antenna_g6.rst``). Its ``make signoff`` run ends
+``SIGNOFF OPEN``, with the item below open; every own check passes. The
+release run (``signoff run --release``) was not made on G8.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in run G7
+     - Figure in run G8
      - Cause, as far as found
-   * - electrical (slew) at slow
-     - 35 internal pins over 1.0 ns in every mode: 34 on seven nets (worst ``_28798_/A2`` at 1.433 ns) and ``u_swb0`` ``A_ADDR[0]`` at 0.601 ns against the SRAM's 0.6 ns; and the 29 bond pads of the output pads at 1.39 to 1.56 ns
-     - the seven nets carry the ECO's long-net antenna diodes, and their drivers (four ``sg13g2_sdfrbpq_2``, two ``sg13g2_nand3_1``, one ``sg13g2_nor2_2``) have no stronger twin; a buffer beside each such driver left one net at 1.10 ns in trial R3. The bond pads are a fault of the command (below)
-   * - electrical (slew) at typ, a ``tool:`` row
-     - the 19 bond pads of the output pads at 1.026 ns into the 5 pF board load; no internal pin
+   * - electrical (slew) at slow and typ, two ``tool:`` rows
+     - the 29 bond pads of the output pads at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ into the 5 pF board load; no internal pin over the limit
      - the bond pads carry the pads' own slew into the board load; the sign-off command judges them but refuses to list them as board-facing pins, though it exempts the pads' own pins on the same nets (``check-pad-load`` stands in: 5 pF lies inside the pads' tables); with the bond pads' pins off the pad nets LVS failed (76 shorts)
-   * - core_clk insertion delay (``check-clock-tree``)
-     - 3.535 ns latest at slow against 3.5 ns; skew 0.395 ns met
-     - the ECO trims and balances the tree on its extraction before routing again (3.454 ns as counted) and reads nothing after; routing with the antenna diodes moved the latest sink from 3.478 ns (run G6)
 
-Antenna, open on runs G5 and G6, passes on run G7. Release 1.0 (run G6) had
-antenna (18 nets) and the bond pads open, and two internal pins at 1.066 ns at
-slow that its record missed. The earlier release runs' items are in
+Release 1.1 (run G7, ``runs/signoff_g7.txt``) had two more items open: 35
+internal pins over 1.0 ns at slow, on nets whose drivers the ECO could not
+size further, and a core_clk insertion delay of 3.535 ns against 3.5 ns. Run
+G8 reads no internal pin over and 3.369 ns. Antenna, open on runs G5 and G6,
+passes since run G7. Release 1.0 (run G6) had antenna (18 nets) and the bond
+pads open, and two internal pins at 1.066 ns at slow that its record missed.
+The earlier release runs' items are in ``runs/signoff_g7.txt`` (run G7),
 ``runs/signoff_g6.txt`` (run G6), ``runs/signoff_g5.txt`` (run G5),
 ``runs/signoff_g4b.txt`` (run G4b) and ``runs/signoff_g3.txt`` (run G3).

@@ -243,6 +243,20 @@ output folder of its own.
        hold -0.008 ns at fast in shift and capture, ``rd_pointer_gray_q[0]_reg`` to the packet
        byte FIFO's ``g_pointer_sync[0].u_rd_pointer_sync.stage1_q_reg`` (2 endpoints), a path
        that only sign-off times; ``check-clock-tree``: insertion 3.373 ns, skew 0.365 ns
+   * - R5
+     - R4 with an ``sg13g2_dlygate4sd3_1`` ahead of each of the packet byte FIFO's five read
+       pointer synchronizer first stages (commit ca663a2); on G7's stages
+     - 5,526
+     - 11 slew buffers after the repair on the routes; 8, 1 and 0 nets over the ratio after
+       rounds 0 to 1, no router marker
+     - antenna, routing, slack and clocks pass; setup +0.214 ns, hold +0.014 ns; 7 internal pins
+       over at slow, all on the net of ``u_core.u_cor.u_peak.corrected[1]_reg/Q``
+       (``sg13g2_sdfrbpq_1``, 1.022 ns, also in the ECO's last report), whose slow capacitance
+       grew from 124 fF on the extraction of the repair on the routes to 150 fF on the final one;
+       ``check-clock-tree``: insertion 3.369 ns, skew 0.374 ns. Commit ffd1dee adds a slew pass
+       after the antenna rounds; read on R5's final database in a separate session, it finds that
+       net alone over 0.95 ns and sizes its driver to ``sg13g2_sdfrbpq_2`` (no routing in that
+       session)
 
 X1 showed the cost of the diodes. Each adds 1.1 fF and a short wire to its net (median 3.8 um from
 the cell of its pin, 99% within 33 um). The reset and fanout trees driven by ``sg13g2_buf_1`` and

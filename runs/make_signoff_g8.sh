@@ -5,7 +5,7 @@
 LOG_PREFIX=g8 exec bash runs/make_signoff_record.sh g8 trackR3 \
     "Run G8 (release 1.2): \`make signoff\` in a clean checkout with an empty build folder, started at" \
     "commit ca663a2 and stopped by hand 16 minutes into the ECO, then moved forward to commit ffd1dee" \
-    "(the slew pass after the antenna rounds) and run again from the ECO, the earlier stages up to" \
-    "date by content hash in the same build folder; then \`signoff run signoff/undercroft.toml" \
-    "--release -j 8\` on its database with the record figures committed, and \`make handoff" \
-    "HANDOFF_DEPENDS=\`."
+    "(the slew pass after the antenna rounds) and run again from the ECO, then, after the second" \
+    "attempt's routing and DRC failures, to commit 0a034b1 (a last routing after an extraction) and" \
+    "run again from the ECO, the earlier stages up to date by content hash in the same build folder;" \
+    "then \`make handoff HANDOFF_DEPENDS=\` on its database. The release run was not made on G8."

@@ -590,5 +590,45 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers; antenna and routing pass (9, 1, 0 nets over the rounds); no internal slew miss
      - not read
      - antenna_g6.rst; core_clk insertion 3.373 ns, skew 0.365 ns on sign-off's parasitics
+   * - R5
+     - ca663a2 (R4 with delay cells ahead of the packet byte FIFO's five read pointer synchronizer first stages; ECO on G7's stages, not a clean checkout)
+     - ECO, final, partial sign-off (antenna, slack, electrical, clocks, routing) and check-clock-tree
+     - +0.214 (sign-off)
+     - 0
+     - +0.014 (sign-off)
+     - 0
+     - 0 router markers; antenna and routing pass (8, 1, 0 nets over the rounds)
+     - not read
+     - antenna_g6.rst; 7 internal pins over at slow on one net (u_core.u_cor.u_peak.corrected[1]_reg/Q, 1.022 ns; also in the flow's last report), fixed by the pass after the antenna rounds of commit ffd1dee; core_clk insertion 3.369 ns, skew 0.374 ns on sign-off's parasitics
+   * - G8, first attempt
+     - ca663a2 (clean checkout, empty build folder)
+     - ECO, stopped by hand after 16 minutes to take the slew pass after the antenna rounds (trial R5's 7 pins)
+     - not read
+     -
+     -
+     - 0
+     -
+     - not read
+     - stages up to the detailed route byte-identical to run G7's (synthesis netlist, placement, tree, global and detailed route)
+   * - G8, second attempt
+     - ffd1dee (same checkout and build folder, ECO run again)
+     - final GDS, make signoff
+     - +0.214 (flow, slow)
+     - 0
+     - +0.011 (flow, fast)
+     - 0
+     - sign-off routing fails: 16,804 Metal2, 2,029 Metal3 and 604 Metal4 minimum-area violations, 5 Metal2 spacing, 1 NS_Metal; DRC 3 M2.a and 3 M2.b; LVS and antenna pass
+     - not read
+     - make signoff SIGNOFF FAIL (26 passed; failed routing, drc; open electrical: the bond pads alone); every own check passes, core_clk insertion 3.369 ns, skew 0.374 ns. The slew pass sized its one net (pass 0: 7 pins, one driver to ``sg13g2_sdfrbpq_2``; pass 1: none) and the stage ended on that last extraction, which rewrites the wires in the database (net ``_00006_``: 20 entries on trial R5's final database, 4 after an extraction, 4 in this run's final database); commit 0a034b1 routes once more after it
+   * - G8
+     - 0a034b1 (same checkout and build folder, ECO run again)
+     - final GDS, make signoff, hand-off views
+     - +0.214 (setup met in every mode)
+     - 0
+     - +0.014 (fast, func and bist)
+     - 0
+     - 0 router markers; routing, DRC (main rules) and LVS pass; antenna passes (8, 1, 0 nets over the ECO's rounds, then 1 and 0 after the slew pass)
+     - 816,935 µm² (sign-off ``cell_area_um2``)
+     - signoff_g8.txt; release 1.2; make signoff SIGNOFF OPEN (28 passed; open electrical: the bond pads alone, ``tool:`` rows); every own check passes; core_clk insertion 3.369 ns, skew 0.374 ns; the release run was not made
 
 Synthesis counts for the correlator width are in lanes.rst.

@@ -10,61 +10,55 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run G7](runs/undercroft_routed_g7.png)
+![Routed chip with seal ring and fill, run G8](runs/undercroft_routed_g8.png)
 
-**The chip is not signed off.** Release 1.1 is run G7: `make signoff` of
-commit 253e43b in a clean checkout with an empty build folder, then the
-release run of commit 0903f57 (which adds only the record figures) on its
-database. Its `make signoff` ends `SIGNOFF OPEN undercroft (not signed off):
-28 passed; open: electrical`, with antenna, DRC (the kit's main rules) and
-LVS passing, and one own check fails. What stays open:
+**The chip is not signed off.** Release 1.2 is run G8: `make signoff` in a
+clean checkout with an empty build folder, with the flow of commit 0a034b1
+(see Release 1.2). Its `make signoff` ends `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical`, and every own check
+passes with its bad cases, the clock tree check among them (core_clk
+insertion 3.369 ns, skew 0.374 ns). Setup (+0.214 ns), hold (+0.014 ns),
+antenna, routing, DRC (the kit's main rules) and LVS pass. What stays open:
 
-- **Electrical at slow (`signoff/pending`):** 35 internal pins over the
-  1.0 ns slew limit in every mode, 34 of them on seven nets whose drivers
-  the ECO could not size further (worst `_28798_/A2` at 1.433 ns) and one
-  SRAM address pin at 0.601 ns against its 0.6 ns. The 29 bond pads of the
-  output pads (1.39 to 1.56 ns into the 5 pF board load) fall under the same
-  item and are a fault of the command (see below).
-- **Electrical at typ, a `tool:` row:** the 19 bond pads at 1.026 ns. The
-  command judges these board-facing pins but refuses to list them under
+- **Electrical, two `tool:` rows in `signoff/pending`:** the bond pads of the
+  output pads, 29 at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ into
+  the 5 pF board load, against the design-wide 1.0 ns slew limit. The command
+  judges these board-facing pins but refuses to list them under
   `[[timing.macro_pin]]` ("matches no macro or pad pin"), though it exempts
   the pads' own pins on the same nets. Taking the bond pads' pins off the pad
   nets cleared the item but failed LVS (76 shorts), so it was reverted.
-  `make check-pad-load` stands in.
-- **core_clk insertion delay (own check, `signoff/pending`):** 3.535 ns at
-  slow against 3.5 ns (skew 0.395 ns met), read by `make check-clock-tree`
-  on sign-off's parasitics. The ECO trims the tree before it routes again and
-  reads nothing after.
+  `make check-pad-load` stands in. No internal pin is over the limit.
+- **The release run was not made on G8.** `signoff run
+  signoff/undercroft.toml --release` has to follow the commit of G8's record
+  figures (`runs/signoff.csv`, commit 8984fdc) and takes about an hour,
+  which did not fit before this landing. With the two `tool:` rows standing
+  it would fail on electrical, as release 1.1's did, since a release run
+  allows nothing on the pending list.
 
-The verdicts of `make signoff` and of the release run are in Release 1.1 and
-`runs/signoff_g7.txt`; the worst path of each mode and corner is in
-`runs/worst_paths_g7.txt`.
+The verdicts and figures of `make signoff` are in `runs/signoff_g8.txt`, and
+the worst path of each mode and corner in `runs/worst_paths_g8.txt`.
 
-The ECO of release 1.1 (commits 9751c0d to 0ac5fe1, `runs/antenna_g6.rst`,
-notes in doc/flow.rst) closes antenna at its cause:
+Release 1.2 closes the two items of release 1.1 that were the design's own,
+with four ECO changes after it (notes in doc/flow.rst, trials in
+`runs/antenna_g6.rst`):
 
-- Every input pin on a net whose guides exceed 500 um gets a diode before
-  detailed routing (5,526). In run G6, 17 of the 19 pins over the ratio had
-  read below it on the global routes, mostly because the router joined the
-  net's diode above the gate's own branch, and all 19 lay on such nets.
-- After the first routing the design is extracted and repaired by sizing
-  and a few hold buffers, and only the changed nets are routed again.
-- Antenna rounds run after routing until `check_antennas` reads zero: 9, 3,
-  2 and 0 nets in G7, with no router marker.
-- Over the SRAMs, nets that the ECO guides again keep off Metal4 and take at
-  most half of TopMetal1; G7's first attempt without this left 25 markers
-  over one SRAM.
+- A driver that the repair on the routes cannot size further gets an
+  `sg13g2_buf_8` beside it (commit f48dbca). Run G7 had 35 internal pins
+  over 1.0 ns at slow, 34 of them on seven such nets.
+- The latest-branch trim works to 3.40 ns instead of 3.46 ns (commit
+  5f28ec2). Run G7 read 3.535 ns of core_clk insertion after the routing
+  with the antenna diodes.
+- The packet byte FIFO's five read pointer synchronizer first stages get the
+  delay cell that the ADC FIFO's have (commit ca663a2). Trial R4 read hold
+  -0.008 ns at fast in shift and capture there, a path that only sign-off
+  times.
+- After the antenna rounds the routed design is extracted again and each
+  net with a pin over 0.95 ns has its driver sized (commit ffd1dee), and the
+  stage routes once more when its last step was an extraction (commit
+  0a034b1), since extraction rewrites the wires in the database. Trial R5
+  had 7 pins at 1.022 ns on one net after the rounds. G8's second attempt,
+  which ended on that extraction, failed sign-off's routing and DRC checks.
 
-After release 1.1 the head adds two ECO changes, tried on G7's stages with
-partial sign-off runs only (`runs/antenna_g6.rst`): a buffer beside each
-driver that the repair on the routes cannot size further (commit f48dbca,
-trial R3: 4 internal pins left at 1.102 ns), and the latest-branch trim at
-3.40 ns instead of 3.46 ns (commit 5f28ec2, trial R4 with both: core_clk
-insertion 3.373 ns, skew 0.365 ns, no internal slew miss, antenna and
-routing passing, but hold -0.008 ns at fast in shift and capture into the
-packet byte FIFO's read pointer synchronizer, a path that only sign-off
-times). Neither has had a full `make signoff`.
-
+Release 1.1 was run G7 (commit 253e43b, `runs/signoff_g7.txt`): `SIGNOFF OPEN` on electrical, with 35 internal pins over at slow, the bond pads and a core_clk insertion of 3.535 ns; its release run failed on electrical alone.
 Release 1.0 was run G6 (commit a96deff, `runs/signoff_g6.txt`): `SIGNOFF OPEN` with antenna (18 nets) and the bond pads open, and two internal pins at 1.066 ns at slow that its record missed.
 
 Runs G5, G4b and G3 are the earlier release runs, and run G1 passed DRC with
@@ -86,78 +80,74 @@ The outline is held by the core height in `flow/plan.tcl`.
 ## Targets
 
 Bench figures come from the sign-off bench run of the `workload` test. Flow
-figures name their run (`runs/runs.rst`). G7 is release 1.1: synthesis to
-GDS and `make signoff` in a clean checkout (flow of commit 253e43b), whose
-stages up to the detailed route came out byte-identical to run G4's; the
-release run followed on its database (`runs/signoff_g7.txt`). G6 is release
-1.0, the same detailed route finished by the ECO of commit a96deff.
+figures name their run (`runs/runs.rst`). G8 is release 1.2: synthesis to
+GDS and `make signoff` in a clean checkout (flow of commit 0a034b1), whose
+stages up to the detailed route came out byte-identical to runs G7's and
+G4's (`runs/signoff_g8.txt`). G7 is release 1.1, the same detailed route
+finished by the ECO of commit 0ac5fe1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,151 | G7 `make signoff`, `synth_cells` |
-| Core utilization | 52% | G7: 53.14% sized, 54.83% with the cells the tools added | G7 `check-floorplan-final` |
-| Setup, all modes | slack of at least 0 | G7: +0.128 ns (capture, slow, scan_out[0]); func +0.252 ns (G6: +0.250 ns and +0.317 ns) | G7 `make signoff`, `runs/worst_paths_g7.txt` |
-| Hold, all modes | slack of at least 0 | G7: +0.037 ns (shift and capture, fast, into the packet FIFO's write pointer synchronizer); func +0.040 ns (G6: +0.013 ns and +0.031 ns) | G7 `make signoff`, `runs/worst_paths_g7.txt` |
-| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | G7: skew 0.395 ns, latest 3.535 ns, **not met** (G6: 0.386 ns and 3.478 ns) | G7 `check-clock-tree` |
-| Port skew at core_clk | 0.5 ns | G7: within the bar in every mode | G7 `make signoff` `clocks` |
-| Clock-pin slew at typ | 150 ps | G7: met | G7 `make signoff` `clocks` |
-| SRAM clock pins early | at most 0.2 ns before the registers | G7: 0.099 ns after the earliest register | G7 `check-clock-tree` |
-| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G7: 0.868 to 0.901 ns slow, 0.355 to 0.386 ns fast | G7 `check-clock-tree` |
-| Slew, capacitance, fanout | Liberty's and 1.0 ns | G7: 35 internal pins over at slow, **not met** (34 on seven nets, worst 1.433 ns; an SRAM address pin at 0.601 ns against 0.6); the 29 bond pads of the output pads at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ, which sign-off judges but refuses to list as board-facing (`tool:`); none at fast; no capacitance or fanout miss | G7 `make signoff` `electrical` |
-| Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | `check-pad-load` on G7's netlist |
-| Hold buffers | under 10% of cell area | G7: 1.04% | G7 `check-hold-buffers` |
-| Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart | G7 `check-chains` |
-| Final-netlist shift and capture | every chain, all groups | passes (1,979 rounds) | G7 `scan-sim` |
-| Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | passes; the bad cases report their macros | G7 `bist-sim`, `bist-sim-bad` |
-| No control output unknown after reset | four-state run | passes on G7's final netlist and on the RTL | `check-x-netlist`, `check-x` |
+| Synthesized cells | about 31,000 (at most 62,000 in the limits) | 33,151 | G8 `make signoff`, `synth_cells` |
+| Core utilization | 52% | G8: 53.14% sized, 54.83% with the cells the tools added | G8 `check-floorplan-final` |
+| Setup, all modes | slack of at least 0 | G8: +0.214 ns (capture, slow, scan_out[0]); func +0.412 ns (G7: +0.128 ns and +0.252 ns) | G8 `make signoff`, `runs/worst_paths_g8.txt` |
+| Hold, all modes | slack of at least 0 | G8: +0.014 ns (func and bist, fast, u_mbist.step[4] into the output buffer SRAM's BIST address pin); shift and capture +0.062 ns (G7: +0.037 ns and +0.040 ns) | G8 `make signoff`, `runs/worst_paths_g8.txt` |
+| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | G8: skew 0.374 ns, latest 3.369 ns (G7: 0.395 ns and 3.535 ns, not met) | G8 `check-clock-tree` |
+| Port skew at core_clk | 0.5 ns | G8: within the bar in every mode | G8 `make signoff` `clocks` |
+| Clock-pin slew at typ | 150 ps | G8: met | G8 `make signoff` `clocks` |
+| SRAM clock pins early | at most 0.2 ns before the registers | G8: 0.136 ns after the earliest register | G8 `check-clock-tree` |
+| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G8: 0.870 to 0.903 ns slow, 0.356 to 0.386 ns fast | G8 `check-clock-tree` |
+| Slew, capacitance, fanout | Liberty's and 1.0 ns | G8: no internal pin over (G7: 35 at slow); the 29 bond pads of the output pads at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ, which sign-off judges but refuses to list as board-facing (`tool:`); none at fast; no capacitance or fanout miss | G8 `make signoff` `electrical` |
+| Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | `check-pad-load` on G8's netlist |
+| Hold buffers | under 10% of cell area | G8: 1.02% | G8 `check-hold-buffers` |
+| Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart | G8 `check-chains` |
+| Final-netlist shift and capture | every chain, all groups | passes (1,979 rounds) | G8 `scan-sim` |
+| Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | passes; the bad cases report their macros | G8 `bist-sim`, `bist-sim-bad` |
+| No control output unknown after reset | four-state run | passes on G8's final netlist and on the RTL | `check-x-netlist`, `check-x` |
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
-| Global route overflow | none | none | G4 (G7's global route stage is byte-identical) |
-| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G7: func 5.84 mV VDD, 4.55 mV VSS; shift 4.44 mV VDD, 3.47 mV VSS (maps `runs/ir_vdd_func_g7.png`, `runs/ir_vss_func_g7.png`, `runs/ir_vdd_shift_g7.png`, `runs/ir_vss_shift_g7.png`) | G7 sign-off `ir` |
-| Power, functional peak | within the limits file | G7: 76.06 mW, shift 63.70 mW | G7 sign-off `power_mw` |
-| Antenna | no violation | G7: passes (G6: 18 nets) | G7 `make signoff` |
-| Grid, routing | no violation | G7: both pass | G7 `make signoff` |
-| DRC and LVS | no violation | G7: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | G7 `make signoff`, `runs/signoff_g1_drc.txt` |
-| Equivalence | final netlist equal to the synthesized one | G7: passes | G7 `make signoff` `equiv` |
+| Global route overflow | none | none | G4 (G8's global route stage is byte-identical) |
+| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G8: func 5.84 mV VDD, 4.55 mV VSS; shift 4.44 mV VDD, 3.47 mV VSS (maps `runs/ir_vdd_func_g8.png`, `runs/ir_vss_func_g8.png`, `runs/ir_vdd_shift_g8.png`, `runs/ir_vss_shift_g8.png`) | G8 sign-off `ir` |
+| Power, functional peak | within the limits file | G8: 75.99 mW, shift 63.64 mW | G8 sign-off `power_mw` |
+| Antenna | no violation | G8: passes (G6: 18 nets) | G8 `make signoff` |
+| Grid, routing | no violation | G8: both pass | G8 `make signoff` |
+| DRC and LVS | no violation | G8: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | G8 `make signoff`, `runs/signoff_g1_drc.txt` |
+| Equivalence | final netlist equal to the synthesized one | G8: passes | G8 `make signoff` `equiv` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is run G7. A clean checkout of commit df959e4 with an empty
-build folder (`build/` linked to a new folder) started `make signoff`.
-Before the stages that they touch, the checkout was moved forward:
+Release 1.2 is run G8. A clean checkout of commit ca663a2 with an empty
+build folder (`build/` linked to a new folder) started `make signoff`. It
+was moved forward twice, each time before the ECO, which `make signoff` then
+ran again (the earlier stages up to date by content hash, from this same
+build folder):
 
-- to commit 837c82c during the detailed route, before the final stage (the
-  bond pad change reverted, since its trial failed LVS);
-- to commit 0973ae0 before the ECO, whose first attempt routed with 25 and
-  then 28 markers over one SRAM and was stopped by hand during its first
-  antenna round;
-- to commit 0ac5fe1 for the ECO and the stages after it, which `make
-  signoff` ran again from the ECO (the earlier stages up to date by content
-  hash, from this same build folder);
-- to commit 253e43b (the pending list only) before the sign-off command.
+- to commit ffd1dee, 16 minutes into the first ECO, which was stopped by
+  hand to take the slew pass after the antenna rounds (trial R5's 7 pins on
+  one net);
+- to commit 0a034b1 after the second attempt's `make signoff`, whose ECO
+  ended on an extraction: sign-off's routing check read 16,804 Metal2
+  minimum-area violations (2,029 on Metal3, 604 on Metal4) and its DRC 6
+  Metal2 width and spacing errors, with LVS and antenna passing. The commit
+  routes once more after such an extraction.
 
 No stage was kept from an earlier run: every stage ran in this build folder,
-and the stages up to the detailed route came out byte-identical to run G4's.
-The first attempt's records are in `runs/antenna_g6.rst`.
+and the stages up to the detailed route came out byte-identical to runs G7's
+and G4's. The second attempt's verdicts are in `runs/runs.rst`.
 
-- `make signoff` (3 h 39 min from the start, the stopped ECO attempt
-  included; the command itself 1 h 6 min): `signoff run --record` gave
-  `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical`,
-  with antenna, DRC and LVS passing. The shift workload's power and IR pass.
-  Every own check passes with its bad cases but `checks`, whose clock tree
-  check fails on the core_clk insertion delay (3.535 ns). The target ends
-  `not signed off, failed: signoff-command checks`.
-- `--release` (commit 0903f57, after the record figures were committed; 1 h
-  3 min, beside `make handoff`): `SIGNOFF FAIL undercroft (not signed off):
-  29 passed; failed: electrical`. `record` passes (30 of 30 figures equal to
-  the committed ones), and so do antenna, DRC and LVS. A release run allows
-  nothing on the pending list, so electrical fails there.
-- `make handoff` wrote all fifteen views on G7's final database in under
-  three minutes.
+- `make signoff` (2 h 20 min for the last attempt, from the ECO; the
+  command itself 1 h 5 min): `signoff run --record` gave `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical`, with
+  antenna, routing, DRC and LVS passing. The shift workload's power and IR
+  pass. Every own check passes with its bad cases. The target ends `not
+  signed off, failed: signoff-command`, since the command's verdict is not
+  PASS.
+- `--release` was not run on G8 (see above).
+- `make handoff` wrote all fifteen views on G8's final database (its sessions took 134 s).
 
-The chip is therefore not signed off. Release 1.1 is a release of the design
-and its views with the three open items above, not a signed-off GDS.
+The chip is therefore not signed off. Release 1.2 is a release of the design
+and its views with the bond pads' slew open as a fault of the command, not a
+signed-off GDS.
 
 ## Using it
 
@@ -178,7 +168,7 @@ macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan and chain checks together with their deliberately broken
 inputs.
 
-The full run, which takes several hours and runs outside CI (run G7 in a clean checkout: about 50 min from synthesis to the detailed route, 49 min for the ECO, 7 min for the final stage and the filled GDS, then 1 h 6 min for the command with the own checks beside it; DRC runs the kit's main rules, as a release does at this size, set in `signoff/undercroft.toml`; with the extra rules run G1's DRC took 3 h 15 min):
+The full run, which takes several hours and runs outside CI (run G8 in a clean checkout: 47 min from synthesis to the detailed route, 67 min for the ECO, 7 min for the final stage and the filled GDS, then 1 h 5 min for the command with the own checks beside it; DRC runs the kit's main rules, as a release does at this size, set in `signoff/undercroft.toml`; with the extra rules run G1's DRC took 3 h 15 min):
 
     make signoff
 
@@ -200,7 +190,7 @@ each output pad master at every corner.
 
 `make signoff` also runs `bist-sim` and `bist-sim-bad` (memory BIST on the
 final netlist with the kit's SRAM models, started and read at the pins).
-`make handoff` writes the integration views from the final database (built on run G7; GDS,
+`make handoff` writes the integration views from the final database (built on run G8; GDS,
 abstract LEF, Liberty per corner, netlists with and without supplies, SPEF
 per corner, SDC per mode; doc/integration.rst lists them), and `make pinout`
 regenerates the integration note's pad table.
