@@ -577,7 +577,9 @@ Run G8 (``runs/signoff_g8.txt``) is the release 1.2 database: run G4's
 placement and tree, routed again in a clean checkout, and finished by the ECO
 of commit 0a034b1 (``runs/antenna_g6.rst``). Its ``make signoff`` run ends
 ``SIGNOFF OPEN``, with the item below open; every own check passes. The
-release run (``signoff run --release``) was not made on G8.
+release run (``signoff run --release``) on the same database fails on that
+item alone, since a release allows nothing on the pending list, and its record
+check passes.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +589,7 @@ release run (``signoff run --release``) was not made on G8.
      - Cause, as far as found
    * - electrical (slew) at slow and typ, two ``tool:`` rows
      - the 29 bond pads of the output pads at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ into the 5 pF board load; no internal pin over the limit
-     - the bond pads carry the pads' own slew into the board load; the sign-off command judges them but refuses to list them as board-facing pins, though it exempts the pads' own pins on the same nets (``check-pad-load`` stands in: 5 pF lies inside the pads' tables); with the bond pads' pins off the pad nets LVS failed (76 shorts)
+     - the bond pads carry the pads' own slew into the board load; the sign-off command judges them but refuses to list them as board-facing pins, though it exempts the pads' own pins on the same nets (``check-pad-load`` stands in: 5 pF lies inside the pads' tables); with the bond pads' pins off the pad nets LVS failed (76 shorts), and with the bond pads left out of the database as physical-only cells DRC failed (1,103 markers of the kit's Pad.fR rules where each bond pad meets its I/O cell; ``runs/bond_pads.rst``)
 
 Release 1.1 (run G7, ``runs/signoff_g7.txt``) had two more items open: 35
 internal pins over 1.0 ns at slow, on nets whose drivers the ECO could not

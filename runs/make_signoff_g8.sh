@@ -8,4 +8,5 @@ LOG_PREFIX=g8 exec bash runs/make_signoff_record.sh g8 trackR3 \
     "(the slew pass after the antenna rounds) and run again from the ECO, then, after the second" \
     "attempt's routing and DRC failures, to commit 0a034b1 (a last routing after an extraction) and" \
     "run again from the ECO, the earlier stages up to date by content hash in the same build folder;" \
-    "then \`make handoff HANDOFF_DEPENDS=\` on its database. The release run was not made on G8."
+    "then \`make handoff HANDOFF_DEPENDS=\` on its database, and the release run on the same database" \
+    "in the same clone after the record figures were committed (commit ad03c30)."

@@ -549,7 +549,7 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - not read
      - structure and DRC pass; LVS fails with 76 shorts (pad nets joined to unconnected bond pad pins); electrical no longer judges the bond pads, 2 internal pins over at slow (wire2571/A and _28803_/Y at 1.066 ns, as in G6)
      - as G6
-     - signoff/pending (electrical rows); the change was reverted
+     - bond_pads.rst and signoff/pending (electrical rows); the change was reverted
    * - G7 first attempt
      - 0973ae0 (clean checkout and empty build folder; stages up to the detailed route byte-identical to G4's)
      - ECO stopped by hand in its first antenna round
@@ -629,6 +629,26 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0
      - 0 router markers; routing, DRC (main rules) and LVS pass; antenna passes (8, 1, 0 nets over the ECO's rounds, then 1 and 0 after the slew pass)
      - 816,935 µm² (sign-off ``cell_area_um2``)
-     - signoff_g8.txt; release 1.2; make signoff SIGNOFF OPEN (28 passed; open electrical: the bond pads alone, ``tool:`` rows); every own check passes; core_clk insertion 3.369 ns, skew 0.374 ns; the release run was not made
+     - signoff_g8.txt; release 1.2; make signoff SIGNOFF OPEN (28 passed; open electrical: the bond pads alone, ``tool:`` rows); every own check passes; core_clk insertion 3.369 ns, skew 0.374 ns; release run (commit ad03c30, after the record figures) SIGNOFF FAIL on electrical alone (29 passed, record passes)
+   * - Bond pad trial 2
+     - G8's final database with the bond pads removed from it as physical-only cells, G8's GDS (script outside the flow)
+     - sign-off's structure, placement, antenna, routing, electrical, lvs and drc checks
+     - not run
+     - not run
+     - not run
+     - not read
+     - structure, placement, antenna, routing and electrical (37 of 37) pass; DRC fails with 1,103 markers of the kit's Pad.fR rules where each bond pad meets its I/O cell, which G8's DRC read and did not count while the bond pad was a cell of the database; LVS passes (25 of 25)
+     - as G8
+     - bond_pads.rst; not kept
+   * - G8 ECO again
+     - ad03c30 with trial 2's change in the final stage (not kept), in a clone whose build folder was a copy of G8's
+     - ECO and final stage, stopped by hand at sign-off when trial 2's DRC failed
+     - as G8
+     - as G8
+     - as G8
+     - 0
+     - ECO database and final DEF byte-identical to G8's (the ECO script of commit 208fb8f; 4,918 s beside other runs)
+     - as G8
+     - signoff_g8.txt (notes)
 
 Synthesis counts for the correlator width are in lanes.rst.

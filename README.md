@@ -24,15 +24,18 @@ antenna, routing, DRC (the kit's main rules) and LVS pass. What stays open:
   the 5 pF board load, against the design-wide 1.0 ns slew limit. The command
   judges these board-facing pins but refuses to list them under
   `[[timing.macro_pin]]` ("matches no macro or pad pin"), though it exempts
-  the pads' own pins on the same nets. Taking the bond pads' pins off the pad
-  nets cleared the item but failed LVS (76 shorts), so it was reverted.
-  `make check-pad-load` stands in. No internal pin is over the limit.
-- **The release run was not made on G8.** `signoff run
-  signoff/undercroft.toml --release` has to follow the commit of G8's record
-  figures (`runs/signoff.csv`, commit 8984fdc) and takes about an hour,
-  which did not fit before this landing. With the two `tool:` rows standing
-  it would fail on electrical, as release 1.1's did, since a release run
-  allows nothing on the pending list.
+  the pads' own pins on the same nets. Two trials cleared the item and failed
+  another check, so neither was kept (`runs/bond_pads.rst`). With the bond
+  pads' pins off the pad nets LVS failed (76 shorts). With the bond pads
+  removed from the database as physical-only cells, the layout unchanged, DRC
+  failed on 1,103 markers of the kit's Pad.fR rules where each bond pad meets
+  its I/O cell, which the check leaves uncounted only while both cells are in
+  the database. `make check-pad-load` stands in. No internal pin is over the
+  limit.
+- **The release run fails on the same items.** `signoff run
+  signoff/undercroft.toml --release` on G8's database, after the record
+  figures were committed, ends `SIGNOFF FAIL undercroft (not signed off): 29 passed; failed: electrical`, since a release run allows nothing on
+  the pending list. Its record check passes all 30 figures.
 
 The verdicts and figures of `make signoff` are in `runs/signoff_g8.txt`, and
 the worst path of each mode and corner in `runs/worst_paths_g8.txt`.
@@ -142,7 +145,10 @@ and G4's. The second attempt's verdicts are in `runs/runs.rst`.
   pass. Every own check passes with its bad cases. The target ends `not
   signed off, failed: signoff-command`, since the command's verdict is not
   PASS.
-- `--release` was not run on G8 (see above).
+- `signoff run signoff/undercroft.toml --release` ran on the same database
+  in the same clone, moved forward to commit ad03c30 once the record figures
+  were committed (commit 8984fdc). It took 1 h 20 min and ended `SIGNOFF FAIL undercroft (not signed off): 29 passed; failed: electrical`, on
+  the bond pads' items alone, with `record` passing.
 - `make handoff` wrote all fifteen views on G8's final database (its sessions took 134 s).
 
 The chip is therefore not signed off. Release 1.2 is a release of the design
