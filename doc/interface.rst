@@ -147,7 +147,7 @@ Status pins
    * - ``status[0]``
      - the sequencer is running
    * - ``status[1]``
-     - an error is recorded (a sticky FIFO flag, or a nonzero count in ``ERRORS``)
+     - an error is recorded (a sticky FIFO flag, or a nonzero count in ``ERRORS`` bits 23:0)
    * - ``status[2]``
      - the chip is idle (see Idle)
    * - ``status[3]``
@@ -312,7 +312,7 @@ addresses read 0 and ignore writes.
      - ``ERRORS``
      - RO, write clears
      - 0
-     - bits 7:0 ``bad_packets``, 15:8 ``rejected``, 23:16 ``dropped_reads``, each saturating at 255
+     - bits 7:0 ``bad_packets``, 15:8 ``rejected``, 23:16 ``dropped_reads``, 31:24 ``clipped_windows`` (from release 1.3), each saturating at 255
    * - 0x08
      - ``BIST_RESULT``
      - RO
@@ -338,6 +338,11 @@ addresses read 0 and ignore writes.
      - RO
      - 0
      - bits 23:0, the ADC word (as at the ``adc_data`` pins) taken as sample 0 of the latest capture window
+   * - 0x0D
+     - ``CLIP_COUNT``
+     - RO
+     - 0
+     - bits 13:0 ``clipped_samples``, bits 29:16 ``first_clipped`` (from release 1.3, see Clipped samples)
 
 ``PULSE_PERIOD`` values below 12,288 read back as written but act as 12,288,
 and bit 0 is ignored, so the period is always even and the laser phase stays
@@ -345,6 +350,74 @@ aligned with the triggers. ``fifo_overflow`` and ``fifo_underflow`` are sticky
 and clear only on a reset of the ADC domain, of the core datapath or of the
 chip, because each of these resets both sides of the ADC FIFO. ``bist_done`` and
 ``bist_pass`` hold the outcome of the last BIST until the next BIST start.
+
+Clipped samples
+~~~~~~~~~~~~~~~
+
+From release 1.3 the chip reports ADC clipping, which strong reflections near
+the fiber's connectors cause. A sample is clipped when its I code or its Q
+code, as at the ``adc_data`` pins and before ``OFFSET`` is removed, is -2,048
+(0x800) or +2,047 (0x7FF). A sample with both codes clipped counts once.
+Samples are numbered 0 to 10,239 in the capture window, in the order in which
+they enter it, sample 0 being the one that ``WINDOW_SAMPLE`` holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``CLIP_COUNT.clipped_samples``
+     - clipped samples in the latest complete capture window, 0 to 10,240
+   * - ``CLIP_COUNT.first_clipped``
+     - index of the first clipped sample of that window, or 0x3FFF when it had none
+   * - ``ERRORS.clipped_windows``
+     - complete capture windows that had at least one clipped sample, saturating at 255
+
+Both ``CLIP_COUNT`` fields change together, in the cycle after the last
+sample of each window enters it, on phase and scan pulses alike. A read
+during a window returns the last complete window's values. ``CLIP_COUNT``
+ignores writes. After a chip reset it reads 0 until the first window ends, so
+the host can tell this case (``first_clipped`` 0 with ``clipped_samples`` 0)
+from a window without clipping (``first_clipped`` 0x3FFF). A window ends when
+its 10,240th sample enters it. ``run`` going low stops the sequencer only at
+the end of the pulse, so the window of that pulse ends and is counted.
+
+``clipped_windows`` counts in the same cycle as ``CLIP_COUNT`` changes. A
+write to ``ERRORS`` clears it together with the other fields. When a window
+ends in the cycle in which a write to ``ERRORS`` takes effect, that window is
+counted after the clear, so the field reads 1. Clipping does not raise
+``status[1]``, because a fiber with a strong near reflection clips on every
+pulse and would hide the link and FIFO errors that the pin reports.
+
+A window that does not end contributes nothing to either register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event, applied alone
+     - ``CLIP_COUNT``
+     - ``clipped_windows``
+     - Window under way
+   * - ``rst_n``
+     - 0
+     - 0
+     - abandoned
+   * - ``reset_core``
+     - kept
+     - kept
+     - abandoned, the first window after the release counts from its own sample 0
+   * - ``reset_adc``
+     - kept
+     - kept
+     - continues with the samples taken after the ADC FIFO restarts; if the next window opens first, the cut window is abandoned
+   * - ``reset_rx``
+     - kept
+     - kept
+     - not affected
+   * - ``run`` cleared
+     - kept
+     - kept
+     - ends with its pulse and is counted
 
 Pulse sequence
 --------------

@@ -685,3 +685,88 @@ Power and area budgets:
   the 510,000 µm² placed in run P3. The delay cells on the SRAM inputs (700
   to 1,000 nets) are planned within 6.5%, so masks that a unit never needs
   are tied.
+
+Clip count ECO (release 1.3)
+----------------------------
+
+Release 1.3 adds ``CLIP_COUNT`` and ``ERRORS.clipped_windows`` (interface
+note, Clipped samples) as a functional ECO on release 1.2's routed chip (run
+G8). The frozen RTL, flow scripts and build stages stay as they are, so
+``make signoff`` still rebuilds G8. The RTL change is a patch that make
+applies to a copy of the tree, and the ECO is a script on G8's final
+database.
+
+Logic
+~~~~~
+
+The count is taken in the ADC front end, on the core side of the ADC FIFO,
+where the raw word (``raw_q``, as at the pins) enters the offset stage. The
+front end runs on group 0's clock with the datapath reset, and the register
+file on group 3's clock with the chip reset. Both groups are ``core_clk`` in
+the functional modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Unit, group
+     - Bits
+     - Function
+   * - clip flag
+     - front end, 0
+     - 1
+     - the raw word had I or Q at -2,048 or +2,047, taken beside the offset stage's sample
+   * - sample index, running count, running first index
+     - front end, 0
+     - 3 x 14
+     - the window in progress, restarted by its first sample
+   * - ``clipped_samples``, ``first_clipped``
+     - register file, 3
+     - 2 x 14
+     - loaded at the end of each window from the running values and the last sample's flag
+   * - ``clipped_windows``
+     - register file, 3
+     - 8
+     - saturating count beside the other error counters, cleared by a write to ``ERRORS``
+
+The window's end is the existing ``window_closing`` term of the bin sums (the
+10,240th sample entering the window). The front end passes a strobe and the
+two final values to the register file without a register between, which is
+one ``core_clk`` path across the core. The read mux gains address 0x0D and
+``ERRORS`` bits 31:24. ``status[1]`` keeps its term, so its register does
+not change.
+
+ECO
+~~~
+
+The patched RTL is synthesized with the frozen synthesis script. The changed
+registers are the 79 new flops and the framer's response data register
+(``response_data_q``), which takes the read mux. Their fan-in cones are copied
+from the patched netlist into G8's final database, with new names, and the
+old gates that no longer drive anything are removed. A cone ends at a
+register, a pad, a macro or a cell that the RTL names. Where G8 has buffered
+such a net (resets, scan enables, clock leaves and wide fanouts), a new load
+takes the buffered net nearest to it, so that the released trees keep their
+shape.
+
+- Placement: each new cell starts at the centre of the pins it connects to
+  and is legalized with every released cell locked. Core utilization is
+  about 55%, so free rows lie within a few rows of every cone.
+- Clocks: a new flop takes the clock leaf of the nearest released flop of
+  its own group, so it is clocked like its neighbours and the tree gets no
+  new buffer. core_clk insertion must stay at most 3.5 ns (G8: 3.369 ns).
+- Scan: the new flops are scan flops, stitched into the two chains of their
+  group (43 into chains 0 and 1, 36 into chains 6 and 7). Each is put in
+  after the released flop of its chain that lies nearest, so no chain passes
+  between clock roots at a new place. G8's chains hold 641 to 653 flops;
+  afterwards 645 to 664, 2.9% apart, within the 5% bar.
+- Timing: the read mux feeds a register that only a read response takes, so
+  its path has most of the 10 ns. The end-of-window path crosses from the
+  front end to the register file, which lie in different parts of the
+  core; it goes through at most a 14-bit increment and a mux.
+- Routing: incremental global route around the edits, detailed route, the
+  antenna rounds and repair on the extracted routes of the released ECO
+  stage, then filler and the finishing stages of the flow.
+
+The ECO's own sign-off configuration holds the same limits, a ``[frozen]``
+table against G8's final database and goals on the cells added and moved.
