@@ -359,7 +359,10 @@ the fiber's connectors cause. A sample is clipped when its I code or its Q
 code, as at the ``adc_data`` pins and before ``OFFSET`` is removed, is -2,048
 (0x800) or +2,047 (0x7FF). A sample with both codes clipped counts once.
 Samples are numbered 0 to 10,239 in the capture window, in the order in which
-they enter it, sample 0 being the one that ``WINDOW_SAMPLE`` holds.
+they enter it. Sample 0 is the word that ``WINDOW_SAMPLE`` holds while that
+window is open. ``WINDOW_SAMPLE`` changes when the next window opens, so it
+describes the same window as ``CLIP_COUNT`` only between the end of one
+window and the opening of the next.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +378,11 @@ they enter it, sample 0 being the one that ``WINDOW_SAMPLE`` holds.
 
 Both ``CLIP_COUNT`` fields change together, in the cycle after the last
 sample of each window enters it, on phase and scan pulses alike. A read
-during a window returns the last complete window's values. ``CLIP_COUNT``
-ignores writes. After a chip reset it reads 0 until the first window ends, so
+during a window returns the last complete window's values. As for every
+register, a read response carries the value of the cycle in which its packet
+is decoded, also when the response then waits for the end of a frame. Two
+reads are separate: ``CLIP_COUNT`` and ``ERRORS`` read one after the other can
+describe different windows. ``CLIP_COUNT`` ignores writes. After a chip reset it reads 0 until the first window ends, so
 the host can tell this case (``first_clipped`` 0 with ``clipped_samples`` 0)
 from a window without clipping (``first_clipped`` 0x3FFF). A window ends when
 its 10,240th sample enters it. ``run`` going low stops the sequencer only at
@@ -385,11 +391,17 @@ the end of the pulse, so the window of that pulse ends and is counted.
 ``clipped_windows`` counts in the same cycle as ``CLIP_COUNT`` changes. A
 write to ``ERRORS`` clears it together with the other fields. When a window
 ends in the cycle in which a write to ``ERRORS`` takes effect, that window is
-counted after the clear, so the field reads 1. Clipping does not raise
+counted after the clear, so the field reads 1 if the window had a clipped
+sample and 0 if it had none. Clipping does not raise
 ``status[1]``, because a fiber with a strong near reflection clips on every
 pulse and would hide the link and FIFO errors that the pin reports.
 
-A window that does not end contributes nothing to either register.
+A window that does not end contributes nothing to either register. A
+``reset_adc`` in mid-window stops the ADC FIFO, and the window goes on with
+the words taken after the FIFO restarts, which are numbered on from the last
+word taken before the reset. How many words at the pins are skipped depends on
+the length of the reset and on the phase between ``adc_clk`` and ``core_clk``,
+so the host must not rely on the index of a clipped sample near such a reset.
 
 .. list-table::
    :header-rows: 1

@@ -727,12 +727,12 @@ the functional modes.
    * - ``clipped_windows``
      - register file, 3
      - 8
-     - saturating count beside the other error counters, cleared by a write to ``ERRORS``
+     - saturating count, cleared by a write to ``ERRORS``; unlike the other error counters, a window that ends in the cycle of the clear counts after it (next value = (clear ? 0 : count) + 1 when that window had a clipped sample and the base is below 255)
 
 The window's end is the existing ``window_closing`` term of the bin sums (the
 10,240th sample entering the window). The front end passes a strobe and the
 two final values to the register file without a register between, which is
-one ``core_clk`` path across the core. The read mux gains address 0x0D and
+one ``core_clk`` path of 150 to 400 µm (run G8's placement). The read mux gains address 0x0D and
 ``ERRORS`` bits 31:24. ``status[1]`` keeps its term, so its register does
 not change.
 
@@ -754,12 +754,22 @@ shape.
   about 55%, so free rows lie within a few rows of every cone.
 - Clocks: a new flop takes the clock leaf of the nearest released flop of
   its own group, so it is clocked like its neighbours and the tree gets no
-  new buffer. core_clk insertion must stay at most 3.5 ns (G8: 3.369 ns).
+  new buffer. A leaf takes at most three new flops, and the next nearest
+  leaf of the group takes the rest, because G8's leaves drive at most eight
+  sinks (six in the median) and twenty would add about 50 ps to them.
+  core_clk insertion must stay at most 3.5 ns (G8: 3.369 ns).
 - Scan: the new flops are scan flops, stitched into the two chains of their
-  group (43 into chains 0 and 1, 36 into chains 6 and 7). Each is put in
-  after the released flop of its chain that lies nearest, so no chain passes
-  between clock roots at a new place. G8's chains hold 641 to 653 flops;
-  afterwards 645 to 664, 2.9% apart, within the 5% bar.
+  group (43 into chains 0 and 1, 36 into chains 6 and 7). Each goes into the
+  shorter chain of its group at that moment, which splits each group's new
+  flops evenly, since in G8 every released flop near the new logic lies on
+  one chain of its group (chain 1 for group 0, chain 7 for group 3). Within
+  that chain it is put in ahead of the nearest flop that is clocked from the
+  same group gate through buffers alone, so a chain never passes between
+  clock roots at a new place (the reset synchronizers near the new logic are
+  on the ADC and receive mux roots). Being put in ahead, never after, a new
+  flop never becomes a chain's last flop, so the paths to ``scan_out`` keep
+  their end flops. G8's chains hold 641 to 653 flops; afterwards 645 to 664,
+  2.9% apart, within the 5% bar.
 - Timing: the read mux feeds a register that only a read response takes, so
   its path has most of the 10 ns. The end-of-window path crosses from the
   front end to the register file, which lie in different parts of the

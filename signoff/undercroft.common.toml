@@ -1,16 +1,5 @@
 include = "signoff/undercroft.limits.toml"
-design = "design.json"
 patience = 4
-
-# FILES
-# A scratch run's folder can be given with -D results=FOLDER.
-[vars]
-results = "build/undercroft"
-
-[files]
-synth = "$results/1_synth.v"
-odb = "$results/10_final.odb"
-gds = "$results/10_final.gds"
 
 # MACROS
 [[macro]]

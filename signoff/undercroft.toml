@@ -1,5 +1,17 @@
 include = "signoff/undercroft.common.toml"
 
+design = "design.json"
+
+# FILES
+# A scratch run's folder can be given with -D results=FOLDER.
+[vars]
+results = "build/undercroft"
+
+[files]
+synth = "$results/1_synth.v"
+odb = "$results/10_final.odb"
+gds = "$results/10_final.gds"
+
 # POWER
 # The functional peak is the last scan pulse of a sweep while the previous phase frame is still leaving.
 [power]

@@ -13,81 +13,59 @@ flat as the level `undercroft`.
 ![Routed chip with seal ring and fill, run G8](runs/undercroft_routed_g8.png)
 
 **The chip is not signed off.** Release 1.2 is run G8: `make signoff` in a
-clean checkout with an empty build folder, with the flow of commit 0a034b1
-(see Release 1.2). Its `make signoff` ends `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical`, and every own check
-passes with its bad cases, the clock tree check among them (core_clk
-insertion 3.369 ns, skew 0.374 ns). Setup (+0.214 ns), hold (+0.014 ns),
-antenna, routing, DRC (the kit's main rules) and LVS pass. What stays open:
+clean checkout with an empty build folder, on the flow of commit 0a034b1. It
+ends `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical`.
+Setup (+0.214 ns), hold (+0.014 ns), antenna, routing, DRC (the kit's main
+rules) and LVS pass, and every own check passes with its bad cases, the clock
+tree check among them (core_clk insertion 3.369 ns, skew 0.374 ns). The
+verdicts and figures are in `runs/signoff_g8.txt`, and the worst path of each
+mode and corner in `runs/worst_paths_g8.txt`. What stays open:
 
-- **Electrical, two `tool:` rows in `signoff/pending`:** the bond pads of the
-  output pads, 29 at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ into
-  the 5 pF board load, against the design-wide 1.0 ns slew limit. The command
-  judges these board-facing pins but refuses to list them under
-  `[[timing.macro_pin]]` ("matches no macro or pad pin"), though it exempts
-  the pads' own pins on the same nets. Two trials cleared the item and failed
-  another check, so neither was kept (`runs/bond_pads.rst`). With the bond
-  pads' pins off the pad nets LVS failed (76 shorts). With the bond pads
-  removed from the database as physical-only cells, the layout unchanged, DRC
-  failed on 1,103 markers of the kit's Pad.fR rules where each bond pad meets
-  its I/O cell, which the check leaves uncounted only while both cells are in
-  the database. `make check-pad-load` stands in. No internal pin is over the
-  limit.
+- **Electrical, two `tool:` rows in `signoff/pending`.** The bond pads of the
+  output pads drive the 5 pF board load with a slew over the design-wide
+  1.0 ns limit: 29 at 1.39 to 1.56 ns at slow and 19 at up to 1.026 ns at
+  typ. The command judges these board-facing pins but refuses to list them
+  under `[[timing.macro_pin]]` ("matches no macro or pad pin"), though it
+  exempts the pads' own pins on the same nets. `make check-pad-load` stands
+  in. No internal pin is over the limit. Two trials cleared the item but
+  failed another check, so neither was kept (`runs/bond_pads.rst`). With the
+  bond pads' pins off the pad nets, LVS failed (76 shorts). With the bond pads
+  removed from the database as physical-only cells and the layout unchanged,
+  DRC failed on 1,103 markers of the kit's Pad.fR rules where each bond pad
+  meets its I/O cell. DRC leaves those uncounted only while both cells are in
+  the database.
 - **The release run fails on the same items.** `signoff run
   signoff/undercroft.toml --release` on G8's database, after the record
-  figures were committed, ends `SIGNOFF FAIL undercroft (not signed off): 29 passed; failed: electrical`, since a release run allows nothing on
-  the pending list. Its record check passes all 30 figures.
+  figures were committed, ends `SIGNOFF FAIL undercroft (not signed off): 29 passed; failed: electrical`,
+  since a release run allows nothing on the pending list. Its record check
+  passes all 30 figures.
 
-The verdicts and figures of `make signoff` are in `runs/signoff_g8.txt`, and
-the worst path of each mode and corner in `runs/worst_paths_g8.txt`.
+## Release 1.3
 
-Release 1.2 closes the two items of release 1.1 that were the design's own,
-with four ECO changes after it (notes in doc/flow.rst, trials in
-`runs/antenna_g6.rst`):
+To be written.
 
-- A driver that the repair on the routes cannot size further gets an
-  `sg13g2_buf_8` beside it (commit f48dbca). Run G7 had 35 internal pins
-  over 1.0 ns at slow, 34 of them on seven such nets.
-- The latest-branch trim works to 3.40 ns instead of 3.46 ns (commit
-  5f28ec2). Run G7 read 3.535 ns of core_clk insertion after the routing
-  with the antenna diodes.
-- The packet byte FIFO's five read pointer synchronizer first stages get the
-  delay cell that the ADC FIFO's have (commit ca663a2). Trial R4 read hold
-  -0.008 ns at fast in shift and capture there, a path that only sign-off
-  times.
-- After the antenna rounds the routed design is extracted again and each
-  net with a pin over 0.95 ns has its driver sized (commit ffd1dee), and the
-  stage routes once more when its last step was an extraction (commit
-  0a034b1), since extraction rewrites the wires in the database. Trial R5
-  had 7 pins at 1.022 ns on one net after the rounds. G8's second attempt,
-  which ended on that extraction, failed sign-off's routing and DRC checks.
+## Releases
 
-Release 1.1 was run G7 (commit 253e43b, `runs/signoff_g7.txt`): `SIGNOFF OPEN` on electrical, with 35 internal pins over at slow, the bond pads and a core_clk insertion of 3.535 ns; its release run failed on electrical alone.
-Release 1.0 was run G6 (commit a96deff, `runs/signoff_g6.txt`): `SIGNOFF OPEN` with antenna (18 nets) and the bond pads open, and two internal pins at 1.066 ns at slow that its record missed.
+The RTL was frozen at commit eef07f6 (doc/plan.rst, RTL freeze). The outline
+is held by the core height in `flow/plan.tcl`, and an RTL change since then
+needs a reason from a report, a review or a failing test. The releases so
+far, each with its commit and sign-off record:
 
-Runs G5, G4b and G3 are the earlier release runs, and run G1 passed DRC with
-the kit's extra rules and LVS (`runs/signoff_g1_drc.txt`).
+- 1.2: run G8, commit 0a034b1, [`runs/signoff_g8.txt`](runs/signoff_g8.txt). Open on the bond pads alone.
+- 1.1: run G7, commit 253e43b, [`runs/signoff_g7.txt`](runs/signoff_g7.txt). Open on 35 internal pins over the slew limit at slow, the bond pads and core_clk insertion (3.535 ns).
+- 1.0: run G6, commit a96deff, [`runs/signoff_g6.txt`](runs/signoff_g6.txt). Open on antenna (18 nets) and the bond pads.
 
-## RTL freeze
-
-The RTL is frozen at the commit that adds this section. Synthesis gives 33,003
-standard cells of 512,601 µm² and 14 macros of 3,581,950 µm². With the scan
-allowance of 76,002 µm² they fill 51.98% of a 2,774.4 x 2,891.7 µm core, which
-gives a 3,535 x 3,654 µm die (doc/plan.rst, RTL freeze). From here on an RTL
-change needs a reason from a report, a review or a failing test. Three changes
-have been made. In the first, test_mode holds laser_trig and host_tx_valid
-low, because the bench's shift test failed on run F1's final netlist. Two more
-followed from run F5's sign-off: the scan enable gated by test_mode, and the laser registers
-driving their pads directly and cleared in test mode (doc/plan.rst, RTL freeze).
-The outline is held by the core height in `flow/plan.tcl`.
+How each release was run and what changed between them, with the RTL freeze
+and the earlier release runs G3, G4b and G5, is in
+[`runs/releases.rst`](runs/releases.rst).
 
 ## Targets
 
 Bench figures come from the sign-off bench run of the `workload` test. Flow
-figures name their run (`runs/runs.rst`). G8 is release 1.2: synthesis to
-GDS and `make signoff` in a clean checkout (flow of commit 0a034b1), whose
-stages up to the detailed route came out byte-identical to runs G7's and
-G4's (`runs/signoff_g8.txt`). G7 is release 1.1, the same detailed route
-finished by the ECO of commit 0ac5fe1.
+figures name their run (`runs/runs.rst`). G8 is release 1.2, and its stages
+up to the detailed route came out byte-identical to runs G7's and G4's
+(`runs/signoff_g8.txt`). G7 is release 1.1, the same detailed route finished
+by the ECO of commit 0ac5fe1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -102,7 +80,7 @@ finished by the ECO of commit 0ac5fe1.
 | Clock-pin slew at typ | 150 ps | G8: met | G8 `make signoff` `clocks` |
 | SRAM clock pins early | at most 0.2 ns before the registers | G8: 0.136 ns after the earliest register | G8 `check-clock-tree` |
 | adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G8: 0.870 to 0.903 ns slow, 0.356 to 0.386 ns fast | G8 `check-clock-tree` |
-| Slew, capacitance, fanout | Liberty's and 1.0 ns | G8: no internal pin over (G7: 35 at slow); the 29 bond pads of the output pads at 1.39 to 1.56 ns at slow and 19 at 1.026 ns at typ, which sign-off judges but refuses to list as board-facing (`tool:`); none at fast; no capacitance or fanout miss | G8 `make signoff` `electrical` |
+| Slew, capacitance, fanout | Liberty's and 1.0 ns | G8: no internal pin over (G7: 35 at slow); the output pads' bond pads over at slow (29) and typ (19), open as `tool:` rows; none at fast; no capacitance or fanout miss | G8 `make signoff` `electrical` |
 | Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | `check-pad-load` on G8's netlist |
 | Hold buffers | under 10% of cell area | G8: 1.02% | G8 `check-hold-buffers` |
 | Scan chains | 8, two per group, within 5% | 641 to 653 flops, 1.84% apart | G8 `check-chains` |
@@ -117,43 +95,6 @@ finished by the ECO of commit 0ac5fe1.
 | Grid, routing | no violation | G8: both pass | G8 `make signoff` |
 | DRC and LVS | no violation | G8: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | G8 `make signoff`, `runs/signoff_g1_drc.txt` |
 | Equivalence | final netlist equal to the synthesized one | G8: passes | G8 `make signoff` `equiv` |
-
-## Release 1.2
-
-Release 1.2 is run G8. A clean checkout of commit ca663a2 with an empty
-build folder (`build/` linked to a new folder) started `make signoff`. It
-was moved forward twice, each time before the ECO, which `make signoff` then
-ran again (the earlier stages up to date by content hash, from this same
-build folder):
-
-- to commit ffd1dee, 16 minutes into the first ECO, which was stopped by
-  hand to take the slew pass after the antenna rounds (trial R5's 7 pins on
-  one net);
-- to commit 0a034b1 after the second attempt's `make signoff`, whose ECO
-  ended on an extraction: sign-off's routing check read 16,804 Metal2
-  minimum-area violations (2,029 on Metal3, 604 on Metal4) and its DRC 6
-  Metal2 width and spacing errors, with LVS and antenna passing. The commit
-  routes once more after such an extraction.
-
-No stage was kept from an earlier run: every stage ran in this build folder,
-and the stages up to the detailed route came out byte-identical to runs G7's
-and G4's. The second attempt's verdicts are in `runs/runs.rst`.
-
-- `make signoff` (2 h 20 min for the last attempt, from the ECO; the
-  command itself 1 h 5 min): `signoff run --record` gave `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical`, with
-  antenna, routing, DRC and LVS passing. The shift workload's power and IR
-  pass. Every own check passes with its bad cases. The target ends `not
-  signed off, failed: signoff-command`, since the command's verdict is not
-  PASS.
-- `signoff run signoff/undercroft.toml --release` ran on the same database
-  in the same clone, moved forward to commit ad03c30 once the record figures
-  were committed (commit 8984fdc). It took 1 h 20 min and ended `SIGNOFF FAIL undercroft (not signed off): 29 passed; failed: electrical`, on
-  the bond pads' items alone, with `record` passing.
-- `make handoff` wrote all fifteen views on G8's final database (its sessions took 134 s).
-
-The chip is therefore not signed off. Release 1.2 is a release of the design
-and its views with the bond pads' slew open as a fault of the command, not a
-signed-off GDS.
 
 ## Using it
 
@@ -174,32 +115,35 @@ macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan and chain checks together with their deliberately broken
 inputs.
 
-The full run, which takes several hours and runs outside CI (run G8 in a clean checkout: 47 min from synthesis to the detailed route, 67 min for the ECO, 7 min for the final stage and the filled GDS, then 1 h 5 min for the command with the own checks beside it; DRC runs the kit's main rules, as a release does at this size, set in `signoff/undercroft.toml`; with the extra rules run G1's DRC took 3 h 15 min):
+The full run takes several hours and runs outside CI:
 
     make signoff
 
 It builds the chip to `build/undercroft/10_final.gds` and runs `signoff run
-signoff/undercroft.toml --record` whole (beside the other steps, since its DRC and LVS
-take over an hour each), the shift workload's power and IR
-(`signoff/undercroft_shift.toml`, `--only power,ir`) and the project's own
-checks, each with its broken inputs: `checks` (clock tree, hold buffers, ADC
-capture, floorplan), `check-chains`, `scan-sim`, `check-rmw`, `check-x` and
-`check-x-netlist`, `check-floorplan`, `check-pad-load`. `build/signoff/summary.txt` lists each
-verdict. The `signoff` command is the sign-off; the own checks cover only
-what it does not measure, and one item that it cannot serve: its electrical
-check judges the output pads' bond pads (bondpad_70x70, on the pads' own
-nets) against the design-wide 1.0 ns slew limit and refuses to list them
-under `[[timing.macro_pin]]`, as it lists the pads' own pins. That stays open
-in a `tool:` row of `signoff/pending`, and `check-pad-load` stands in: the
-SDC's 5 pF board load must lie inside every delay and transition table of
-each output pad master at every corner.
+signoff/undercroft.toml --record` whole, beside the other steps because its
+DRC and LVS take over an hour each. The other steps are the shift workload's
+power and IR (`signoff/undercroft_shift.toml`, `--only power,ir`) and the
+project's own checks, each with its broken inputs: `checks` (clock tree, hold
+buffers, ADC capture, floorplan), `check-chains`, `scan-sim`, `bist-sim` and
+`bist-sim-bad` (memory BIST on the final netlist with the kit's SRAM models,
+started and read at the pins), `check-rmw`, `check-x` and `check-x-netlist`,
+`check-floorplan` and `check-pad-load`. `build/signoff/summary.txt` lists
+each verdict. On run G8 in a clean checkout the flow took 47 min to the
+detailed route, 67 min for the ECO and 7 min for the final stage and the
+filled GDS, then 1 h 5 min for the command. DRC runs the kit's main rules, as
+a release does at this size (set in `signoff/undercroft.toml`). With the
+extra rules, run G1's DRC took 3 h 15 min.
 
-`make signoff` also runs `bist-sim` and `bist-sim-bad` (memory BIST on the
-final netlist with the kit's SRAM models, started and read at the pins).
-`make handoff` writes the integration views from the final database (built on run G8; GDS,
-abstract LEF, Liberty per corner, netlists with and without supplies, SPEF
-per corner, SDC per mode; doc/integration.rst lists them), and `make pinout`
-regenerates the integration note's pad table.
+The `signoff` command is the sign-off, and the own checks cover only what it
+does not measure. `check-pad-load` stands in for the one item that it cannot
+serve, the output pads' bond pads (`bondpad_70x70`, on the pads' own nets)
+described above. It requires the SDC's 5 pF board load to lie inside every
+delay and transition table of each output pad master at every corner.
+
+`make handoff` writes the integration views from the final database (built on
+run G8): GDS, abstract LEF, Liberty per corner, netlists with and without
+supplies, SPEF per corner and SDC per mode. `doc/integration.rst` lists them,
+and `make pinout` regenerates the integration note's pad table.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `global_route`,
 `detail_route`, `eco`, `final`. Every stage writes its database under
@@ -219,4 +163,4 @@ changes.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | the plan (the specification), the interface note, the design review, constraints and flow notes |
-| `runs/` | the run table, run records and the layout picture |
+| `runs/` | the run table, run records, the release notes and the layout picture |
