@@ -30,13 +30,15 @@ early: place
 # and build/signoff/summary.txt lists each verdict. The command's steps take their verdict from its
 # last line, since it exits 0 on SIGNOFF OPEN; the shift run is partial by design (power and IR).
 SIGNOFF_OUT := build/signoff
+SIGNOFF_DEPENDS := final
+SHIFT_CONFIG := signoff/undercroft_shift.toml
 OWN_CHECKS := checks checks-bad check-chains check-chains-bad scan-sim scan-sim-bad bist-sim bist-sim-bad \
 	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad \
 	check-pad-load check-pad-load-bad
 FINAL_ODB := $(RESULT_DIR)/10_final.odb
 
 .PHONY: signoff signoff-command signoff-shift own-checks
-signoff: final
+signoff: $(SIGNOFF_DEPENDS)
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt $(SIGNOFF_OUT)/*.verdict
 	@run_step() { \
@@ -68,4 +70,4 @@ signoff-command:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/undercroft -j $(SIGNOFF_CORES)
 
 signoff-shift:
-	signoff run signoff/undercroft_shift.toml --only power,ir --out $(SIGNOFF_OUT)/undercroft-shift -j $(SIGNOFF_CORES)
+	signoff run $(SHIFT_CONFIG) --only power,ir --out $(SIGNOFF_OUT)/undercroft-shift -j $(SIGNOFF_CORES)

@@ -171,3 +171,67 @@ done with each:
      - note
      - Liberty's limits apply through the electrical check. The non-default rule stays off for the tool fault named in the plan.
      - sign-off electrical
+
+Clip count ECO (release 1.3)
+----------------------------
+
+The interface note's Clipped samples section and the plan's Clip count ECO
+section were reviewed before the patch's RTL was written, against the
+released RTL and run G8's final database, by a reviewer who had no part in
+the change. The cases below are the findings, and each fix is in the note,
+the plan or the ECO script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every released flop near the new logic lies on one chain of its group (chain 1 for group 0, chain 7 for group 3), so putting each new flop beside the nearest chain flop gives 686 against 642 (6.4%) and 677 against 641 (5.3%).
+     - high
+     - Each new flop goes into the shorter chain of its group at that moment, and only then next to the nearest flop of that chain.
+     - ``check-chains`` on the ECO's final database (balance), ``scan-sim``
+   * - E2
+     - The nearest chain flop can be a reset synchronizer on the ADC or receive mux root (``u_rx_reset.u_sync.stage2_q``, ``u_adc_reset.u_sync.stage2_q``), so a new flop beside it adds a change of clock root without a lockup latch.
+     - high
+     - A new flop goes ahead of a flop whose clock comes from the same group gate through buffers alone.
+     - ``check-chains`` (lockups), sign-off hold in shift
+   * - E3
+     - A new flop put in after a chain's last flop becomes the chain's end, further from the output gate, on the capture-mode path to ``scan_out[0]`` that has G8's worst setup slack (+0.214 ns).
+     - medium
+     - New flops go ahead of a chain flop, never after, so every chain keeps its end flop.
+     - sign-off slack in capture
+   * - E4
+     - The note counts a window that ends in the cycle of a clear after it, but a counter written like the other error counters (clear first) would read 0.
+     - medium
+     - The plan gives the next value, (clear ? 0 : count) + 1 for a window with a clipped sample, and the note says the field then reads 1 only if the window had one.
+     - model test of the case; the bench cannot place the cycle from the pins (tb/README.rst, weaknesses)
+   * - E5
+     - A read that waits behind a frame (16,402 cycles) always sees a window end before its response leaves, and the note did not say which value it carries.
+     - medium
+     - The note states that a response carries the value of the cycle in which its packet is decoded, and that two reads can describe different windows.
+     - bench ``clip`` (reads during windows)
+   * - E6
+     - The words skipped by a ``reset_adc`` in mid-window are not given, so the index of a later clipped sample cannot be predicted.
+     - low
+     - The note says the window goes on numbering from the last word taken and that the host must not rely on indexes near such a reset.
+     - bench ``clip`` (``reset_adc`` case, built not to depend on the gap)
+   * - E7
+     - ``WINDOW_SAMPLE`` changes when the next window opens, so it names a different window than ``CLIP_COUNT`` for most of the time.
+     - low
+     - The note says sample 0 is the word ``WINDOW_SAMPLE`` held while that window was open, and when the two agree.
+     - interface note
+   * - E8
+     - New flops on the nearest clock leaf put about 40 flops on three group 0 leaves of six sinks, about 50 ps later on those leaves.
+     - low
+     - A leaf takes at most three new flops; the rest go to the next nearest leaf of the group.
+     - ``check-clock-tree`` on the ECO's final database
+
+The review found no fault in the free room near the new logic (filler is 26%
+to 48% of the rows there), the path from the front end to the register file
+(150 to 400 µm), the read mux path, the counts at their limits, the first
+read after each reset, or the window that ends after ``run`` is cleared.

@@ -453,6 +453,92 @@ of run G7's final netlist passed, as runs G3, G5 and G6 had, with ``BIST_RESULT`
 ``bist_pass`` clear and ``BIST_RESULT`` at 0x3FFF, because the SRAM enables
 are held low in test mode.
 
+Register map
+------------
+
+Release 1.3 adds ``CLIP_COUNT`` at 0x0D and ``ERRORS`` bits 31:24. The
+fields, and what each reset does to the new ones, are in the interface note
+(Registers, Clipped samples). The pinout and the port timing are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x55444153
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``run``; bits 8 to 10 ``reset_adc``, ``reset_rx``, ``reset_core`` (self-clearing)
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - see the interface note
+     - bits 0 to 9: running, idle, the three reset busy bits, the BIST bits, the FIFO flags
+   * - 0x03
+     - ``PULSE_PERIOD``
+     - RW
+     - 12,288
+     - bits 15:0
+   * - 0x04
+     - ``WINDOW_DELAY``
+     - RW
+     - 64
+     - bits 10:0
+   * - 0x05
+     - ``OFFSET``
+     - RW
+     - 0
+     - bits 11:0 I, bits 27:16 Q
+   * - 0x06
+     - ``FILTER``
+     - RW
+     - 0x01000004
+     - bits 3:0 ``alpha_shift``, bits 31:16 ``shift_gain``
+   * - 0x07
+     - ``ERRORS``
+     - RO, write clears
+     - 0
+     - bits 7:0 ``bad_packets``, 15:8 ``rejected``, 23:16 ``dropped_reads``, 31:24 ``clipped_windows`` (release 1.3)
+   * - 0x08
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - bits 13:0, one per SRAM
+   * - 0x09
+     - ``SWEEP``
+     - RO
+     - 0
+     - bits 15:0 sweeps, bits 21:16 pulse index
+   * - 0x0A
+     - ``CORR_CYCLES``
+     - RO
+     - 0
+     - bits 23:0
+   * - 0x0B
+     - ``ESTIMATE_LATENCY``
+     - RO
+     - 0
+     - bits 23:0
+   * - 0x0C
+     - ``WINDOW_SAMPLE``
+     - RO
+     - 0
+     - bits 23:0
+   * - 0x0D
+     - ``CLIP_COUNT``
+     - RO
+     - 0
+     - bits 13:0 ``clipped_samples``, bits 29:16 ``first_clipped`` (release 1.3)
+
 Hand-off views
 --------------
 

@@ -376,8 +376,8 @@ window and the opening of the next.
    * - ``ERRORS.clipped_windows``
      - complete capture windows that had at least one clipped sample, saturating at 255
 
-Both ``CLIP_COUNT`` fields change together, in the cycle after the last
-sample of each window enters it, on phase and scan pulses alike. A read
+Both ``CLIP_COUNT`` fields change together, two cycles after the last sample
+of each window enters it, on phase and scan pulses alike. A read
 during a window returns the last complete window's values. As for every
 register, a read response carries the value of the cycle in which its packet
 is decoded, also when the response then waits for the end of a frame. Two

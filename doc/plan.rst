@@ -716,23 +716,28 @@ the functional modes.
      - front end, 0
      - 1
      - the raw word had I or Q at -2,048 or +2,047, taken beside the offset stage's sample
-   * - sample index, running count, running first index
+   * - next sample index, running count, running first index
      - front end, 0
      - 3 x 14
      - the window in progress, restarted by its first sample
+   * - window end
+     - front end, 0
+     - 1
+     - set in the cycle after the window's last sample
    * - ``clipped_samples``, ``first_clipped``
      - register file, 3
      - 2 x 14
-     - loaded at the end of each window from the running values and the last sample's flag
+     - loaded from the running registers when the window end is set
    * - ``clipped_windows``
      - register file, 3
      - 8
      - saturating count, cleared by a write to ``ERRORS``; unlike the other error counters, a window that ends in the cycle of the clear counts after it (next value = (clear ? 0 : count) + 1 when that window had a clipped sample and the base is below 255)
 
 The window's end is the existing ``window_closing`` term of the bin sums (the
-10,240th sample entering the window). The front end passes a strobe and the
-two final values to the register file without a register between, which is
-one ``core_clk`` path of 150 to 400 µm (run G8's placement). The read mux gains address 0x0D and
+10,240th sample entering the window), registered once. The register file then
+loads the front end's running registers directly, so the path between the two
+units, 150 to 400 µm in run G8's placement, holds no adder. The index register
+holds the next sample's index, so its increment stays in a loop of its own. The read mux gains address 0x0D and
 ``ERRORS`` bits 31:24. ``status[1]`` keeps its term, so its register does
 not change.
 
@@ -740,7 +745,7 @@ ECO
 ~~~
 
 The patched RTL is synthesized with the frozen synthesis script. The changed
-registers are the 79 new flops and the framer's response data register
+registers are the 80 new flops and the framer's response data register
 (``response_data_q``), which takes the read mux. Their fan-in cones are copied
 from the patched netlist into G8's final database, with new names, and the
 old gates that no longer drive anything are removed. A cone ends at a
@@ -759,7 +764,7 @@ shape.
   sinks (six in the median) and twenty would add about 50 ps to them.
   core_clk insertion must stay at most 3.5 ns (G8: 3.369 ns).
 - Scan: the new flops are scan flops, stitched into the two chains of their
-  group (43 into chains 0 and 1, 36 into chains 6 and 7). Each goes into the
+  group (44 into chains 0 and 1, 36 into chains 6 and 7). Each goes into the
   shorter chain of its group at that moment, which splits each group's new
   flops evenly, since in G8 every released flop near the new logic lies on
   one chain of its group (chain 1 for group 0, chain 7 for group 3). Within

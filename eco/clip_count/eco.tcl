@@ -1,13 +1,10 @@
 source flow/open.tcl
-source flow/slew_sizing.tcl
+source eco/clip_count/eco_common.tcl
 
 set start_odb $::env(ECO_START)
 set released_synth $::env(ECO_RELEASED_SYNTH)
 set report $report_dir/9_1_eco.txt
 file delete -force $report
-proc note {text} {
-    tee -file $::report -append [list puts $text]
-}
 
 # CONES
 # The patched netlist's changed and new registers, with the cells that rebuild their cones.
@@ -22,15 +19,13 @@ read_libraries
 read_db $start_odb
 read_constraints
 set_propagated_clock [all_clocks]
+# The host_tx outputs are timed against the forwarded clock by sign-off's mode constraints; the
+# flow's constraints cannot, as in the released ECO stage.
+set_false_path -to [get_ports {host_tx_valid host_tx_data[*]}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal3-TopMetal2
-set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_eco_layers
 
 # RELEASED CELLS
 # Every cell of the start database is recorded with its master, place and status, so that the
@@ -40,26 +35,6 @@ foreach inst [$block getInsts] {
     dict set released [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 note "start database: [dict size $released] instances"
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-# Loads of a net that are not antenna diodes.
-proc real_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 # NEAREST NET OF A BUFFER TREE
 # A cone input that the released design has buffered (a reset, a scan enable, a clock leaf or a
@@ -251,30 +226,6 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Legalizes every cell that is not in the start database, with the released cells locked, and
-# gives them their status back. Stops the stage if a released cell moved.
-proc legalize_new_cells {} {
-    global released
-    set block [ord::get_db_block]
-    set status {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $released $name]} {
-            dict set status $name [$inst getPlacementStatus]
-            if {[$inst getPlacementStatus] ni {FIRM COVER}} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-    }
-    detailed_placement
-    dict for {name value} $status {
-        set inst [$block findInst $name]
-        $inst setPlacementStatus $value
-        if {[$inst getLocation] ne [lindex [dict get $released $name] 1]} {
-            utl::error FLW 205 "Released cell $name moved in the ECO."
-        }
-    }
-}
 legalize_new_cells
 
 # CONNECTIONS
@@ -291,9 +242,6 @@ proc tie_net {value inst} {
     $tie setPlacementStatus PLACED
     incr tie_count
     return $net
-}
-proc is_flop {inst} {
-    return [regexp {^sg13g2_s?dfrbpq?_[0-9]$} [[$inst getMaster] getName]]
 }
 # Clock pins take the leaf of the nearest released register, other inputs the nearest load's net.
 proc tree_net_for_pin {root iterm} {
@@ -629,29 +577,8 @@ note "removed cells: [llength $removed] (list in reports/9_1_eco_removed.txt)"
 global_route -end_incremental -congestion_iterations 50
 
 # REPAIR OF THE NEW NETS
-# Repair may buffer and size only what the ECO added: every released cell, and every net that a
-# released cell drives, is held. Released nets that gained loads have at most three new ones, or
-# one new buffer (above).
-proc hold_released {hold} {
-    global released
-    set block [ord::get_db_block]
-    set free 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $released [$inst getName]]} {
-            $inst setDoNotTouch $hold
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && ![dict exists $released [[$driver getInst] getName]]} {
-            incr free
-            continue
-        }
-        $net setDoNotTouch $hold
-    }
-    return $free
-}
+# Released nets that gained loads have at most three new ones, or one new buffer (above), so repair
+# works on the nets that new cells drive.
 note "nets that repair may change (driven by new cells): [hold_released 1]"
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -659,68 +586,81 @@ set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 legalize_new_cells
+
+# OLD WIRES
+# The wires of every net whose pins changed are removed, and so are those of every net with a
+# Metal1 or Metal2 guide in a global routing cell that a new cell covers: the released wires there
+# block the new pins, and the router, which keeps a net's wires until they break a rule, would
+# otherwise free the pins one neighbour at a time. Those nets are routed again on their guides.
+set gcell 7200
+set covered {}
+set new_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} continue
+    set box [$inst getBBox]
+    for {set gx [expr {[$box xMin] / $gcell}]} {$gx <= [$box xMax] / $gcell} {incr gx} {
+        for {set gy [expr {[$box yMin] / $gcell}]} {$gy <= [$box yMax] / $gcell} {incr gy} {
+            dict set covered $gx,$gy 1
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set new_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set pin_nets 0
+set crossing_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set destroy [dict exists $new_nets [$net getName]]
+    if {$destroy} {
+        incr pin_nets
+    } else {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {Metal1 Metal2}} continue
+            set box [$guide getBox]
+            for {set gx [expr {[$box xMin] / $gcell}]} {!$destroy && $gx <= ([$box xMax] - 1) / $gcell} {incr gx} {
+                for {set gy [expr {[$box yMin] / $gcell}]} {$gy <= ([$box yMax] - 1) / $gcell} {incr gy} {
+                    if {[dict exists $covered $gx,$gy]} {
+                        set destroy 1
+                        break
+                    }
+                }
+            }
+            if {$destroy} break
+        }
+        if {$destroy} {
+            incr crossing_nets
+        }
+    }
+    if {$destroy} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+note "wires removed: $pin_nets nets with changed pins, $crossing_nets nets crossing new cells"
 global_route -end_incremental -congestion_iterations 50
 hold_released 0
 
 # ROUTING
-# The router's passes are capped at 48, as in the released ECO stage; a marker left at the cap is
-# in reports/9_1_eco_drc.rpt, and sign-off's routing check fails on it.
-set route_iterations 47
 set_thread_count 8
-proc route {} {
-    global report_dir route_iterations
-    detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-}
-proc route_markers {} {
-    set file $::report_dir/9_1_eco_drc.rpt
-    if {![file exists $file]} {
-        utl::error FLW 213 "Router report $file is missing."
-    }
-    set f [open $file]
-    set count [regexp -all -line {^\s*violation type:} [read $f]]
-    close $f
-    return $count
-}
 route
 note "routed: [route_markers] router markers"
 
-# PARASITICS
-# As in the released ECO stage: the nominal extraction, with the capacitance scaled by 1.12 for the
-# slow corner and 0.88 for the fast one, as sign-off does.
-proc extract_routed {name} {
-    global result_dir
-    if {[info exists ::rc_adjusted]} {
-        adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    write_spef $result_dir/$name.spef
-    adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $result_dir/${name}_slow.spef
-    adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-    set ::rc_adjusted 1
-    write_spef $result_dir/${name}_fast.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $result_dir/${name}_$corner.spef
-    }
-}
-# The host_tx outputs are timed against the forwarded clock by sign-off's mode constraints; the
-# flow's constraints cannot, as in the released ECO stage.
-set_false_path -to [get_ports {host_tx_valid host_tx_data[*]}]
-proc slack_summary {label} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        foreach side {max min} {
-            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-            note [format "%s %s %s: worst slack %.3f ns, tns %.3f ns" $label $corner $side $wns $tns]
-        }
-    }
-}
 extract_routed 9_1_eco_routed
 slack_summary "routed"
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3}
 tee -file $report -append {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}
+
+# Every cell that the ECO added carries a mark, so that the closure stage knows the released ones.
+set marked 0
+foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+        odb::dbBoolProperty_create $inst clip_eco 1
+        incr marked
+    }
+}
+note "cells added by the ECO so far: $marked"
 
 write_db $result_dir/9_1_eco_routed.odb

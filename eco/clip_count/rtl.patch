@@ -1,5 +1,5 @@
 diff --git a/rtl/adc_front_end.sv b/rtl/adc_front_end.sv
-index 9fd6054..cdf6dec 100644
+index 9fd6054..2215793 100644
 --- a/rtl/adc_front_end.sv
 +++ b/rtl/adc_front_end.sv
 @@ -20,6 +20,9 @@ module adc_front_end (
@@ -53,21 +53,23 @@ index 9fd6054..cdf6dec 100644
          end
      end
  
-@@ -256,6 +268,38 @@ module adc_front_end (
+@@ -256,6 +268,48 @@ module adc_front_end (
          end
      end
  
 +    // CLIP COUNT
-+    // The running values cover the window up to the last sample added. The last sample's own flag
-+    // is added on the way out, so the register file loads the whole window when it closes.
-+    logic [13:0] clip_index_q;    // index in the window of the last sample added
++    // The running values cover the window up to the last sample added. The register file loads
++    // them in the cycle after the window's last sample, straight from these registers, so no
++    // adder lies on the path across the core.
++    logic [13:0] clip_index_q;    // index in the window of the next sample
 +    logic [13:0] clip_running_q;
 +    logic [13:0] clip_first_q;
++    logic        clip_done_q;
 +    logic [13:0] sample_index;
 +    logic [13:0] clipped_samples;
 +    logic [13:0] first_clipped;
 +
-+    assign sample_index = sample_first_q ? 14'd0 : clip_index_q + 14'd1;
++    assign sample_index = sample_first_q ? 14'd0 : clip_index_q;
 +
 +    assign clipped_samples = (sample_first_q ? 14'd0 : clip_running_q) + 14'(clip_sample_q);
 +
@@ -79,15 +81,23 @@ index 9fd6054..cdf6dec 100644
 +            clip_running_q <= '0;
 +            clip_first_q   <= NO_CLIP;
 +        end else if (in_window) begin
-+            clip_index_q   <= sample_index;
++            clip_index_q   <= sample_index + 14'd1;
 +            clip_running_q <= clipped_samples;
 +            clip_first_q   <= first_clipped;
 +        end
 +    end
 +
-+    assign window_done = window_closing;
-+    assign window_clipped_samples = clipped_samples;
-+    assign window_first_clipped = first_clipped;
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            clip_done_q <= 1'b0;
++        end else begin
++            clip_done_q <= window_closing;
++        end
++    end
++
++    assign window_done = clip_done_q;
++    assign window_clipped_samples = clip_running_q;
++    assign window_first_clipped = clip_first_q;
 +
      // BIN POWER
      // Magnitudes are squared in 7-bit and 8-bit halves, so no stage holds more than an 8x8 product.
@@ -117,7 +127,7 @@ index b45b1f4..c35fde1 100644
          .pulse_period       (pulse_period),
          .window_delay       (window_delay),
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index 5335941..065101d 100644
+index 5335941..fd114f3 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
 @@ -26,6 +26,9 @@ module register_file (
@@ -149,7 +159,7 @@ index 5335941..065101d 100644
 +    logic [7:0]  clipped_windows_base;
 +    logic        window_clipped;
 +
-+    // A window had a clipped sample exactly when it has a first one, which is known ahead of the count.
++    // A window had a clipped sample exactly when it has a first one.
 +    assign window_clipped = window_done && window_first_clipped != 14'h3FFF;
 +
 +    assign clipped_windows_base = errors_clear ? 8'd0 : clipped_windows_q;
