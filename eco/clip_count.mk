@@ -114,3 +114,11 @@ clip-check-x-bad:
 # HAND-OFF
 clip-handoff: clip-final
 	@$(MAKE) --no-print-directory handoff RESULT_DIR=$(CLIP_DIR) HANDOFF_DEPENDS=
+
+# PICTURE
+# The final GDS with the ECO's cells outlined, whole and around the new logic, for the run record.
+.PHONY: clip-picture
+clip-picture: clip-final
+	$(KLAYOUT_ENV) klayout -zz -r eco/clip_count/eco_picture.py -rd gds_file=$(CLIP_DIR)/10_final.gds \
+		-rd cells=$(CLIP_DIR)/reports/9_1_eco_cells.txt -rd picture=$(CLIP_DIR)/reports/eco_cells.png \
+		-rd zoom_picture=$(CLIP_DIR)/reports/eco_cells_zoom.png

@@ -65,28 +65,7 @@ for dir in $Q/build/signoff/undercroft/timing/*/*/; do
     for check in setup hold; do
         rpt=$dir/$check.rpt
         if [ ! -f $rpt ]; then printf "%-8s %-16s %-5s %9s\n" $mode $corner $check "no report"; continue; fi
-        python3 - $rpt $mode $corner $check <<'PY'
-import re, sys
-rpt, mode, corner, check = sys.argv[1:]
-best = None
-start = end = None
-for line in open(rpt):
-    m = re.match(r'^Startpoint: (\S+)', line)
-    if m: start = m.group(1); continue
-    m = re.match(r'^Endpoint: (\S+)', line)
-    if m: end = m.group(1); continue
-    m = re.match(r'^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)', line)
-    if m:
-        if start is None or end is None:
-            sys.exit(f"{rpt}: slack line outside a path")
-        slack = float(m.group(1))
-        if best is None or slack < best[0]:
-            best = (slack, start, end)
-        start = end = None
-if best is None:
-    sys.exit(f"{rpt}: no path parsed")
-print(f"{mode:<8} {corner:<16} {check:<5} {best[0]:9.4f}  {best[1]} -> {best[2]}")
-PY
+        python3 runs/worst_paths.py $rpt $mode $corner $check
         [ $? -eq 0 ] || echo "unparsed report $rpt"
     done
 done

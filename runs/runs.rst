@@ -650,5 +650,45 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - ECO database and final DEF byte-identical to G8's (the ECO script of commit 208fb8f; 4,918 s beside other runs)
      - as G8
      - signoff_g8.txt (notes)
+   * - CC1
+     - 9632665 with the first stage's later steps (script run by hand)
+     - clip count ECO: edit, repair and detailed route on G8's final database, stopped in the route
+     - -2.13 (global route, before the register file's change to the first index)
+     - 
+     - not read
+     - 0
+     - 5,064, 3,916, 3,662, 2,778 router markers in four passes (about 9 minutes each)
+     - not read
+     - eco_clip_count.rst; rows around the new logic at 90% to 130% of their sites in 20 µm bins
+   * - CC2
+     - as CC1, new cells with two free sites on each side (make)
+     - ECO first stage, stopped in the route
+     - not read
+     - 
+     - not read
+     - 0
+     - 4,639 and 3,624 router markers in two passes
+     - not read
+     - eco_clip_count.rst; the released wires over the new cells blocked their pins
+   * - CC3
+     - as CC2, wires of 2,511 nets crossing new cells removed before routing (make)
+     - ECO first stage done; closure stopped in repair_design (RSZ-3006)
+     - -2.027 (extracted, slow)
+     - -26.3
+     - +0.019 (extracted, fast)
+     - 0
+     - 5,335 router markers in the first pass, 1 at the 47th
+     - not read
+     - eco_clip_count.rst; the path through the index increment and the first-index compare into clipped_windows_q
+   * - CC4
+     - de32214 (make; RTL with the registered window end), closure of the working tree that followed
+     - ECO first stage done; closure running
+     - -1.200 (extracted, slow, response_data_q[5] through a single-drive nand4 on a long net)
+     - -1.7
+     - +0.016 (extracted, fast)
+     - 0
+     - 5,331 router markers in the first pass, 0 at the 24th
+     - not read
+     - eco_clip_count.rst; 813 cells added by the first stage, 297 removed; chains 645 to 665
 
 Synthesis counts for the correlator width are in lanes.rst.

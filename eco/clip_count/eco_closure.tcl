@@ -46,7 +46,9 @@ hold_released 1
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+# Cloning a gate or swapping its pins would connect released, held nets to new pins, which stops
+# the command (ODB-0373), so setup is repaired by sizing and buffering alone.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # HOLD AT NEW PINS ON RELEASED NETS

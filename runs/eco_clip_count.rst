@@ -1,0 +1,97 @@
+Clip count ECO (release 1.3)
+============================
+
+Release 1.3 adds ``CLIP_COUNT`` and ``ERRORS.clipped_windows`` (interface
+note, Clipped samples) to release 1.2's routed chip, run G8, as a functional
+ECO. The RTL, bench, model and vector changes are patches in
+``eco/clip_count/`` that ``make clip-source`` applies to a copy of the tree in
+``build/clip_count/source``. The copy is synthesized with the frozen
+synthesis script, and two stages on G8's final database
+(``build/undercroft/10_final.odb``) bring in the change:
+
+- ``9_1_eco_route`` (``eco/clip_count/eco.tcl``): the cone finder, the edit,
+  placement of the new cells, scan stitching, the sweep of dead cells, repair
+  on the new nets and the detailed route;
+- ``9_1_eco`` (``eco/clip_count/eco_closure.tcl``): repair on the extracted
+  routes, delay cells for hold, antenna rounds and fill.
+
+The flow's finishing stages then write the final database, the netlist and
+the filled GDS in ``build/clip_count``. ``make clip-signoff`` runs the
+sign-off of ``signoff/undercroft_clip_count.toml`` with the shift workload
+and the own checks.
+
+Cone finder
+-----------
+
+``eco/clip_count/cones.py`` compares the released and the patched
+synthesized netlists at every input pin of a named cell (register, pad,
+macro, or a kit cell that the RTL instantiates). Nets are compared by their
+structure first, then by their values under 65,536 random patterns, and z3
+decides between cones that differ in structure and agree in value. A net of
+a new cone that an old net equals, or equals inverted, is taken from the
+database by the old net's driver once z3 has shown the two equal.
+
+- A comparison by structure alone reported 46 pins as changed, at macro pins
+  and a clock gate's enable, because ABC restructures the whole netlist when
+  one part changes. It was replaced.
+- Values under 4,096 patterns alone missed six changed bits of the framer's
+  response data register, whose new terms need the read address and the
+  read accept together. From then on every cone that differs in structure
+  and agrees in value goes to z3.
+- The finder's last run gave 30 changed registers (``response_data_q``
+  except bits 14 and 15, which read 0 at 0x0D), 80 added registers, 544
+  copied cells and 99 old nets taken over, 35 of them through an inverter.
+  z3 decided 2,580 endpoint cones and 253 reuse candidates. 37 endpoint
+  cones, in the correlator's multipliers, were not decided within 10 s and
+  are taken as unchanged, which sign-off's equivalence check then proves or
+  refutes for the whole netlist.
+
+The patched synthesis has 33,144 standard cells, 65 more than the released
+one, while the change itself is 624 cells of it (the 80 registers and the 544
+gates of the changed cones), since ABC restructured the rest. The ECO's goal
+on added cells counts from the change.
+
+Attempts
+--------
+
+Trials CC1 and CC2 ran the first stage's script before the split into two
+stages and were stopped during detailed routing. Trial CC3 is the first
+that ran both stages through make.
+
+- **CC1** (script run by hand, commit 9632665 with the edit, repair and
+  routing steps of the first stage). The 676 new cells were legalized into
+  the free sites nearest their cones. In 20 µm bins the rows around the new
+  logic held 90% to 130% of their sites in cells, and the router went from
+  5,064 markers in its first pass to 3,916, 3,662 and 2,778, about 9 minutes
+  a pass. On global-route parasitics the path into ``clipped_windows_q`` read
+  -2.13 ns at slow, through the 14-bit count and its compare. The
+  register file then took ``clipped_windows`` from the first index in place
+  of the count, and new cells got two free sites on each side.
+- **CC2** (make, with the sites). Its first two passes left 4,639 and 3,624
+  markers. The router keeps the released wires until they break a rule, and
+  those over the new cells blocked the new pins. The stage then removed the
+  wires of every net with a Metal1 or Metal2 guide in a global routing cell
+  that a new cell covers (2,511 nets), so that those are routed again on
+  their guides.
+- **CC3** (make). The passes went from 5,335 markers to 1,281 and down to 1
+  at the 47th pass, in 45 minutes. On the extracted routes setup read
+  -2.027 ns at slow, ``clip_index_q[0]`` through the index increment, the
+  first-index multiplexer and its compare into ``clipped_windows_q[6]``
+  (21 levels of single-drive cells). The closure stage stopped in
+  ``repair_design`` with RSZ-3006: a net of a new cell into
+  ``response_data_q[5]_reg/D``, a released register held for repair, could
+  not be buffered. The RTL then registered the window end in the front end
+  and kept the next index in the index register, so the register file loads
+  registers and the increment stays in its own loop, and the repair leaves
+  released cells free where they take a net of a new cell, with a stop if
+  one is resized.
+- **CC4** (make, commit de32214). The cone finder took 624 cells from the
+  patched synthesis (80 registers, 544 gates; 30 changed registers), 32
+  released nets feed their new loads through a new buffer, and the sweep
+  removed 297 released cells (gates, repair buffers and antenna diodes of
+  the old cones). Chains 0 and 1 hold 665 and 664 flops, 6 and 7 hold 659
+  each, 2 to 5 are unchanged (645 to 653). Repair on the new nets inserted
+  157 buffers in 65 nets and resized 9 cells. The wires of 2,657 nets that
+  cross new cells were removed before routing. The router went from 5,331
+  markers to 1,392, 1,055, 457 and 44 in its first nine passes, and held at
+  28 to 43 from the tenth to the twenty-first.

@@ -40,9 +40,30 @@ mode and corner in `runs/worst_paths_g8.txt`. What stays open:
   since a release run allows nothing on the pending list. Its record check
   passes all 30 figures.
 
-## Release 1.3
+## Release 1.3 (in progress)
 
-To be written.
+Release 1.3 adds the clip count (`CLIP_COUNT` at 0x0D and `ERRORS` bits
+31:24, interface note, Clipped samples) to release 1.2's routed chip as a
+functional ECO. The frozen RTL, bench, model and flow keep their content,
+so `make signoff` still rebuilds G8: on a copy of G8's build folder,
+`make final` at this commit reports every stage up to date, and the final
+stage's database is G8's byte for byte. The change is a patch set in
+`eco/clip_count/`, and the ECO is two make stages on G8's final database
+(`make clip-count`), with its own sign-off (`make clip-signoff`,
+`signoff/undercroft_clip_count.toml`). The run record is
+[`runs/eco_clip_count.rst`](runs/eco_clip_count.rst).
+
+- On the patched copy, sign-off's design, bench (11 runs, the new `clip` run
+  among them), coverage and mutants pass
+  (`signoff run signoff/undercroft_clip_count.toml --only
+  design,bench,coverage,mutants`).
+- The ECO takes 624 cells from the patched synthesis (80 registers, 544
+  gates), removes 297 released cells of the old cones, and stitches the new
+  registers into their groups' chains (645 to 665 flops, 3.0% apart).
+- Release 1.3 is not built yet: trial CC4's routing stage was still running
+  when this was written, and the closure stage, the finishing stages, `make
+  clip-signoff`, its release run and the hand-off views of the changed chip
+  have not run. Release 1.2 remains the released design.
 
 ## Releases
 
