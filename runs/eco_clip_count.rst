@@ -94,4 +94,54 @@ that ran both stages through make.
   157 buffers in 65 nets and resized 9 cells. The wires of 2,657 nets that
   cross new cells were removed before routing. The router went from 5,331
   markers to 1,392, 1,055, 457 and 44 in its first nine passes, and held at
-  28 to 43 from the tenth to the twenty-first.
+  28 to 43 from the tenth to the twenty-first, and reached none at the 24th.
+  On the extracted routes setup read -1.200 ns at slow and hold +0.016 ns at
+  fast. The worst path ran from the decoder's ``payload_q[2]`` through the
+  read address decode into ``response_data_q[5]``, with an
+  ``sg13g2_nand4_1`` of the new read multiplexer driving 0.225 pF to a
+  buffer 1.2 mm away, at the framer (3.62 ns, 3.98 ns of slew).
+
+  The closure stage was run three times on this first stage's database.
+  The first stopped in ``repair_timing`` with ODB-0373, a cloned gate or a
+  pin swap connecting a held released net, so setup repair went on by sizing
+  and buffering alone. The second stopped in the router with DRT-1010, a
+  non-orthogonal Metal2 wire on a net that the repair had split, so the
+  wires of every net of a new or resized cell are now removed before
+  routing; that run also put an ``sg13g2_buf_8`` beside each of 54 new
+  drivers without a stronger twin, among them the ``nand4_1`` above. The
+  third stopped in the router with DRT-1010 on released nets that the
+  closure had not touched (``macro_pin_buffer_692_net``,
+  ``u_core.sweep_address[56]``, a group 1 clock leaf). The first stage had
+  written its database after its extraction for the reports, and
+  extraction rewrites the wires in the database, which run G8's second
+  attempt had already shown. The first stage now writes its database before
+  that extraction. This was not run: the session ended first.
+
+Where it stands
+---------------
+
+Release 1.3 is not built. The next run of ``make clip-count`` runs both
+stages again from the cone finder, since the first stage's script changed,
+and then the finishing stages. ``make clip-signoff``, the record, the release
+run and ``make clip-handoff`` follow. The figures above come from the
+stages' reports of trial CC4 (``build/clip_count/reports/9_1_eco.txt``,
+``9_1_eco_closure.txt``, ``9_1_eco_cones.txt``), read and not yet signed off.
+
+On the patched copy, sign-off's design, bench (11 runs), coverage and mutants
+passed (``signoff run signoff/undercroft_clip_count.toml --only
+design,bench,coverage,mutants``, after the RTL change of trial CC4). The
+bench's runs take 62 s together, over the command's 40 s aim, because the
+``clip`` run needs 256 windows of at least 12,288 cycles.
+
+Known weaknesses:
+
+- An ``ERRORS`` write in the cycle in which a window's counts are loaded
+  cannot be placed from the pins, so the bench does not reach it; a mutant
+  in which the clear wins in that cycle survives (tb/README.rst in the
+  patched copy).
+- The cone finder takes 37 endpoint cones that z3 did not decide in 10 s as
+  unchanged; only sign-off's equivalence check, not yet run on an ECO
+  database, proves the netlist as a whole.
+- The frozen table's except list is written from the ECO's reports by
+  ``eco/clip_count/frozen_except.py`` and is still empty in the committed
+  configuration, since no ECO database has passed the closure stage.

@@ -681,14 +681,14 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - not read
      - eco_clip_count.rst; the path through the index increment and the first-index compare into clipped_windows_q
    * - CC4
-     - de32214 (make; RTL with the registered window end), closure of the working tree that followed
-     - ECO first stage done; closure running
+     - de32214 (make; RTL with the registered window end), closure at 8858d63 and after it
+     - ECO first stage done; closure stopped three times (ODB-0373 in repair_timing; DRT-1010 twice, the last on released nets whose wires the first stage's saved extraction had rewritten)
      - -1.200 (extracted, slow, response_data_q[5] through a single-drive nand4 on a long net)
      - -1.7
      - +0.016 (extracted, fast)
      - 0
      - 5,331 router markers in the first pass, 0 at the 24th
      - not read
-     - eco_clip_count.rst; 813 cells added by the first stage, 297 removed; chains 645 to 665
+     - eco_clip_count.rst; 813 cells added by the first stage, 297 removed; chains 645 to 665; not signed off
 
 Synthesis counts for the correlator width are in lanes.rst.

@@ -36,41 +36,6 @@ foreach inst [$block getInsts] {
 }
 note "start database: [dict size $released] instances"
 
-# NEAREST NET OF A BUFFER TREE
-# A cone input that the released design has buffered (a reset, a scan enable, a clock leaf or a
-# wide fanout) is taken from the net of the tree that holds the released load nearest to the new
-# pin, so the tree keeps its shape and the new load sees what its neighbours see. Only buffers are
-# followed, so the polarity is the root's.
-proc tree_net_near {root x y} {
-    set best_net $root
-    set best_distance -1
-    set queue [list $root]
-    set seen {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [real_loads $net] {
-            set inst [$iterm getInst]
-            if {[is_buffer $inst] && ![string match clip_eco_* [$inst getName]]} {
-                set out [[$inst findITerm X] getNet]
-                if {$out ne "NULL"} {
-                    lappend queue $out
-                }
-                continue
-            }
-            lassign [center $inst] lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best_distance $distance
-                set best_net $net
-            }
-        }
-    }
-    return $best_net
-}
-
 # The net that a reference of the edit lists names: the output of a released or new cell, an old
 # net kept by its driver, or a copied net.
 proc driver_net {ref} {
@@ -647,13 +612,9 @@ set_thread_count 8
 route
 note "routed: [route_markers] router markers"
 
-extract_routed 9_1_eco_routed
-slack_summary "routed"
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $report -append {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3}
-tee -file $report -append {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}
-
 # Every cell that the ECO added carries a mark, so that the closure stage knows the released ones.
+# The database is written before the extraction, because extraction rewrites the wires in it and
+# the router then stops on the non-orthogonal wires that this leaves (DRT-1010).
 set marked 0
 foreach inst [$block getInsts] {
     if {![dict exists $released [$inst getName]]} {
@@ -664,3 +625,10 @@ foreach inst [$block getInsts] {
 note "cells added by the ECO so far: $marked"
 
 write_db $result_dir/9_1_eco_routed.odb
+
+# REPORTS
+extract_routed 9_1_eco_routed
+slack_summary "routed"
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3}
+tee -file $report -append {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}

@@ -42,10 +42,19 @@ proc mark_new_cells {} {
 # Slew, setup and hold are repaired on the extracted routes, on the nets that new cells drive.
 extract_routed 9_1_eco_closure
 slack_summary "routed"
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 hold_released 1
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10
+# A new driver that no stronger twin can help (sg13g2_nand4_1 has none) gets an sg13g2_buf_8
+# beside it; held nets are left out by the procedure itself.
+set_max_transition 0.8 [current_design]
+note "buffers beside new drivers without a stronger twin: [buffer_unsized_slew_drivers sg13g2_buf_8 $report]"
+set_max_transition 1.0 [current_design]
 # Cloning a gate or swapping its pins would connect released, held nets to new pins, which stops
 # the command (ODB-0373), so setup is repaired by sizing and buffering alone.
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
@@ -77,6 +86,22 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max
 }
 note "delay cells ahead of new pins on released nets: $hold_cells"
 legalize_new_cells
+
+# The wires of every net of a new or resized cell are removed and routed again on their guides:
+# buffering splits routed nets, and the router stops on the wires that this leaves (DRT-1010, a
+# Metal2 wire that is not orthogonal).
+set rerouted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+note "wires removed for routing again: $rerouted nets"
 global_route -end_incremental -congestion_iterations 50
 hold_released 0
 note "cells added by the repair: [mark_new_cells]"

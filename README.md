@@ -60,10 +60,14 @@ stage's database is G8's byte for byte. The change is a patch set in
 - The ECO takes 624 cells from the patched synthesis (80 registers, 544
   gates), removes 297 released cells of the old cones, and stitches the new
   registers into their groups' chains (645 to 665 flops, 3.0% apart).
-- Release 1.3 is not built yet: trial CC4's routing stage was still running
-  when this was written, and the closure stage, the finishing stages, `make
-  clip-signoff`, its release run and the hand-off views of the changed chip
-  have not run. Release 1.2 remains the released design.
+- Release 1.3 is not built yet. Trial CC4's first stage routed with no
+  marker (setup -1.200 ns at slow on its own extraction, hold +0.016 ns at
+  fast), and its closure stage stopped in the router on wires that the
+  first stage's saved extraction had rewritten. The first stage now writes
+  its database before that extraction, which has not run. The finishing
+  stages, `make clip-signoff`, its release run and the hand-off views of
+  the changed chip have not run either. Release 1.2 remains the released
+  design, with its README figures below.
 
 ## Releases
 
