@@ -46,8 +46,10 @@ Release 1.3 adds the clip count (`CLIP_COUNT` at 0x0D and `ERRORS` bits
 31:24, interface note, Clipped samples) to release 1.2's routed chip as a
 functional ECO. The frozen RTL, bench, model and flow keep their content,
 so `make signoff` still rebuilds G8: on a copy of G8's build folder,
-`make final` at this commit reports every stage up to date, and the final
-stage's database is G8's byte for byte. The change is a patch set in
+`make final` at this commit reports every stage up to date. On that copy the
+final stage had run once more earlier in the day, since the copy's own final
+stage came from a trial script, and it wrote G8's final database byte for
+byte. The change is a patch set in
 `eco/clip_count/`, and the ECO is two make stages on G8's final database
 (`make clip-count`), with its own sign-off (`make clip-signoff`,
 `signoff/undercroft_clip_count.toml`). The run record is
@@ -57,9 +59,10 @@ stage's database is G8's byte for byte. The change is a patch set in
   among them), coverage and mutants pass
   (`signoff run signoff/undercroft_clip_count.toml --only
   design,bench,coverage,mutants`).
-- The ECO takes 624 cells from the patched synthesis (80 registers, 544
-  gates), removes 297 released cells of the old cones, and stitches the new
-  registers into their groups' chains (645 to 665 flops, 3.0% apart).
+- In trial CC4 the ECO took 624 cells from the patched synthesis (80
+  registers, 544 gates), removed 297 released cells of the old cones, and
+  stitched the new registers into their groups' chains (645 to 665 flops,
+  3.0% apart).
 - Release 1.3 is not built yet. Trial CC4's first stage routed with no
   marker (setup -1.200 ns at slow on its own extraction, hold +0.016 ns at
   fast), and its closure stage stopped in the router on wires that the
@@ -186,6 +189,7 @@ changes.
 | `constraints/` | SDC for the modes func, shift, capture and bist, and the flow SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
+| `eco/` | the clip count ECO of release 1.3: RTL and bench patches, its make rules and scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | the plan (the specification), the interface note, the design review, constraints and flow notes |
 | `runs/` | the run table, run records, the release notes and the layout picture |
