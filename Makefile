@@ -4,7 +4,6 @@ include flow/sim_checks.mk
 include flow/bist_sim.mk
 include flow/handoff.mk
 include flow/integration.mk
-include eco/clip_count.mk
 
 SIGNOFF_CONFIG := signoff/undercroft.toml
 SIGNOFF_CORES ?= 8

@@ -76,7 +76,8 @@
       "+test=busy",
       "+test=bist",
       "+test=shift",
-      "+test=phase_ramp"
+      "+test=phase_ramp",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

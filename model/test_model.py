@@ -101,6 +101,95 @@ def test_small_power_bins_cover_exponent_5(generator):
     assert generator.sums_byte((6, 0), drop_bit_5=True) == model.compress_power(4)
 
 
+# CLIPPED SAMPLES
+
+def window_with(samples, base=0):
+    words = [base] * model.WINDOW_SAMPLES
+    for index, word in samples.items():
+        words[index] = word
+    return words
+
+
+def test_clip_codes_are_taken_before_the_offset():
+    clipped = [model.adc_word(-2048, 0), model.adc_word(2047, 0), model.adc_word(0, -2048), model.adc_word(0, 2047)]
+    assert all(model.is_clipped(word) for word in clipped)
+    near = [model.adc_word(-2047, 2046), model.adc_word(2046, -2047), model.adc_word(0, 0)]
+    assert not any(model.is_clipped(word) for word in near)
+    assert model.remove_offset(2047, 3) == 2044 and model.is_clipped(model.adc_word(2047, 0))
+    assert model.remove_offset(-2046, 3) == -2048 and not model.is_clipped(model.adc_word(-2046, 0))
+
+
+def test_clip_count_fields():
+    words = window_with({0: model.adc_word(-2048, 5), 10239: model.adc_word(7, 2047)})
+    assert model.clip_count(words) == 0x0000_0002
+    words = window_with({77: model.adc_word(2047, -2048), 4000: model.adc_word(-2048, 0)})
+    assert model.clip_count(words) == (77 << 16) | 2
+    assert model.clip_count(window_with({10239: model.adc_word(0, -2048)})) == (10239 << 16) | 1
+    assert model.clip_count(window_with({})) == 0x3FFF_0000
+    assert model.clip_count([model.adc_word(2047, 2047)] * model.WINDOW_SAMPLES) == 10240
+    with pytest.raises(ValueError):
+        model.clip_count([0] * (model.WINDOW_SAMPLES - 1))
+
+
+def test_window_words_expand_bins():
+    bins = [model.adc_word(2047, 0)] + [0] * (model.BINS - 2) + [[0] * 9 + [model.adc_word(0, -2048)]]
+    words = model.window_words(bins)
+    assert len(words) == model.WINDOW_SAMPLES
+    assert model.clip_count(words) == 11
+
+
+def test_clipped_windows_count_and_saturate():
+    clipped = window_with({5000: model.adc_word(0, 2047)})
+    clean = window_with({})
+    registers = model.ClipRegisters()
+    assert (registers.clip_count, registers.errors_field()) == (0, 0)
+    for _ in range(254):
+        registers.window_end(clipped)
+    registers.window_end(clean)
+    assert registers.clipped_windows == 254
+    assert registers.clip_count == 0x3FFF_0000
+    registers.window_end(clipped)
+    assert registers.errors_field() == 0xFF00_0000
+    registers.window_end(clipped)
+    assert registers.clipped_windows == 255
+    assert registers.clip_count == (5000 << 16) | 1
+    registers.errors_write()
+    assert registers.clipped_windows == 0 and registers.clip_count == (5000 << 16) | 1
+
+
+def test_errors_write_with_a_window_end_counts_the_window():
+    registers = model.ClipRegisters(clipped_windows=9)
+    registers.window_end(window_with({3: model.adc_word(-2048, 0)}), errors_write=True)
+    assert registers.clipped_windows == 1
+    registers.window_end(window_with({}), errors_write=True)
+    assert registers.clipped_windows == 0
+
+
+def test_resets_of_the_registers():
+    for reset in ("reset_core", "reset_adc", "reset_rx"):
+        registers = model.ClipRegisters(clip_count=0x0123_0456, clipped_windows=17)
+        registers.reset(reset)
+        assert (registers.clip_count, registers.clipped_windows) == (0x0123_0456, 17)
+    registers.reset("rst_n")
+    assert (registers.clip_count, registers.clipped_windows) == (0, 0)
+    with pytest.raises(ValueError):
+        registers.reset("run")
+
+
+def test_window_under_a_reset():
+    stream = [model.adc_word(n % 2000, 0) for n in range(model.WINDOW_SAMPLES + 100)]
+    assert model.window_after_reset("rst_n", stream, 500) is None
+    assert model.window_after_reset("reset_core", stream, 500) is None
+    assert model.window_after_reset("reset_rx", stream, 500) == stream[: model.WINDOW_SAMPLES]
+    words = model.window_after_reset("reset_adc", stream, 500, lost=20)
+    assert words[499] == stream[499] and words[500] == stream[520]
+    assert words[-1] == stream[model.WINDOW_SAMPLES + 19]
+    assert model.window_after_reset("reset_adc", stream, 500, lost=20, room=40) == words
+    assert model.window_after_reset("reset_adc", stream, 500, lost=20, room=1) is None
+    with pytest.raises(ValueError):
+        model.window_after_reset("reset_adc", stream, 500, lost=20, room=19)
+
+
 # SPECTRUM WRITER
 
 def test_spectrum_point_location():

@@ -2,6 +2,7 @@ from dataclasses import dataclass, field
 
 BINS = 1024
 SAMPLES_PER_BIN = 10
+WINDOW_SAMPLES = BINS * SAMPLES_PER_BIN
 POINTS = 32
 LAGS = 16
 CENTRE_LAG = 8
@@ -24,6 +25,7 @@ REGISTERS = {
     "CORR_CYCLES": 0x0A,
     "ESTIMATE_LATENCY": 0x0B,
     "WINDOW_SAMPLE": 0x0C,
+    "CLIP_COUNT": 0x0D,
 }
 
 COMMAND_WRITE = 0x01
@@ -141,6 +143,91 @@ def compress_power(power):
 def front_end(words, offset_i, offset_q):
     sum_i, sum_q = bin_sums(words, offset_i, offset_q)
     return cordic_phase(sum_i, sum_q), compress_power(bin_power(sum_i, sum_q))
+
+
+# CLIPPED SAMPLES
+
+CLIP_CODES = (-2048, 2047)
+NO_CLIPPED_SAMPLE = 0x3FFF
+CLIPPED_WINDOWS_LIMIT = 255
+RESETS = ("rst_n", "reset_core", "reset_adc", "reset_rx")
+
+
+def is_clipped(word):
+    i, q = split_adc_word(word)
+    return i in CLIP_CODES or q in CLIP_CODES
+
+
+def window_words(bins):
+    # A bin given as an int stands for ten equal samples, as in bin_sums
+    words = []
+    for value in bins:
+        words += [value] * SAMPLES_PER_BIN if isinstance(value, int) else list(value)
+    return words
+
+
+def clip_count(words):
+    if len(words) != WINDOW_SAMPLES:
+        raise ValueError(f"a window has {WINDOW_SAMPLES} samples, got {len(words)}")
+    indices = [index for index, word in enumerate(words) if is_clipped(word)]
+    first = indices[0] if indices else NO_CLIPPED_SAMPLE
+    return (first << 16) | len(indices)
+
+
+def clipped_samples(register):
+    return register & 0x3FFF
+
+
+def first_clipped(register):
+    return (register >> 16) & 0x3FFF
+
+
+def window_after_reset(reset, stream, cut, lost=0, room=None):
+    """Samples that complete the window under way when reset acts at window sample cut, or None when
+    the window is abandoned. stream holds the words at the pins from sample 0 on. reset_adc loses
+    lost samples and the window ends that much later, unless the next window opens first, which is
+    when room samples lie between this window's last sample and the next window's first."""
+    if reset not in RESETS:
+        raise ValueError(f"unknown reset {reset}")
+    if reset in ("rst_n", "reset_core"):
+        return None
+    if reset == "reset_rx":
+        return list(stream[:WINDOW_SAMPLES])
+    if room is not None and lost == room + 1:
+        raise ValueError("the window's last sample would also be the next window's first")
+    if room is not None and lost > room + 1:
+        return None
+    words = list(stream[:cut]) + list(stream[cut + lost : WINDOW_SAMPLES + lost])
+    if len(words) != WINDOW_SAMPLES:
+        raise ValueError("the stream ends before the window")
+    return words
+
+
+@dataclass
+class ClipRegisters:
+    clip_count: int = 0
+    clipped_windows: int = 0
+
+    def window_end(self, words, errors_write=False):
+        # A write to ERRORS that takes effect in the cycle in which a window ends clears first.
+        if errors_write:
+            self.errors_write()
+        self.clip_count = clip_count(words)
+        if clipped_samples(self.clip_count):
+            self.clipped_windows = min(CLIPPED_WINDOWS_LIMIT, self.clipped_windows + 1)
+
+    def errors_write(self):
+        self.clipped_windows = 0
+
+    def reset(self, reset):
+        if reset not in RESETS:
+            raise ValueError(f"unknown reset {reset}")
+        if reset == "rst_n":
+            self.clip_count = 0
+            self.clipped_windows = 0
+
+    def errors_field(self):
+        return self.clipped_windows << 24
 
 
 # SPECTRUM WRITER

@@ -20,6 +20,9 @@ module adc_front_end (
     output logic        fifo_overflow,
     output logic        fifo_underflow,
     output logic [23:0] window_sample,
+    output logic        window_done,
+    output logic [13:0] window_clipped_samples,
+    output logic [13:0] window_first_clipped,
     output logic        busy
 );
 
@@ -29,6 +32,9 @@ module adc_front_end (
 
     localparam logic [3:0] LAST_POSITION = 4'd9;
     localparam logic [9:0] LAST_BIN = 10'd1023;
+    localparam logic [11:0] CODE_LOW = 12'h800;
+    localparam logic [11:0] CODE_HIGH = 12'h7FF;
+    localparam logic [13:0] NO_CLIP = 14'h3FFF;
 
     function automatic logic [11:0] saturate_12(input logic [12:0] value);
         if (value[12] != value[11]) begin
@@ -157,12 +163,16 @@ module adc_front_end (
     logic [11:0] sample_i_q;
     logic [11:0] sample_q_q;
     logic [23:0] window_sample_q;
+    logic        clip_sample_q;
     logic [12:0] difference_i;
     logic [12:0] difference_q;
+    logic        raw_clipped;
 
     assign difference_i = {raw_q[11], raw_q[11:0]} - {offset_i[11], offset_i};
 
     assign difference_q = {raw_q[23], raw_q[23:12]} - {offset_q[11], offset_q};
+
+    assign raw_clipped = raw_q[11:0] == CODE_LOW || raw_q[11:0] == CODE_HIGH || raw_q[23:12] == CODE_LOW || raw_q[23:12] == CODE_HIGH;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -170,11 +180,13 @@ module adc_front_end (
             sample_first_q <= 1'b0;
             sample_i_q     <= '0;
             sample_q_q     <= '0;
+            clip_sample_q  <= 1'b0;
         end else begin
             sample_valid_q <= raw_valid_q;
             sample_first_q <= raw_first_q;
             sample_i_q     <= saturate_12(difference_i);
             sample_q_q     <= saturate_12(difference_q);
+            clip_sample_q  <= raw_clipped;
         end
     end
 
@@ -255,6 +267,48 @@ module adc_front_end (
             end
         end
     end
+
+    // CLIP COUNT
+    // The running values cover the window up to the last sample added. The register file loads
+    // them in the cycle after the window's last sample, straight from these registers, so no
+    // adder lies on the path across the core.
+    logic [13:0] clip_index_q;    // index in the window of the next sample
+    logic [13:0] clip_running_q;
+    logic [13:0] clip_first_q;
+    logic        clip_done_q;
+    logic [13:0] sample_index;
+    logic [13:0] clipped_samples;
+    logic [13:0] first_clipped;
+
+    assign sample_index = sample_first_q ? 14'd0 : clip_index_q;
+
+    assign clipped_samples = (sample_first_q ? 14'd0 : clip_running_q) + 14'(clip_sample_q);
+
+    assign first_clipped = (sample_first_q || clip_first_q == NO_CLIP) && clip_sample_q ? sample_index : (sample_first_q ? NO_CLIP : clip_first_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip_index_q   <= '0;
+            clip_running_q <= '0;
+            clip_first_q   <= NO_CLIP;
+        end else if (in_window) begin
+            clip_index_q   <= sample_index + 14'd1;
+            clip_running_q <= clipped_samples;
+            clip_first_q   <= first_clipped;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip_done_q <= 1'b0;
+        end else begin
+            clip_done_q <= window_closing;
+        end
+    end
+
+    assign window_done = clip_done_q;
+    assign window_clipped_samples = clip_running_q;
+    assign window_first_clipped = clip_first_q;
 
     // BIN POWER
     // Magnitudes are squared in 7-bit and 8-bit halves, so no stage holds more than an 8x8 product.

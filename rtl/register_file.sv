@@ -26,6 +26,9 @@ module register_file (
     input  logic [23:0] correlator_cycles,
     input  logic [23:0] estimate_latency,
     input  logic [23:0] window_sample,
+    input  logic        window_done,
+    input  logic [13:0] window_clipped_samples,
+    input  logic [13:0] window_first_clipped,
     output logic        run,
     output logic [15:0] pulse_period,
     output logic [10:0] window_delay,
@@ -54,6 +57,7 @@ module register_file (
     localparam logic [7:0] ADDRESS_CORR_CYCLES      = 8'h0A;
     localparam logic [7:0] ADDRESS_ESTIMATE_LATENCY = 8'h0B;
     localparam logic [7:0] ADDRESS_WINDOW_SAMPLE    = 8'h0C;
+    localparam logic [7:0] ADDRESS_CLIP_COUNT       = 8'h0D;
 
     localparam logic [31:0] CHIP_ID = 32'h55444153;
 
@@ -140,6 +144,37 @@ module register_file (
         end
     end
 
+    // CLIP COUNT
+    logic [13:0] clipped_samples_q;
+    logic [13:0] first_clipped_q;
+    logic [7:0]  clipped_windows_q;
+    logic [7:0]  clipped_windows_base;
+    logic        window_clipped;
+
+    // A window had a clipped sample exactly when it has a first one.
+    assign window_clipped = window_done && window_first_clipped != 14'h3FFF;
+
+    assign clipped_windows_base = errors_clear ? 8'd0 : clipped_windows_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clipped_samples_q <= 14'd0;
+            first_clipped_q <= 14'd0;
+        end else if (window_done) begin
+            clipped_samples_q <= window_clipped_samples;
+            first_clipped_q <= window_first_clipped;
+        end
+    end
+
+    // Unlike the other counters, a window that ends in the cycle of a clear is counted after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clipped_windows_q <= 8'd0;
+        end else if (errors_clear || (window_clipped && clipped_windows_q != 8'd255)) begin
+            clipped_windows_q <= clipped_windows_base + 8'(window_clipped);
+        end
+    end
+
     // STATUS PINS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -167,12 +202,13 @@ module register_file (
             ADDRESS_WINDOW_DELAY:     read_data = {21'd0, window_delay};
             ADDRESS_OFFSET:           read_data = {4'd0, offset_q, 4'd0, offset_i};
             ADDRESS_FILTER:           read_data = {shift_gain, 12'd0, alpha_shift};
-            ADDRESS_ERRORS:           read_data = {8'd0, dropped_reads_q, rejected_q, bad_packets_q};
+            ADDRESS_ERRORS:           read_data = {clipped_windows_q, dropped_reads_q, rejected_q, bad_packets_q};
             ADDRESS_BIST_RESULT:      read_data = {18'd0, bist_result};
             ADDRESS_SWEEP:            read_data = {10'd0, pulse_index, sweep_count};
             ADDRESS_CORR_CYCLES:      read_data = {8'd0, correlator_cycles};
             ADDRESS_ESTIMATE_LATENCY: read_data = {8'd0, estimate_latency};
             ADDRESS_WINDOW_SAMPLE:    read_data = {8'd0, window_sample};
+            ADDRESS_CLIP_COUNT:       read_data = {2'd0, first_clipped_q, 2'd0, clipped_samples_q};
             default:                  read_data = 32'd0;
         endcase
     end

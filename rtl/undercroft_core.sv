@@ -128,6 +128,9 @@ module undercroft_core #(
     logic        fifo_underflow;
     logic        front_end_busy;
     logic [23:0] window_sample;
+    logic        window_done;
+    logic [13:0] window_clipped_samples;
+    logic [13:0] window_first_clipped;
 
     adc_front_end u_afe (
         .clk_adc        (clk_adc),
@@ -150,6 +153,9 @@ module undercroft_core #(
         .fifo_overflow  (fifo_overflow),
         .fifo_underflow (fifo_underflow),
         .window_sample  (window_sample),
+        .window_done            (window_done),
+        .window_clipped_samples (window_clipped_samples),
+        .window_first_clipped   (window_first_clipped),
         .busy           (front_end_busy)
     );
 
@@ -412,6 +418,9 @@ module undercroft_core #(
         .correlator_cycles  (correlator_cycles),
         .estimate_latency   (estimate_latency),
         .window_sample      (window_sample),
+        .window_done            (window_done),
+        .window_clipped_samples (window_clipped_samples),
+        .window_first_clipped   (window_first_clipped),
         .laser_phase        (laser_phase),
         .run                (run),
         .pulse_period       (pulse_period),

@@ -18,6 +18,7 @@ module undercroft_tb;
     localparam logic [7:0] REG_CORR_CYCLES      = 8'h0A;
     localparam logic [7:0] REG_ESTIMATE_LATENCY = 8'h0B;
     localparam logic [7:0] REG_WINDOW_SAMPLE    = 8'h0C;
+    localparam logic [7:0] REG_CLIP_COUNT       = 8'h0D;
 
     localparam logic [31:0] CHIP_ID        = 32'h5544_4153;
     localparam logic [31:0] CONTROL_RUN    = 32'h0000_0001;
@@ -218,6 +219,7 @@ module undercroft_tb;
     localparam int SAMPLE_LINES = 4096;
     logic [47:0] sample_lines [0:SAMPLE_LINES-1];
     logic [23:0] sample_words [int];   // single samples of a bin, by (pulse * BINS + bin) * BIN_SAMPLES + sample
+    logic [31:0] clip_vectors [0:WORKLOAD_PULSES-1];   // CLIP_COUNT of each pulse's window
 
     function automatic int count_lines(string path);
         int    fd;
@@ -253,6 +255,14 @@ module undercroft_tb;
         end
         $readmemh(path, result_vectors, 0, frames * BINS - 1);
 
+        path = {cases_dir, "/", case_name, "/clips.hex"};
+        lines = count_lines(path);
+        if (lines != pulses) begin
+            fail($sformatf("%s has %0d lines, expected %0d", path, lines, pulses));
+            finish_run();
+        end
+        $readmemh(path, clip_vectors, 0, pulses - 1);
+
         if (with_references) begin
             path = {cases_dir, "/", case_name, "/references.hex"};
             lines = count_lines(path);
@@ -277,12 +287,94 @@ module undercroft_tb;
         end
     endtask
 
+    // CLIP CASE
+    // One line per window of tests/cases/clip: bits 111:108 event, 107:104 flags, 95:80 WINDOW_DELAY, 79:64 the sample
+    // from which the second word is driven, 55:32 and 23:0 the first and second word.
+    localparam int CLIP_WINDOW_LINES  = 512;
+    localparam int CLIP_SAMPLE_LINES  = 4096;
+    localparam int CLIP_ACTION_SAMPLE = 6000;   // where the bench acts on a window, as in generate.py
+    localparam int CLIP_END_MARGIN    = 600;    // cycles after a window's last sample, reset_adc losses included
+
+    localparam int CLIP_NONE        = 0;
+    localparam int CLIP_ERRORS      = 1;
+    localparam int CLIP_WRITE       = 2;
+    localparam int CLIP_RESET_RX    = 3;
+    localparam int CLIP_RESET_ADC   = 4;
+    localparam int CLIP_RESET_CORE  = 5;
+    localparam int CLIP_RST_N       = 6;
+    localparam int CLIP_RUN_CLEARED = 7;
+
+    localparam int CLIP_RUN_START = 1;
+    localparam int CLIP_MID_CHECK = 2;
+    localparam int CLIP_END_CHECK = 4;
+
+    logic [111:0] clip_windows [0:CLIP_WINDOW_LINES-1];
+    logic [63:0]  clip_sample_lines [0:CLIP_SAMPLE_LINES-1];
+    logic [127:0] clip_expected [0:CLIP_WINDOW_LINES-1];   // ERRORS and CLIP_COUNT after the action, then after the end
+    logic [23:0]  clip_samples [longint];
+    int           clip_window_count = 0;
+    bit           clip_active = 1'b0;
+    int           clip_window = -1;      // window whose words are on adc_data
+    longint       clip_first = 0;        // ADC word of its sample 0
+    longint       clip_next_first = -1;  // ADC word of the next window's sample 0 when its trigger is due
+
+    function automatic int clip_event(int window);
+        return int'(clip_windows[window][111:108]);
+    endfunction
+
+    function automatic bit clip_flag(int window, int flag);
+        return (int'(clip_windows[window][107:104]) & flag) != 0;
+    endfunction
+
+    function automatic int clip_delay(int window);
+        return int'(clip_windows[window][95:80]);
+    endfunction
+
+    function automatic bit clip_ends_run(int window);
+        return clip_event(window) inside {CLIP_RESET_CORE, CLIP_RST_N, CLIP_RUN_CLEARED};
+    endfunction
+
+    function automatic longint clip_key(int window, longint sample);
+        return longint'(window) * 65536 + (sample & 16'hFFFF);
+    endfunction
+
+    function automatic logic [23:0] clip_word(int window, longint sample);
+        if (window < 0 || window >= clip_window_count)
+            return 24'h0;
+        if (clip_samples.exists(clip_key(window, sample)))
+            return clip_samples[clip_key(window, sample)];
+        if (sample < longint'(clip_windows[window][79:64]))
+            return clip_windows[window][55:32];
+        return clip_windows[window][23:0];
+    endfunction
+
+    // The next window can open before its trigger is seen (WINDOW_DELAY below 5), so its words start at the
+    // predicted place, together with the 16 samples before its sample 0.
+    function automatic logic [23:0] clip_adc_word(longint index);
+        if (clip_next_first >= 0) begin
+            if (index >= clip_next_first)
+                return clip_word(clip_window + 1, index - clip_next_first);
+            if (index >= clip_next_first - 16 && clip_samples.exists(clip_key(clip_window + 1, index - clip_next_first)))
+                return clip_samples[clip_key(clip_window + 1, index - clip_next_first)];
+        end
+        return clip_word(clip_window, index - clip_first);
+    endfunction
+
+    // A calibration window always clips, because its counter passes I = 0x7FF and 0x800.
+    function automatic logic [31:0] errors_after_vectors(int pulses);
+        int windows = 1;
+        for (int pulse = 0; pulse < pulses; pulse++)
+            windows += clip_vectors[pulse][13:0] != 0;
+        return (windows > 255 ? 255 : windows) << 24;
+    endfunction
+
     // ADC STREAM
     localparam int ADC_ZERO     = 0;
     localparam int ADC_COUNTER  = 1;
     localparam int ADC_PERIODIC = 2;
     localparam int ADC_VECTOR   = 3;
     localparam int ADC_RANDOM   = 4;
+    localparam int ADC_CLIP     = 5;
 
     int     adc_mode = ADC_ZERO;
     longint adc_index = 0;             // index of the word now on adc_data
@@ -294,14 +386,23 @@ module undercroft_tb;
     int     vector_pulses = 0;
     longint vector_window_first = 0;
 
-    // The pattern repeats from every trigger, so equal bins in every pulse give results of 0.
+    // The pattern repeats from every trigger, so equal bins in every pulse give results of 0. It keeps off the
+    // codes -2048 and +2047, so that its windows never count in ERRORS.clipped_windows.
     function automatic logic [23:0] periodic_word(longint sample);
         logic [31:0] mix;
+        logic [11:0] i;
+        logic [11:0] q;
         mix = 32'(sample) * 32'h9E37_79B1;
         mix = mix ^ (mix >> 15);
         mix = mix * 32'h85EB_CA77;
         mix = mix ^ (mix >> 13);
-        return {mix[27:16], mix[11:0]};
+        i = mix[11:0];
+        q = mix[27:16];
+        if (i == 12'h7FF || i == 12'h800)
+            i[0] = !i[0];
+        if (q == 12'h7FF || q == 12'h800)
+            q[0] = !q[0];
+        return {q, i};
     endfunction
 
     function automatic logic [23:0] adc_word(longint index);
@@ -311,6 +412,7 @@ module undercroft_tb;
             ADC_COUNTER:  return 24'(index);
             ADC_PERIODIC: return periodic_word(index - adc_trigger_index);
             ADC_RANDOM:   return 24'($urandom);
+            ADC_CLIP:     return clip_adc_word(index);
             ADC_VECTOR: begin
                 sample = index - vector_window_first;
                 if (vector_pulse >= 0 && vector_pulse < vector_pulses && sample >= 0 && sample < WINDOW_SAMPLES) begin
@@ -648,6 +750,18 @@ module undercroft_tb;
     int     laser_hold = 100;
     real    phase_toggle_time [$];     // status[3] edges in test mode
 
+    task automatic clip_trigger(longint trigger_index);
+        longint first;
+        clip_window++;
+        first = trigger_index + window_offset + clip_delay(clip_window) - WINDOW_DELAY;
+        if (clip_next_first >= 0 && first != clip_next_first)
+            fail($sformatf("clip window %0d opened at ADC word %0d, predicted %0d", clip_window, first, clip_next_first));
+        clip_first = first;
+        clip_next_first = -1;
+        if (!clip_ends_run(clip_window) && clip_window + 1 < clip_window_count && !clip_flag(clip_window + 1, CLIP_RUN_START))
+            clip_next_first = trigger_index + expected_period + window_offset + clip_delay(clip_window + 1) - WINDOW_DELAY;
+    endtask
+
     function automatic logic [5:0] step_code(int pulse);
         int index = pulse % 64;
         if (index % 2 == 0)
@@ -697,6 +811,8 @@ module undercroft_tb;
                     vector_pulse++;
                     vector_window_first = adc_index_mid + window_offset;
                 end
+                if (clip_active)
+                    clip_trigger(adc_index_mid);
                 if (spacing_known && cycle - last_trigger_cycle != expected_period)
                     fail($sformatf("laser_trig came %0d cycles after the previous one, expected %0d",
                                    cycle - last_trigger_cycle, expected_period));
@@ -929,6 +1045,7 @@ module undercroft_tb;
         expect_reg(REG_CORR_CYCLES, 32'h0, {"CORR_CYCLES after ", after});
         expect_reg(REG_ESTIMATE_LATENCY, 32'h0, {"ESTIMATE_LATENCY after ", after});
         expect_reg(REG_WINDOW_SAMPLE, 32'h0, {"WINDOW_SAMPLE after ", after});
+        expect_reg(REG_CLIP_COUNT, 32'h0, {"CLIP_COUNT after ", after});
         if (status[2:0] !== 3'b100)
             fail($sformatf("status pins are %04b after %s, expected idle only", status, after));
     endtask
@@ -1070,7 +1187,8 @@ module undercroft_tb;
         reg_read(REG_SWEEP, value);
         check_equal("SWEEP sweeps started", {16'h0, value[15:0]}, 32'd3);
         wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the workload");
-        expect_reg(REG_ERRORS, 32'h0, "ERRORS after the workload");
+        expect_reg(REG_ERRORS, errors_after_vectors(WORKLOAD_PULSES), "ERRORS after the workload");
+        expect_reg(REG_CLIP_COUNT, clip_vectors[WORKLOAD_PULSES - 1], "CLIP_COUNT after the workload");
         reg_read(REG_STATUS, value);
         check_equal("STATUS after the workload", value, STATUS_IDLE | 32'h0C0);
 
@@ -1117,7 +1235,8 @@ module undercroft_tb;
         reg_write(REG_CONTROL, 32'h0);
         wait_frames(frames_before + RAMP_FRAMES, 3 * MIN_PERIOD);
         wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the phase ramp");
-        expect_reg(REG_ERRORS, 32'h0, "ERRORS after the phase ramp");
+        expect_reg(REG_ERRORS, errors_after_vectors(RAMP_PULSES), "ERRORS after the phase ramp");
+        expect_reg(REG_CLIP_COUNT, clip_vectors[RAMP_PULSES - 1], "CLIP_COUNT after the phase ramp");
     endtask
 
     // ADC RESET
@@ -1199,7 +1318,7 @@ module undercroft_tb;
         expect_reg(REG_OFFSET, OFFSET_SETTING, "OFFSET after reset_adc");
         expect_reg(REG_FILTER, FILTER_NO_SHIFT, "FILTER after reset_adc");
         expect_reg(REG_WINDOW_DELAY, WINDOW_DELAY, "WINDOW_DELAY after reset_adc");
-        expect_reg(REG_ERRORS, 32'h0, "ERRORS after reset_adc");
+        expect_reg(REG_ERRORS, 32'h0100_0000, "ERRORS after reset_adc, the calibration window clipped");
         figure("window_offset_samples", $sformatf("%0d", offset));
     endtask
 
@@ -1404,6 +1523,7 @@ module undercroft_tb;
             expect_reg(REG_OFFSET, 32'h0, {"OFFSET after ", after});
             expect_reg(REG_CONTROL, 32'h0, {"CONTROL after ", after});
             expect_reg(REG_ERRORS, 32'h0, {"ERRORS after ", after});
+            expect_reg(REG_CLIP_COUNT, 32'h0, {"CLIP_COUNT after ", after});
         end
     endtask
 
@@ -1564,7 +1684,7 @@ module undercroft_tb;
     endtask
 
     // PACKET ERRORS
-    localparam logic [7:0] UNKNOWN_EXTRA [6] = '{8'h0D, 8'h3F, 8'h7F, 8'hC8, 8'hF0, 8'hFF};
+    localparam logic [7:0] UNKNOWN_EXTRA [6] = '{8'h0E, 8'h3F, 8'h7F, 8'hC8, 8'hF0, 8'hFF};
     task automatic expect_errors(int bad_packets, int rejected, int dropped_reads, string after);
         expect_reg(REG_ERRORS, {8'h0, 8'(dropped_reads), 8'(rejected), 8'(bad_packets)}, {"ERRORS after ", after});
     endtask
@@ -1573,10 +1693,10 @@ module undercroft_tb;
     task automatic expect_unknown_addresses();
         bit     tried [int];
         logic [7:0] address;
-        for (int known = 0; known <= int'(REG_WINDOW_SAMPLE); known++)
+        for (int known = 0; known <= int'(REG_CLIP_COUNT); known++)
             for (int k = 0; k < 8; k++) begin
                 address = 8'(known) ^ (8'h01 << k);
-                if (address > REG_WINDOW_SAMPLE && !tried.exists(int'(address))) begin
+                if (address > REG_CLIP_COUNT && !tried.exists(int'(address))) begin
                     tried[int'(address)] = 1'b1;
                     expect_reg(address, 32'h0, $sformatf("unknown address 0x%02x", address));
                 end
@@ -1613,12 +1733,13 @@ module undercroft_tb;
         reg_write(REG_STATUS, 32'hFFFF_FFFF);
         reg_write(REG_SWEEP, 32'hFFFF_FFFF);
         reg_write(REG_WINDOW_SAMPLE, 32'hFFFF_FFFF);
-        reg_write(8'h0D, 32'hFFFF_FFFF);
+        reg_write(REG_CLIP_COUNT, 32'hFFFF_FFFF);
         reg_write(8'hFF, 32'hFFFF_FFFF);
         expect_unknown_addresses();
         expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after writes to read-only registers");
         expect_reg(REG_SWEEP, 32'h0, "SWEEP after a write");
         expect_reg(REG_WINDOW_SAMPLE, 32'h0, "WINDOW_SAMPLE after a write");
+        expect_reg(REG_CLIP_COUNT, 32'h0, "CLIP_COUNT after a write");
         reg_write(REG_WINDOW_DELAY, WINDOW_DELAY);
         reg_write(REG_FILTER, DEFAULT_FILTER);
         reg_write(REG_OFFSET, SCRATCH_OFFSET);
@@ -2014,7 +2135,7 @@ module undercroft_tb;
 
             // Unknown addresses one bit away from BIST_RESULT still read 0
             for (int k = 0; k < 8; k++)
-                if ((REG_BIST_RESULT ^ (8'h01 << k)) > REG_WINDOW_SAMPLE)
+                if ((REG_BIST_RESULT ^ (8'h01 << k)) > REG_CLIP_COUNT)
                     expect_reg(REG_BIST_RESULT ^ (8'h01 << k), 32'h0,
                                $sformatf("unknown address 0x%02x with BIST_RESULT set", REG_BIST_RESULT ^ (8'h01 << k)));
 
@@ -2023,6 +2144,232 @@ module undercroft_tb;
             expect_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after the reset that follows the cut BIST");
             expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after the reset that follows the cut BIST");
         end
+    endtask
+
+    // CLIP COUNT
+    task automatic load_clip_case();
+        string path;
+        int    lines;
+
+        path = {cases_dir, "/clip/windows.hex"};
+        clip_window_count = count_lines(path);
+        if (clip_window_count < 2 || clip_window_count > CLIP_WINDOW_LINES) begin
+            fail($sformatf("%s has %0d lines, expected 2 to %0d", path, clip_window_count, CLIP_WINDOW_LINES));
+            finish_run();
+        end
+        $readmemh(path, clip_windows, 0, clip_window_count - 1);
+
+        path = {cases_dir, "/clip/expected.hex"};
+        lines = count_lines(path);
+        if (lines != clip_window_count) begin
+            fail($sformatf("%s has %0d lines, expected %0d", path, lines, clip_window_count));
+            finish_run();
+        end
+        $readmemh(path, clip_expected, 0, lines - 1);
+
+        path = {cases_dir, "/clip/samples.hex"};
+        lines = count_lines(path);
+        if (lines < 1 || lines > CLIP_SAMPLE_LINES) begin
+            fail($sformatf("%s has %0d lines, expected 1 to %0d", path, lines, CLIP_SAMPLE_LINES));
+            finish_run();
+        end
+        $readmemh(path, clip_sample_lines, 0, lines - 1);
+        clip_samples.delete();
+        for (int i = 0; i < lines; i++)
+            clip_samples[clip_key(int'(clip_sample_lines[i][63:48]), longint'(signed'(clip_sample_lines[i][47:32])))]
+                = clip_sample_lines[i][23:0];
+    endtask
+
+    // Expected ERRORS and CLIP_COUNT of a window, after its end or else after its action
+    function automatic logic [31:0] clip_expected_errors(int window, bit after_end);
+        return after_end ? clip_expected[window][63:32] : clip_expected[window][127:96];
+    endfunction
+
+    function automatic logic [31:0] clip_expected_count(int window, bit after_end);
+        return after_end ? clip_expected[window][31:0] : clip_expected[window][95:64];
+    endfunction
+
+    task automatic expect_clip_errors(int window, bit after_end, string what);
+        expect_reg(REG_ERRORS, clip_expected_errors(window, after_end), {"ERRORS ", what});
+        if (status[PIN_ERROR] !== 1'b0)
+            fail({"status[1] is set ", what});
+    endtask
+
+    task automatic expect_clip_registers(int window, bit after_end, string what);
+        expect_reg(REG_CLIP_COUNT, clip_expected_count(window, after_end), {"CLIP_COUNT ", what});
+        expect_clip_errors(window, after_end, what);
+    endtask
+
+    // The first read allowed after a reset, at rx edge target
+    task automatic expect_clip_count_at(longint target, int window, string what);
+        bit          answered;
+        logic [31:0] value;
+        probe_read(target, REG_CLIP_COUNT, answered, value);
+        if (!answered)
+            fail({"the read of CLIP_COUNT in the first rx cycle allowed ", what, " was dropped"});
+        else
+            check_equal({"CLIP_COUNT ", what}, value, clip_expected_count(window, 1'b0));
+        expect_clip_errors(window, 1'b0, what);
+    endtask
+
+    task automatic wait_until_cycle(longint target);
+        while (cycle < target)
+            @(posedge core_clk);
+    endtask
+
+    task automatic clip_window_steps(int window, int rx_reset_first, int core_reset_first, inout int delay_register,
+                                     inout bit registers_reset);
+        int     event_code = clip_event(window);
+        longint deadline;
+        longint trigger;
+        longint sample_zero;
+        longint write_end;
+        string  what;
+
+        // Start of a run
+        if (clip_flag(window, CLIP_RUN_START)) begin
+            if (registers_reset) begin
+                configure(FILTER_NO_SHIFT);
+                delay_register = WINDOW_DELAY;
+                registers_reset = 1'b0;
+            end
+            if (clip_delay(window) != delay_register) begin
+                reg_write(REG_WINDOW_DELAY, 32'(clip_delay(window)));
+                delay_register = clip_delay(window);
+            end
+            start_run();
+        end
+
+        deadline = cycle + 2 * MIN_PERIOD;
+        while (clip_window < window && cycle <= deadline)
+            @(posedge core_clk);
+        if (clip_window != window) begin
+            fail($sformatf("clip window %0d never opened", window));
+            finish_run();
+        end
+        trigger = last_trigger_cycle;
+        sample_zero = trigger + window_offset + clip_delay(window) - WINDOW_DELAY;
+        wait_until_cycle(sample_zero + CLIP_ACTION_SAMPLE);
+
+        // Action in the middle of the window
+        if (clip_flag(window, CLIP_MID_CHECK)) begin
+            if (frame_active || tx_in_burst)
+                fail($sformatf("a frame is under way in the middle of clip window %0d", window));
+            if (event_code inside {CLIP_ERRORS, CLIP_RST_N})
+                expect_clip_registers(window - 1, 1'b1, $sformatf("before the action in clip window %0d", window));
+        end
+        what = $sformatf("in the middle of clip window %0d", window);
+        case (event_code)
+            CLIP_ERRORS:
+                reg_write(REG_ERRORS, 32'hFFFF_FFFF);
+            CLIP_WRITE:
+                reg_write(REG_CLIP_COUNT, 32'hFFFF_FFFF);
+            CLIP_RESET_RX: begin
+                reg_write(REG_CONTROL, CONTROL_RUN | RESET_RX);
+                write_end = rx_edge;
+                expect_clip_count_at(write_end + 1 + rx_reset_first, window, {"after reset_rx ", what});
+            end
+            CLIP_RESET_ADC: begin
+                reg_write(REG_CONTROL, CONTROL_RUN | RESET_ADC);
+                write_end = rx_edge;
+                expect_clip_count_at(write_end + 1, window, {"after reset_adc ", what});
+            end
+            CLIP_RESET_CORE: begin
+                reset_window = 1'b1;
+                reg_write(REG_CONTROL, CONTROL_RUN | RESET_CORE);
+                write_end = rx_edge;
+                expect_clip_count_at(write_end + 1 + core_reset_first, window, {"after reset_core ", what});
+                wait_pin(PIN_RUNNING, 1'b0, 100, "run cleared by reset_core");
+                monitor_flush();
+                frame_number_known = 1'b0;
+                end_reset_window(8);
+                clear_run_tracking();
+            end
+            CLIP_RST_N: begin
+                @(posedge core_clk);
+                #(0.4 * period_ns);
+                pulse_rst_n(16);
+                expect_clip_count_at(reset_release_rx_edge + 1 + rx_first_edge, window, {"after rst_n ", what});
+                registers_reset = 1'b1;
+                delay_register = WINDOW_DELAY;
+            end
+            CLIP_RUN_CLEARED:
+                reg_write(REG_CONTROL, 32'h0);
+            default: ;
+        endcase
+        if (clip_flag(window, CLIP_MID_CHECK) && !(event_code inside {CLIP_RESET_RX, CLIP_RESET_ADC, CLIP_RESET_CORE, CLIP_RST_N}))
+            expect_clip_registers(window, 1'b0, what);
+
+        // WINDOW_DELAY for the next window of the run
+        if (!clip_ends_run(window) && window + 1 < clip_window_count && clip_delay(window + 1) != delay_register) begin
+            reg_write(REG_WINDOW_DELAY, 32'(clip_delay(window + 1)));
+            delay_register = clip_delay(window + 1);
+        end
+
+        // After the window's end, or where it would have ended
+        if (clip_flag(window, CLIP_END_CHECK)) begin
+            wait_until_cycle(sample_zero + WINDOW_SAMPLES + CLIP_END_MARGIN);
+            if (!clip_ends_run(window) && cycle > trigger + expected_period - 300)
+                fail($sformatf("clip window %0d ended too late to be read before the next trigger", window));
+            if (frame_active || tx_in_burst)
+                fail($sformatf("a frame is under way after clip window %0d", window));
+            expect_clip_registers(window, 1'b1, $sformatf("after clip window %0d", window));
+        end
+    endtask
+
+    task automatic test_clip();
+        int          rx_reset_first;
+        int          core_reset_first;
+        int          first;
+        int          delay_register = WINDOW_DELAY;
+        bit          registers_reset = 1'b0;
+        bit          answered;
+        logic [31:0] value;
+
+        watchdog_ns = 4_000_000.0 * period_ns;
+        load_clip_case();
+        power_up();
+
+        // First packets after the soft resets, with the sequencer stopped
+        scan_first_packet(RESET_RX, 24, rx_reset_first);
+        reset_window = 1'b1;
+        scan_first_packet(RESET_CORE, 24, core_reset_first);
+        end_reset_window(8);
+
+        configure(FILTER_NO_SHIFT);
+        calibrate_window(window_offset);
+        expect_reg(REG_ERRORS, 32'h0100_0000, "ERRORS after the calibration window");
+
+        // rst_n clears the calibration window's count, seen in the first rx cycle allowed
+        first = -1;
+        for (int delay = 0; delay <= 6 && first < 0; delay++) begin
+            @(posedge core_clk);
+            #(0.4 * period_ns);
+            pulse_rst_n(16);
+            probe_read(reset_release_rx_edge + 1 + delay, REG_CLIP_COUNT, answered, value);
+            if (answered) begin
+                first = delay;
+                check_equal("CLIP_COUNT in the first rx cycle allowed after rst_n", value, 32'h0);
+            end
+            wait_cycles(50);
+        end
+        if (first < 0)
+            fail("no read within 6 rx cycles of the rst_n release was answered");
+        else
+            rx_first_edge = first;
+        expect_reg(REG_ERRORS, 32'h0, "ERRORS after rst_n");
+        configure(FILTER_NO_SHIFT);
+
+        // The windows of tests/cases/clip
+        result_check = CHECK_NONE;
+        clip_window = -1;
+        clip_next_first = -1;
+        clip_active = 1'b1;
+        adc_mode = ADC_CLIP;
+        for (int window = 0; window < clip_window_count; window++)
+            clip_window_steps(window, rx_reset_first, core_reset_first, delay_register, registers_reset);
+        wait_pin(PIN_RUNNING, 1'b0, 2 * MIN_PERIOD, "sequencer stops after the last clip window");
+        clip_active = 1'b0;
     endtask
 
     // MAIN
@@ -2045,6 +2392,7 @@ module undercroft_tb;
             "bist":       test_bist();
             "shift":      test_shift();
             "phase_ramp": test_phase_ramp();
+            "clip":       test_clip();
             default:      fail({"unknown test ", test_name});
         endcase
         wait_cycles(10);

@@ -2,6 +2,7 @@ import functools
 import math
 import random
 import sys
+from dataclasses import dataclass, field
 from pathlib import Path
 
 CASES = Path(__file__).resolve().parent
@@ -53,10 +54,17 @@ WORKLOAD_FILES = {
     "results": ("workload/results.hex", 8),
     "shifts": ("workload/shifts.hex", 4),
     "samples": ("workload/samples.hex", 12),
+    "clips": ("workload/clips.hex", 8),
 }
 RAMP_FILES = {
     "adc": ("phase_ramp/adc.hex", 6),
     "results": ("phase_ramp/results.hex", 8),
+    "clips": ("phase_ramp/clips.hex", 8),
+}
+CLIP_FILES = {
+    "windows": ("clip/windows.hex", 28),
+    "samples": ("clip/samples.hex", 16),
+    "expected": ("clip/expected.hex", 32),
 }
 
 MEAN_BIAS_BIN = 0
@@ -238,6 +246,8 @@ def small_samples(sums):
 
 SMALL_BASE_WORD = adc_value(0, 0)
 SAMPLE_LINES = 4096  # the bench's limit
+CLIP_WINDOW_LINES = 512
+CLIP_SAMPLE_LINES = 4096
 
 
 # RANDOM SPECTRA
@@ -534,6 +544,338 @@ def check_phase_ramp(adc, run):
             check(abs(step - 0.10) < 0.01, f"pulse {pulse}: the ramp slope at bin {b} is {step:.3f} rad")
 
 
+# CLIP COUNT
+
+# The bench acts on a window at this sample: a reset, a register write, then its reads. A reset_adc
+# written there takes effect some tens of samples later and loses at least the 16 samples of its
+# pulse, so the case is built to give one result for every cut and loss below.
+CLIP_ACTION_SAMPLE = 6000
+ADC_RESET_CUTS = range(CLIP_ACTION_SAMPLE, CLIP_ACTION_SAMPLE + 601, 100)
+ADC_RESET_LOSSES = range(16, 401, 16)
+CLIP_SEED = 0xC11D
+LONG_DELAY = 2047
+SHORT_DELAY = 0
+
+CLIP_EVENTS = {
+    "none": 0,
+    "errors write": 1,
+    "clip count write": 2,
+    "reset_rx": 3,
+    "reset_adc": 4,
+    "reset_core": 5,
+    "rst_n": 6,
+    "run cleared": 7,
+}
+RUN_ENDING = ("reset_core", "rst_n", "run cleared")
+FLAG_RUN_START = 1
+FLAG_MID_CHECK = 2
+FLAG_END_CHECK = 4
+
+# Raw pin codes: near the rails but not clipped, some of them at a rail only after OFFSET
+NEAR_RAIL = [
+    model.adc_word(2046, -2047),
+    model.adc_word(-2047, 2046),
+    model.adc_word(-2046, 2043),
+    model.adc_word(2046, 2046),
+    model.adc_word(-2047, -2047),
+    model.adc_word(0, 0),
+    model.adc_word(-1000, 1000),
+]
+CLIPPING = {
+    "I low": model.adc_word(-2048, 100),
+    "I high": model.adc_word(2047, -300),
+    "Q low": model.adc_word(500, -2048),
+    "Q high": model.adc_word(-700, 2047),
+    "both low": model.adc_word(-2048, -2048),
+    "both high": model.adc_word(2047, 2047),
+    "I low Q high": model.adc_word(-2048, 2047),
+    "I high Q low": model.adc_word(2047, -2048),
+}
+
+
+@dataclass
+class ClipWindow:
+    first_word: int
+    second_word: int = None  # from sample split on, outside samples included
+    split: int = model.WINDOW_SAMPLES
+    samples: dict = field(default_factory=dict)  # window sample (-16 to 10,255) to word
+    delay: int = WINDOW_DELAY
+    event: str = "none"
+    run_start: bool = False
+    mid_check: bool = False
+    end_check: bool = False
+
+    def word(self, index):
+        if index in self.samples:
+            return self.samples[index]
+        if index < self.split or self.second_word is None:
+            return self.first_word
+        return self.second_word
+
+    def stream(self, count):
+        return [self.word(index) for index in range(count)]
+
+
+def random_clipped_window(rng):
+    # The first clipped sample comes before the bench's reads in the middle of the window
+    window = ClipWindow(rng.choice(NEAR_RAIL))
+    indices = rng.sample(range(model.WINDOW_SAMPLES), rng.randint(1, 6))
+    indices[0] = rng.randrange(CLIP_ACTION_SAMPLE - 100)
+    for index in indices:
+        window.samples[index] = rng.choice(list(CLIPPING.values()))
+    for _ in range(rng.randint(0, 4)):
+        window.samples.setdefault(rng.randrange(-16, model.WINDOW_SAMPLES + 16), rng.choice(NEAR_RAIL))
+    if rng.random() < 0.3:
+        window.samples[rng.choice([-2, -1, model.WINDOW_SAMPLES, model.WINDOW_SAMPLES + 1])] = CLIPPING["both low"]
+    return window
+
+
+def clean_window(rng):
+    window = ClipWindow(rng.choice(NEAR_RAIL))
+    for _ in range(8):
+        window.samples[rng.randrange(model.WINDOW_SAMPLES)] = rng.choice(NEAR_RAIL)
+    return window
+
+
+def reset_window(rng, event, delay=WINDOW_DELAY):
+    # Clipped samples well before the cut and well after it, none where reset_adc can lose samples
+    # and none past the window's end, which a continued window takes in.
+    window = ClipWindow(rng.choice(NEAR_RAIL[:5]), event=event, delay=delay)
+    for index in (rng.randrange(40), rng.randrange(1000, CLIP_ACTION_SAMPLE - 200)):
+        window.samples[index] = rng.choice(list(CLIPPING.values()))
+    last_cut = max(ADC_RESET_CUTS) + max(ADC_RESET_LOSSES)
+    for index in (rng.randrange(last_cut + 100, 9000), rng.randrange(9000, model.WINDOW_SAMPLES - max(ADC_RESET_LOSSES))):
+        window.samples[index] = rng.choice(list(CLIPPING.values()))
+    return window
+
+
+def clip_windows():
+    rng = random.Random(CLIP_SEED)
+    near = NEAR_RAIL
+    windows = []
+
+    # Run 1: single codes, window edges, a clean window, a full window, writes and the soft resets
+    windows.append(ClipWindow(near[0], samples={-1: CLIPPING["both high"], 0: CLIPPING["I low"],
+                                                  model.WINDOW_SAMPLES: CLIPPING["Q high"]}, run_start=True))
+    windows.append(ClipWindow(near[1], samples={-1: CLIPPING["Q high"], model.WINDOW_SAMPLES - 1: CLIPPING["I high"],
+                                                  model.WINDOW_SAMPLES: CLIPPING["both low"]}))
+    mixed = ClipWindow(near[2])
+    for index, name in zip((123, 2222, 3333, 4567, 5555, 7777, 8888, 9999), CLIPPING):
+        mixed.samples[index] = CLIPPING[name]
+    for index in range(1, model.WINDOW_SAMPLES, 997):
+        mixed.samples.setdefault(index, near[index % len(near)])
+    windows.append(mixed)
+    windows.append(clean_window(rng))
+    windows.append(ClipWindow(CLIPPING["I high"], CLIPPING["Q low"], split=2000, samples={5000: CLIPPING["both high"]}))
+    windows.append(ClipWindow(near[3], CLIPPING["I low"], split=9000, samples={100: CLIPPING["Q low"]},
+                              event="clip count write"))
+    windows.append(clean_window(rng))
+    windows.append(reset_window(rng, "reset_rx"))
+    windows.append(random_clipped_window(rng))
+    windows.append(reset_window(rng, "reset_adc"))
+    windows.append(random_clipped_window(rng))
+    windows.append(reset_window(rng, "reset_adc", delay=LONG_DELAY))
+    windows.append(ClipWindow(near[4], samples={-1: CLIPPING["I high"], 0: CLIPPING["both high"], 5000: CLIPPING["Q low"],
+                                                  model.WINDOW_SAMPLES - 1: CLIPPING["Q high"]}, delay=SHORT_DELAY))
+    windows.append(random_clipped_window(rng))
+    windows.append(random_clipped_window(rng))
+    windows.append(reset_window(rng, "reset_core"))
+
+    # Run 2: the first window counts from its own sample 0, then every count bit and saturation
+    windows.append(ClipWindow(near[5], samples={4000: CLIPPING["Q high"], 9000: CLIPPING["I low"]}, run_start=True))
+    for bit in range(14):
+        windows.append(ClipWindow(rng.choice(near), rng.choice(list(CLIPPING.values())), split=model.WINDOW_SAMPLES - (1 << bit)))
+        windows.append(ClipWindow(rng.choice(near), samples={1 << bit: rng.choice(list(CLIPPING.values())), 10000: CLIPPING["I low"]}))
+        if bit % 4 == 3:
+            windows.append(clean_window(rng))
+    clipped_so_far, _ = clip_expectations(windows)[-1][1]
+    check(clipped_so_far >> 24 < 250, "the windows before saturation already count too many")
+    for _ in range(255 - (clipped_so_far >> 24) + 2):
+        windows.append(random_clipped_window(rng))
+    if run_indices(windows)[-1] % 2 == 1:
+        windows.append(random_clipped_window(rng))
+    cleared = random_clipped_window(rng)
+    cleared.event = "errors write"
+    windows.append(cleared)
+    windows.append(random_clipped_window(rng))
+    stop = random_clipped_window(rng)
+    stop.event = "run cleared"
+    windows.append(stop)
+
+    # Run 3: rst_n in a window. Run 4: the first windows after it
+    first = random_clipped_window(rng)
+    first.run_start = True
+    windows.append(first)
+    windows.append(reset_window(rng, "rst_n"))
+    first = random_clipped_window(rng)
+    first.run_start = True
+    windows.append(first)
+    windows.append(ClipWindow(near[6], samples={2: CLIPPING["Q low"]}, event="run cleared"))
+
+    assign_checks(windows)
+    return windows
+
+
+def run_indices(windows):
+    indices = []
+    for window in windows:
+        indices.append(0 if window.run_start or not indices else indices[-1] + 1)
+    return indices
+
+
+def following_room(windows, n):
+    # Samples between window n's last sample and the next window's sample 0, at the pins
+    if n + 1 == len(windows) or windows[n + 1].run_start:
+        return None
+    return PULSE_PERIOD + windows[n + 1].delay - windows[n].delay - model.WINDOW_SAMPLES
+
+
+# Each reset_adc window takes seconds to judge, so its end is kept. The entry holds the window
+# itself, so that its id is not given to another object.
+COMPLETED_WINDOWS = {}
+
+
+def completed_window(windows, n):
+    """The samples with which window n ends, or None when it is abandoned."""
+    window = windows[n]
+    key = (id(window), window.event, following_room(windows, n))
+    if key not in COMPLETED_WINDOWS:
+        COMPLETED_WINDOWS[key] = (window, window_end_words(windows, n))
+    return COMPLETED_WINDOWS[key][1]
+
+
+def window_end_words(windows, n):
+    window = windows[n]
+    stream = window.stream(model.WINDOW_SAMPLES + max(ADC_RESET_LOSSES))
+    if window.event not in model.RESETS:
+        return stream[: model.WINDOW_SAMPLES]
+    if window.event != "reset_adc":
+        return model.window_after_reset(window.event, stream, CLIP_ACTION_SAMPLE)
+    room = following_room(windows, n)
+    outcomes = {}
+    for cut in ADC_RESET_CUTS:
+        for lost in ADC_RESET_LOSSES:
+            words = model.window_after_reset("reset_adc", stream, cut, lost, room)
+            outcomes[None if words is None else model.clip_count(words)] = words
+    check(len(outcomes) == 1, f"clip window {n}: reset_adc gives {sorted(outcomes, key=str)} depending on where it acts")
+    return next(iter(outcomes.values()))
+
+
+def clip_expectations(windows):
+    """(ERRORS, CLIP_COUNT) for each window, after its action and after its end."""
+    registers = model.ClipRegisters()
+    rows = []
+    for n, window in enumerate(windows):
+        if window.event == "errors write":
+            registers.errors_write()
+        elif window.event in model.RESETS:
+            registers.reset(window.event)
+        during = (registers.errors_field(), registers.clip_count)
+        words = completed_window(windows, n)
+        if words is not None:
+            registers.window_end(words)
+        rows.append((during, (registers.errors_field(), registers.clip_count)))
+    return rows
+
+
+def assign_checks(windows):
+    # Reads need the reply path free, so they are made in scan pulses: in the middle of the window,
+    # where the previous phase frame has ended, and after its end. The middle read shows the
+    # previous window, and before an ERRORS write or rst_n the bench reads it once more first.
+    for n, index in enumerate(run_indices(windows)):
+        window = windows[n]
+        window.mid_check = index % 2 == 1
+        window.end_check = index % 2 == 1 and not (window.event == "reset_adc" and completed_window(windows, n) is None)
+
+
+def check_clip_case(windows, rows):
+    indices = run_indices(windows)
+    events = [window.event for window in windows]
+    check(windows[0].run_start and events[-1] in RUN_ENDING, "the clip case must start and end a run")
+    check(len(windows) <= CLIP_WINDOW_LINES, f"the clip case has {len(windows)} windows, over {CLIP_WINDOW_LINES}")
+    for name in CLIP_EVENTS:
+        if name != "none":
+            check(name in events, f"no clip window has the event {name}")
+    for n, window in enumerate(windows):
+        check(all(-16 <= index < model.WINDOW_SAMPLES + 16 for index in window.samples), f"clip window {n}: sample out of range")
+        if window.run_start:
+            check(window.delay == WINDOW_DELAY, f"clip window {n} starts a run with WINDOW_DELAY {window.delay}")
+        if n > 0:
+            check(window.run_start == (events[n - 1] in RUN_ENDING), f"clip window {n} does not follow its run's end")
+        if window.event != "none":
+            check(indices[n] % 2 == 1, f"clip window {n}: an event outside a scan pulse")
+
+    # Every window that ends is read, after its end or in the middle of the next window
+    read = []
+    for n, window in enumerate(windows):
+        if completed_window(windows, n) is None:
+            continue
+        following = windows[n + 1] if n + 1 < len(windows) else None
+        by_next = following is not None and not following.run_start and following.mid_check
+        check(window.end_check or by_next, f"clip window {n} is never read")
+        read.append(n)
+
+    values = [rows[n][1][1] for n in read]
+    counts = [model.clipped_samples(value) for value in values]
+    firsts = [model.first_clipped(value) for value in values]
+    check({0, model.WINDOW_SAMPLES - 1, model.NO_CLIPPED_SAMPLE} <= set(firsts), "a window edge or a clean window is not read")
+    check(model.WINDOW_SAMPLES in counts, "no fully clipped window is read")
+    for bit in range(14):
+        for field_values, name in ((counts, "clipped_samples"), (firsts, "first_clipped")):
+            check(any(value >> bit & 1 for value in field_values) and any(not value >> bit & 1 for value in field_values),
+                  f"{name} bit {bit} does not take both values in the reads")
+    check(any(rows[n - 1][1][1] & 0x3FFF and rows[n][1][1] == model.NO_CLIPPED_SAMPLE << 16 for n in read if n > 0),
+          "no clean window is read after a clipped one")
+    saturation = [n for n in read if n + 2 in read and n + 1 in read
+                  and [rows[k][1][0] >> 24 for k in (n, n + 1, n + 2)] == [254, 255, 255]]
+    check(saturation and model.clipped_samples(rows[saturation[0] + 2][1][1]) > 0, "the 255th and 256th clipped windows are not read")
+
+    # Reads in the middle of a window that has clipped samples before them
+    running = 0
+    for n, window in enumerate(windows):
+        if window.mid_check and window.event == "none":
+            running += any(model.is_clipped(word) for word in window.stream(CLIP_ACTION_SAMPLE))
+    check(running >= 10, "too few reads in the middle of a window with clipped samples")
+    return {"windows": len(windows), "clipped": sum(1 for count in counts if count), "read": len(read)}
+
+
+def clip_window_line(window):
+    flags = FLAG_RUN_START * window.run_start | FLAG_MID_CHECK * window.mid_check | FLAG_END_CHECK * window.end_check
+    second, split = (window.first_word, 0xFFFF) if window.second_word is None else (window.second_word, window.split)
+    return CLIP_EVENTS[window.event] << 108 | flags << 104 | window.delay << 80 | split << 64 | window.first_word << 32 | second
+
+
+def clip_expected_line(row):
+    (during_errors, during_count), (after_errors, after_count) = row
+    return during_errors << 96 | during_count << 64 | after_errors << 32 | after_count
+
+
+def write_clip(windows, rows):
+    samples = [n << 48 | (index & 0xFFFF) << 32 | word
+               for n, window in enumerate(windows) for index, word in sorted(window.samples.items())]
+    check(len(samples) <= CLIP_SAMPLE_LINES, f"the clip case has {len(samples)} samples, over {CLIP_SAMPLE_LINES}")
+    write_hex(*CLIP_FILES["windows"], [clip_window_line(window) for window in windows])
+    write_hex(*CLIP_FILES["samples"], samples)
+    write_hex(*CLIP_FILES["expected"], [clip_expected_line(row) for row in rows])
+
+
+def reread_clip(windows, rows):
+    names = {code: name for name, code in CLIP_EVENTS.items()}
+    again = []
+    for line in read_hex(*CLIP_FILES["windows"]):
+        flags = line >> 104 & 0xF
+        split = line >> 64 & 0xFFFF
+        first, second = line >> 32 & 0xFFFFFF, line & 0xFFFFFF
+        again.append(ClipWindow(first, None if split == 0xFFFF else second, model.WINDOW_SAMPLES if split == 0xFFFF else split,
+                                delay=line >> 80 & 0xFFFF, event=names[line >> 108], run_start=bool(flags & FLAG_RUN_START),
+                                mid_check=bool(flags & FLAG_MID_CHECK), end_check=bool(flags & FLAG_END_CHECK)))
+    for line in read_hex(*CLIP_FILES["samples"]):
+        again[line >> 48].samples[model.wrap(line >> 32, 16)] = line & 0xFFFFFF
+    check(again == windows, "the clip windows do not read back")
+    expected = read_hex(*CLIP_FILES["expected"])
+    check(expected == [clip_expected_line(row) for row in clip_expectations(again)], "the clip expectations do not match a rerun from the files")
+
+
 # FILES
 
 def write_hex(name, digits, values):
@@ -588,6 +930,10 @@ def bins_from_files(adc_words, lines):
     return adc
 
 
+def window_clip_counts(adc):
+    return [model.clip_count(model.window_words(pulse)) for pulse in adc]
+
+
 def write_workload(references, adc, run):
     files = WORKLOAD_FILES
     words = [word for reference in references for word in model.reference_words(reference)]
@@ -596,6 +942,7 @@ def write_workload(references, adc, run):
     write_hex(*files["samples"], sample_lines(adc))
     write_hex(*files["results"], result_words(run))
     write_hex(*files["shifts"], [model.unsigned(value, 16) for value in run.estimates[0]])
+    write_hex(*files["clips"], window_clip_counts(adc))
 
 
 def reread_workload(run):
@@ -605,13 +952,16 @@ def reread_workload(run):
     results = read_hex(*files["results"])
     shifts = read_hex(*files["shifts"])
     lines = read_hex(*files["samples"])
+    clips = read_hex(*files["clips"])
     check(len(words) == 4 * BINS, "references.hex has the wrong length")
     check(0 < len(lines) <= SAMPLE_LINES, "samples.hex has the wrong length")
     check(len(adc) == WORKLOAD_PULSES * BINS, "adc.hex has the wrong length")
     check(len(results) == (WORKLOAD_PULSES // 2 + 1) * BINS, "results.hex has the wrong length")
     check(len(shifts) == BINS, "shifts.hex has the wrong length")
+    check(len(clips) == WORKLOAD_PULSES, "workload clips.hex has the wrong length")
 
     references = [model.reference_points(words) for words in rows(words, 4)]
+    check(window_clip_counts(bins_from_files(adc, lines)) == clips, "workload clips do not match a rerun from the files")
     again = model.run_sweep(bins_from_files(adc, lines), references, WORKLOAD_SETTINGS)
     check(result_words(again) == results, "workload results do not match a rerun from the files")
     shift_words = [model.unsigned(value, 16) for value in again.estimates[0]]
@@ -622,12 +972,15 @@ def reread_workload(run):
 def write_phase_ramp(adc, run):
     write_hex(*RAMP_FILES["adc"], [word for pulse in adc for word in pulse])
     write_hex(*RAMP_FILES["results"], result_words(run))
+    write_hex(*RAMP_FILES["clips"], window_clip_counts(adc))
 
 
 def reread_phase_ramp(run):
     adc = read_hex(*RAMP_FILES["adc"])
     results = read_hex(*RAMP_FILES["results"])
+    clips = read_hex(*RAMP_FILES["clips"])
     check(len(adc) == RAMP_PULSES * BINS, "phase_ramp adc.hex has the wrong length")
+    check(clips == window_clip_counts(rows(adc, BINS)), "phase_ramp clips do not match a rerun from the files")
     check(len(results) == 3 * BINS, "phase_ramp results.hex has the wrong length")
     again = model.run_sweep(rows(adc, BINS), [[0] * POINTS] * BINS, RAMP_SETTINGS)
     check(result_words(again) == results, "phase_ramp results do not match a rerun from the files")
@@ -647,7 +1000,13 @@ def main():
     write_phase_ramp(ramp_adc, ramp_run)
     reread_phase_ramp(ramp_run)
 
-    names = [name for name, _ in WORKLOAD_FILES.values()] + [name for name, _ in RAMP_FILES.values()]
+    windows = clip_windows()
+    clip_rows = clip_expectations(windows)
+    figures.update(("clip " + key, value) for key, value in check_clip_case(windows, clip_rows).items())
+    write_clip(windows, clip_rows)
+    reread_clip(windows, clip_rows)
+
+    names = [name for files in (WORKLOAD_FILES, RAMP_FILES, CLIP_FILES) for name, _ in files.values()]
     sizes = {name: (CASES / name).stat().st_size for name in names}
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     check(total < SIZE_LIMIT, f"tests/cases holds {total} bytes, over {SIZE_LIMIT}")
