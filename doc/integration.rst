@@ -73,8 +73,10 @@ Clocks
 
 core_clk and adc_clk must come from the same oscillator on the board. The
 ADC sample FIFO relies on it, because its fill, and with it the capture
-window's alignment, holds only while both clocks run at the same rate. The
-clocks are still timed as asynchronous to each other on chip.
+window's alignment, holds between resets only while both clocks run at the
+same rate. The fill can differ by one sample from one reset to the next, so
+the host aligns the window again after every reset (interface note, Resets).
+The clocks are still timed as asynchronous to each other on chip.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,7 @@ clocks are still timed as asynchronous to each other on chip.
      - func, bist
    * - host_tx_clk
      - ``host_tx_clk``, east (output)
-     - core_clk forwarded through a clock gate, not inverted, stopped while the core is in reset
+     - core_clk forwarded through a clock gate, not inverted, stopped while ``rst_n`` holds the chip in reset and running through ``reset_core``
      - 10.0 ns
      - func, bist, capture
    * - shift_clk0 to shift_clk3
@@ -255,8 +257,9 @@ from its group's edge at the core_clk pin.
 
 The group of a functional port is found in the netlist whenever the SDC is
 read, because registers move between groups to balance them. In shift,
-``host_tx_clk`` is not a clock. It carries the shift pulses of its group
-(group 3 in the plan's assignment, Units).
+``host_tx_clk`` is not a clock. It carries group 3's pulses only while the
+enable register of its clock gate, a scan register of group 3, holds 1, so it
+follows the loaded pattern and the tester must not strobe it.
 
 Resets
 ------
@@ -266,8 +269,8 @@ low for at least 16 core_clk cycles (160 ns) with all three clocks running.
 The host can also reset one part of the chip through the ``CONTROL``
 register. Each of these bits makes a pulse of 16 core_clk cycles, which is
 also its minimum length, and its ``STATUS`` busy bit reads 1 until the part
-reports its release. What each reset clears and keeps is in the interface
-note (Resets).
+reports its release. What each reset clears and keeps, and when the host link
+takes packets again, are in the interface note (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +296,8 @@ note (Resets).
      - 16 core_clk cycles, made on chip
      - bit 4, ``core_reset_busy``
 
-In run F5's sign-off the testbench (on the RTL) took its first packet 3
-host_rx_clk cycles after the ``rst_n`` release, and 16 idle host_rx_clk cycles
-after the write of ``reset_rx`` or ``reset_core``. The laser phase follows the
-reset release, so the board must take it again from ``status[3]`` after every
-reset.
+The laser phase follows the reset release, so the board must take it again
+from ``status[3]`` after every reset.
 
 In test mode the reset synchronizers are bypassed and ``rst_n`` drives the
 registers directly. The tester must then change ``rst_n``, like

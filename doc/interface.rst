@@ -58,7 +58,7 @@ other outputs ``sg13g2_IOPadOut16mA``. Outputs are specified into 5 pF.
      - out
      - east
      - ``core_clk``
-     - ``core_clk`` forwarded, not inverted, stopped while the core is in reset
+     - ``core_clk`` forwarded, not inverted, stopped while ``rst_n`` holds the chip in reset and running through ``reset_core``
    * - ``host_tx_valid``
      - out
      - east
@@ -212,8 +212,20 @@ bad CRC is dropped and counted in ``ERRORS.bad_packets``. A reference load or
 BIST start that arrives when the chip is not idle is rejected: it changes
 nothing, it is counted in ``ERRORS.rejected``, and an error response is sent.
 A register read that arrives while an earlier read has not yet been answered
-is dropped and counted in ``ERRORS.dropped_reads``. A register write takes
-effect before any later packet is decoded.
+is dropped and counted in ``ERRORS.dropped_reads``. A read is answered once the
+last byte of its response has been sent. A register write takes effect before
+any later packet is decoded.
+
+A packet is decoded on one ``core_clk`` rising edge, at which a write takes
+effect and a read takes the register's value. E0 is the first ``host_rx_clk``
+rising edge that samples ``host_rx_valid`` low after the packet. The receiver
+writes the packet's last byte into the packet FIFO on the next
+``host_rx_clk`` edge, and the decode comes four ``core_clk`` cycles after the
+``core_clk`` edge that first sees that write through the pointer
+synchronizer. That edge depends on the phase between the clocks and on the
+on-chip delays. The decode therefore comes on the seventh ``core_clk`` rising
+edge after E0, or on the sixth or eighth where a ``core_clk`` edge falls close
+to the write. These bounds are derived from the RTL.
 
 Reference points are signed bytes. The host must load each bin's reference
 with its mean removed (the sum of the 32 points within ±31), because the
@@ -248,16 +260,25 @@ frame's trailer.
 One frame is sent for each phase pulse. Its header starts when fusion
 delivers the pulse's first result, and bursts then start every 16 cycles:
 result r at 16(r+1) cycles after the header and the trailer at 16 x 1,025.
-Results leave in bin order. The frame number counts phase pulses since reset,
-starting at 0. A frame takes 16,402 cycles, so it ends well before the next
-phase pulse's first result.
+Results leave in bin order. The frame number counts phase pulses since the
+last ``rst_n`` or ``reset_core``, starting at 0. A frame takes 16,402 cycles,
+so it normally ends well before the next phase pulse's first result.
 
-Responses leave only between frames. A response that is ready while a frame
-is under way waits for the trailer. A frame whose first result arrives during
-a response burst starts when that burst has ended, and all its bursts move
-later by the same number of cycles. At most one read response and one error
-response can wait at a time. A second rejected command while an error
-response is waiting is only counted.
+When ``run`` is cleared during a phase pulse and set again within about 16,402
+cycles less the pulse period after that pulse ends (4,100 cycles at the
+minimum period), the new run's first result can come while the pulse's frame
+is still going out. The new frame's header then waits for that frame's
+trailer, up to about 4,100 cycles, and the frame is sent complete. This frame belongs
+to the first phase pulse after ``run`` is set, whose results are all 0.
+
+Responses leave only between frames. The first byte of a response that need
+not wait is launched on the second ``core_clk`` rising edge after its packet's
+decode. A response that is ready while a frame is under way waits for the
+trailer. A frame whose first result arrives during a response burst starts
+when that burst has ended, and all its bursts move later by the same number of
+cycles. At most one read response and one error response can wait at a time.
+When both wait, the read response goes first. A second rejected command while
+an error response is waiting is only counted.
 
 Registers
 ---------
@@ -282,7 +303,7 @@ addresses read 0 and ignore writes.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``run``; bits 8, 9, 10 ``reset_adc``, ``reset_rx``, ``reset_core`` (self-clearing, read 0)
+     - bit 0 ``run``; bits 8, 9, 10 ``reset_adc``, ``reset_rx``, ``reset_core`` (self-clearing, read 0). A write with ``run`` and ``reset_core`` both set leaves ``run`` cleared.
    * - 0x02
      - ``STATUS``
      - RO
@@ -322,12 +343,12 @@ addresses read 0 and ignore writes.
      - ``SWEEP``
      - RO
      - 0
-     - bits 15:0 sweeps started since reset, bits 21:16 current pulse index
+     - bits 15:0 sweeps started since reset, bits 21:16 the current pulse index, or the last pulse's while the sequencer is stopped (0 after ``rst_n`` or ``reset_core``)
    * - 0x0A
      - ``CORR_CYCLES``
      - RO
      - 0
-     - bits 23:0, cycles from the correlator's first estimate of the last correlated sweep to its last (1,023 bin times)
+     - bits 23:0, cycles from the correlator's first estimate of the last correlated sweep to its last (1,023 bin times, unless the correlator waited for a bin)
    * - 0x0B
      - ``ESTIMATE_LATENCY``
      - RO
@@ -350,6 +371,12 @@ aligned with the triggers. ``fifo_overflow`` and ``fifo_underflow`` are sticky
 and clear only on a reset of the ADC domain, of the core datapath or of the
 chip, because each of these resets both sides of the ADC FIFO. ``bist_done`` and
 ``bist_pass`` hold the outcome of the last BIST until the next BIST start.
+
+A write made while the sequencer runs applies as follows. ``PULSE_PERIOD``
+and ``WINDOW_DELAY`` take effect at the next trigger, ``OFFSET`` from the next
+sample read from the ADC FIFO, and ``FILTER`` from the next bin. The bin that
+is in fusion at the moment of a ``FILTER`` write can take ``shift_gain`` from
+the old value and ``alpha_shift`` from the new one.
 
 Clipped samples
 ~~~~~~~~~~~~~~~
@@ -441,20 +468,22 @@ Setting ``run`` starts a sweep at pulse 0. A sweep is 64 pulses, each
 ``laser_step`` takes the pulse's code on the same edge. The capture window
 opens ``WINDOW_DELAY`` samples after the trigger and lasts 10,240 samples.
 The sample taken as the window's first depends on the fill of the ADC FIFO,
-which is the same after every reset for a given phase between adc_clk and
-core_clk. The host aligns the window with the fiber by reading
-``WINDOW_SAMPLE`` while the ADC sends a known pattern.
-Clearing ``run`` stops the sequencer at the end of the current pulse. The next
-``run`` starts a new sweep at pulse 0.
+which can differ by one sample from one reset to the next (see Resets). The
+host aligns the window with the fiber by reading ``WINDOW_SAMPLE`` while the
+ADC sends a known pattern, and does so again after every reset.
+Clearing ``run`` stops the sequencer at the end of the current pulse. If
+``run`` is set again before that pulse ends, the sequencer does not stop and
+the sweep goes on. The next ``run`` starts a new sweep at pulse 0.
 
 Idle
 ----
 
-The chip is idle when the sequencer is stopped, and the correlator, fusion,
-the framer and the reference loader have no work left. BIST start and
-reference loads are accepted only when idle. A BIST overwrites every macro,
-so references must be loaded after it. The first phase pulse after ``run``
-is set initializes every bin's state and produces results of 0.
+The chip is idle when the sequencer is stopped, no BIST runs, and the front
+end, the correlator, fusion, the framer and the reference loader have no work
+left. BIST start and reference loads are accepted only when idle. A BIST
+overwrites every macro, so references must be loaded after it. The first
+phase pulse after ``run`` is set initializes every bin's state and produces
+results of 0.
 
 Resets
 ------
@@ -476,21 +505,59 @@ a pulse of 16 ``core_clk`` cycles, which is also its minimum length, and its
      - What it keeps
    * - ``reset_adc``
      - ADC capture registers, both sides of the ADC FIFO, the FIFO flags
-     - registers, sequencer, everything after the FIFO
+     - registers, sequencer, everything after the FIFO, a BIST under way, which completes
    * - ``reset_rx``
      - the packet receiver, both sides of the packet FIFO, a packet under way
      - registers, the decoder's counters, frames and responses
    * - ``reset_core``
-     - front end after the FIFO, spectrum writer, correlator, fusion, sequencer (``run`` is cleared), framer, decoder, both FIFOs and the FIFO flags
-     - registers other than ``run``, error counters, BIST result
+     - front end after the FIFO, spectrum writer, correlator, fusion, sequencer (``run`` is cleared), framer, decoder, both FIFOs and the FIFO flags. ``SWEEP``, ``CORR_CYCLES``, ``ESTIMATE_LATENCY`` and ``WINDOW_SAMPLE`` read 0 until they take a new value, and frame numbers start again at 0. A read or error response that is waiting is dropped, and the next read is accepted.
+     - ``PULSE_PERIOD``, ``WINDOW_DELAY``, ``OFFSET``, ``FILTER``, error counters, ``CLIP_COUNT``, BIST result, a BIST under way, which completes
 
 While a part is in reset its ports accept nothing. The ADC FIFO takes no
 samples, the receiver takes no nibbles, and ``host_tx_valid`` stays low. The
-side of a FIFO that is not being reset sees it empty. After the release the
-ADC FIFO reader waits until four samples are stored before it reads, so the
-sample alignment is the same after every reset. The receiver takes the first
-packet whose ``host_rx_valid`` rises after its release. Memory contents are
-not cleared by any reset.
+side of a FIFO that is not being reset sees it empty. Memory contents are not
+cleared by any reset.
+
+After the release the ADC FIFO reader starts once its synchronized view of the
+write pointer shows two entries, by which time four or five samples are
+stored (plan, ADC front end). Which of the two it is depends on the
+``core_clk`` edge that first sees the write pointer move. The on-chip clock
+and pointer delays shift that edge relation by about 1.2 to 1.4 ns between
+the slow and fast corners (clock insertion delays of run G8), so on a board
+whose phase lies within about 1 ns of the decision a reset taken cold and one
+taken hot can start the window one sample apart. The window's first sample can
+therefore differ by one from one reset to the next, and the host must align
+again with ``WINDOW_SAMPLE`` after every reset.
+
+The receiver takes the first packet whose ``host_rx_valid`` rises after its
+release. The table gives the first ``host_rx_clk`` rising edge on which a
+packet's first nibble may be sampled and is certain to be taken, with
+``host_rx_valid`` low on the edge before. E0 is the edge that first samples
+``host_rx_valid`` low after the ``CONTROL`` write (see Configuration packets).
+A packet that starts earlier is ignored whole. It changes nothing and is not
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Counted from
+     - First nibble sampled on
+   * - ``rst_n``
+     - the ``rst_n`` rise
+     - the fifth ``host_rx_clk`` rising edge (the fourth at most phases)
+   * - ``reset_rx``, ``reset_core``
+     - E0
+     - the 16th ``host_rx_clk`` rising edge
+
+These figures are derived from the RTL. The receiver leaves reset on the
+second ``host_rx_clk`` edge that sees its reset removed, and its first sample
+after that must see ``host_rx_valid`` low. The fifth edge after the ``rst_n``
+rise is needed only where the rise reaches the synchronizer too close to the
+first edge. After a ``reset_rx`` or ``reset_core`` write, the 16-cycle pulse
+ends 18 ``core_clk`` cycles after the decode, about 240 to 250 ns after E0, so
+the receiver leaves reset on the 14th ``host_rx_clk`` edge after E0 at every
+phase.
 
 Shared resources
 ----------------
@@ -514,7 +581,7 @@ Where two requests can meet on one memory in one cycle, the outcome is fixed.
      - cannot meet, loads are accepted only when idle
    * - ``outbuf``
      - fusion write (port A) and framer read (port B)
-     - never the same address in one cycle, because the framer reads only results already written and at most 384 are outstanding
+     - never the same address in one cycle for a frame that starts at its first result or behind a response burst, because the framer reads only results already written and at most 384 are outstanding. A frame whose header waits for the previous frame's trailer (see Result frames and responses) can fall more than 512 results behind fusion, so fusion writes bin r + 512 into word r before the frame has sent bin r. That frame belongs to the first phase pulse after ``run`` is set, whose results are all 0, so it still sends 0 for every bin.
    * - every macro
      - BIST and functional access
      - cannot meet, BIST starts only when idle and the sequencer cannot start while BIST runs (``run`` written during BIST takes effect after it)

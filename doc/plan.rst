@@ -110,9 +110,14 @@ holds after start-up. After a reset of either side the reader waits until it
 sees two entries, by which time four or five samples are stored, because each
 side sees the other's pointer about two cycles late. It then reads one sample
 every core_clk cycle. Waiting for four entries as the reader sees them would
-fill the FIFO once after every reset and drop a sample. A write into a full
-FIFO sets ``fifo_overflow`` and a read from an empty one ``fifo_underflow``.
-Both flags are sticky until an ADC or chip reset.
+fill the FIFO once after every reset and drop a sample. Whether four or five
+are stored depends on the core_clk edge that first sees the write pointer
+move, and on-chip delays that change with temperature and supply can move
+that decision. The window's first sample can therefore differ by one sample
+from one reset to the next, so the host aligns again with ``WINDOW_SAMPLE``
+after every reset (interface note, Resets). A write into a full FIFO sets
+``fifo_overflow`` and a read from an empty one ``fifo_underflow``. Both flags
+are sticky until an ADC or chip reset.
 
 ``window_start`` from the sequencer marks the next sample read from the FIFO
 as sample 0 of the capture window. The pulse type and step are latched with
@@ -217,9 +222,10 @@ The estimate is written into bits 63:48 of the bin's ``state`` word through
 fusion (``shift_valid`` until ``shift_accept``). ``last_estimate_written``
 pulses when bin 1,023's estimate has been accepted. ``cycles`` holds the
 cycles from the peak stage's first estimate of a sweep to its last, which is
-1,023 bin times. ``busy`` is high from the first bin start until the last
-estimate is accepted. The reference memories' ports belong to the correlator
-and take the loader's writes (``ref_load_valid``) when it is idle.
+1,023 bin times unless the correlator waited for a bin. ``busy`` is high from
+the first bin start until the last estimate is accepted. The reference
+memories' ports belong to the correlator and take the loader's writes
+(``ref_load_valid``) when it is idle.
 
 Fusion
 ~~~~~~
