@@ -296,8 +296,9 @@ takes packets again, are in the interface note (Resets).
      - 16 core_clk cycles, made on chip
      - bit 4, ``core_reset_busy``
 
-The laser phase follows the reset release, so the board must take it again
-from ``status[3]`` after every reset.
+The laser phase follows the release of ``rst_n`` and keeps toggling through
+``reset_core``, so the board must take it again from ``status[3]`` after every
+``rst_n``.
 
 In test mode the reset synchronizers are bypassed and ``rst_n`` drives the
 registers directly. The tester must then change ``rst_n``, like

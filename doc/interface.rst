@@ -156,8 +156,11 @@ Status pins
 ``laser_trig`` and ``laser_step`` change only on the ``core_clk`` rising edges
 at which ``status[3]`` rises, and hold for at least two cycles. A 50 MHz
 receiver on the board must sample them on the next rising edge of
-``status[3]``, 20 ns after they changed. The phase follows reset release, so
-the board must read it from ``status[3]`` after every reset.
+``status[3]``, 20 ns after they changed. The phase follows the release of
+``rst_n`` and keeps toggling through ``reset_core``, so the board must read it
+from ``status[3]`` after every ``rst_n``. At ``reset_core`` the laser outputs
+go to 0 on a rising edge of ``status[3]``, within four ``core_clk`` cycles of
+the write's decode, and a trigger that has started keeps its two cycles.
 
 Each laser output leaves its own register, placed below its pad, with no logic
 between. These registers and the laser phase register that drives
@@ -261,15 +264,30 @@ One frame is sent for each phase pulse. Its header starts when fusion
 delivers the pulse's first result, and bursts then start every 16 cycles:
 result r at 16(r+1) cycles after the header and the trailer at 16 x 1,025.
 Results leave in bin order. The frame number counts phase pulses since the
-last ``rst_n`` or ``reset_core``, starting at 0. A frame takes 16,402 cycles,
-so it normally ends well before the next phase pulse's first result.
+last ``rst_n`` or ``reset_core``, starting at 0. A frame takes at least 16,402
+cycles, so it normally ends well before the next phase pulse's first result.
+
+A result is sent only once fusion has written it in the frame's pulse. The
+burst of result r starts 16 cycles after the burst before it, or 5 cycles
+after fusion writes result r if that is later. A late result, for example
+behind a ``reset_adc`` that stops the ADC FIFO in mid-window, therefore moves
+its burst and every later burst of the frame by the same number of cycles.
+When the framer has waited 1,024 cycles for a result, or the next phase
+pulse's first result is written first, the window is taken as abandoned. That
+result and every later one of the frame are then sent as 0 at 16 cycles each,
+and the frame keeps its header, frame number, 1,024 result bursts and trailer.
+A result whose ``outbuf`` word a later pulse has overwritten before its burst
+is also sent as 0. A result of 0 is therefore also what the host sees of a
+result that was lost.
 
 When ``run`` is cleared during a phase pulse and set again within about 16,402
 cycles less the pulse period after that pulse ends (4,100 cycles at the
 minimum period), the new run's first result can come while the pulse's frame
 is still going out. The new frame's header then waits for that frame's
-trailer, up to about 4,100 cycles, and the frame is sent complete. This frame belongs
-to the first phase pulse after ``run`` is set, whose results are all 0.
+trailer, up to about 4,100 cycles, and the frame is sent complete. This frame
+belongs to the first phase pulse after ``run`` is set, whose results are all
+0. The new pulse's results overwrite ``outbuf`` words that the previous frame
+has not yet sent, and the previous frame sends those results as 0.
 
 Responses leave only between frames. The first byte of a response that need
 not wait is launched on the second ``core_clk`` rising edge after its packet's
@@ -473,13 +491,17 @@ host aligns the window with the fiber by reading ``WINDOW_SAMPLE`` while the
 ADC sends a known pattern, and does so again after every reset.
 Clearing ``run`` stops the sequencer at the end of the current pulse. If
 ``run`` is set again before that pulse ends, the sequencer does not stop and
-the sweep goes on. The next ``run`` starts a new sweep at pulse 0.
+the sweep goes on. The next ``run`` starts a new sweep at pulse 0. When
+``run`` is set while the correlator is still working on the sweep that ended
+before, the first trigger waits until the correlator has written that sweep's
+last estimate, about 2.7 pulse periods after the sweep's last trigger at 16
+lanes and the minimum period.
 
 Idle
 ----
 
-The chip is idle when the sequencer is stopped, no BIST runs, and the front
-end, the correlator, fusion, the framer and the reference loader have no work
+The chip is idle when ``run`` is clear, the sequencer is stopped, no BIST
+runs, and the front end, the correlator, fusion, the framer and the reference loader have no work
 left. BIST start and reference loads are accepted only when idle. A BIST
 overwrites every macro, so references must be loaded after it. The first
 phase pulse after ``run`` is set initializes every bin's state and produces
@@ -514,7 +536,10 @@ a pulse of 16 ``core_clk`` cycles, which is also its minimum length, and its
      - ``PULSE_PERIOD``, ``WINDOW_DELAY``, ``OFFSET``, ``FILTER``, error counters, ``CLIP_COUNT``, BIST result, a BIST under way, which completes
 
 While a part is in reset its ports accept nothing. The ADC FIFO takes no
-samples, the receiver takes no nibbles, and ``host_tx_valid`` stays low. The
+samples, the receiver takes no nibbles, and ``host_tx_valid`` stays low.
+``reset_core`` stops the host link outputs on a ``core_clk`` edge, three
+cycles after the write's decode, so a burst under way ends early without its
+trailer or CRC. The
 side of a FIFO that is not being reset sees it empty. Memory contents are not
 cleared by any reset.
 
@@ -581,7 +606,7 @@ Where two requests can meet on one memory in one cycle, the outcome is fixed.
      - cannot meet, loads are accepted only when idle
    * - ``outbuf``
      - fusion write (port A) and framer read (port B)
-     - never the same address in one cycle for a frame that starts at its first result or behind a response burst, because the framer reads only results already written and at most 384 are outstanding. A frame whose header waits for the previous frame's trailer (see Result frames and responses) can fall more than 512 results behind fusion, so fusion writes bin r + 512 into word r before the frame has sent bin r. That frame belongs to the first phase pulse after ``run`` is set, whose results are all 0, so it still sends 0 for every bin.
+     - never the same address in one cycle, because the framer reads only results already written in its pulse and a fusion write to the word that it would read holds the read for one cycle. A frame that falls more than 512 results behind fusion (one whose header waited for the previous frame's trailer, see Result frames and responses) sends each result whose word a later result has overwritten as 0. Such a frame belongs to the first phase pulse after ``run`` is set, whose results are all 0.
    * - every macro
      - BIST and functional access
      - cannot meet, BIST starts only when idle and the sequencer cannot start while BIST runs (``run`` written during BIST takes effect after it)

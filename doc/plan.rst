@@ -164,14 +164,17 @@ Spectrum writer
 Scan pulse k writes bin b's power byte into byte k mod 8 of word b of macro
 k/8 in the current bank, with only that byte's mask bits set. Bank 0 is
 ``swa0`` to ``swa3`` and bank 1 ``swb0`` to ``swb3``. ``sweep_bank`` from the
-sequencer selects the bank and changes only at a sweep's first trigger. So
-point n of a bin's spectrum lies in byte n mod 8 of macro n/8.
+sequencer changes only at a sweep's first trigger. The writer takes it with
+``window_start`` and keeps it for every bin of that window, because the last
+bins of a window that opens late (``WINDOW_DELAY`` near 2,047 at the minimum
+period) arrive after the next sweep's first trigger. So point n of a bin's
+spectrum lies in byte n mod 8 of macro n/8 of its own sweep's bank.
 
 The write is issued in the cycle after ``bin_valid``. A correlator read
 request to the same macro in that cycle is refused (``read_grant`` low) and
 the correlator repeats it in the next cycle. When the pulse is scan pulse 31
-the writer raises ``last_pulse_bin_written`` with the bin index in the cycle
-of the write.
+the writer raises ``last_pulse_bin_written`` with the bin index and the
+window's bank (``last_pulse_bank``) in the cycle of the write.
 
 Correlator
 ~~~~~~~~~~
@@ -207,8 +210,8 @@ estimate (sweep peak at point 20, reference peak at 16: p = 4, estimate
 -1,024).
 
 Work starts on bin b of a sweep as soon as ``last_pulse_bin_written`` reports
-it, and bins are taken in order, 0 to 1,023. The bank is the one being
-written in that pulse. ``LANES`` multipliers search a bin in exactly
+it, and bins are taken in order, 0 to 1,023. The bank is the one that the
+writer reports with bin 0 (``last_pulse_bank``). ``LANES`` multipliers search a bin in exactly
 512 / ``LANES`` cycles, 32 at 16 lanes. Each of the eight macros that a bin
 needs is read once per bin into the 64-bit register at the macro, and a byte
 select at the macro streams ``LANES``/16 points per cycle to the lanes. The
@@ -264,8 +267,8 @@ leaves the shift field to the correlator. In the first phase pulse after
 ``run`` rises, fusion writes the whole word as (0, 0, phase) and the result is
 0. A shift write that meets a fusion access waits, so fusion always wins.
 
-A sweep's estimates are in every bin's state word from the second phase
-pulse after the sweep on. The first phase pulse after the sweep finds the
+Within one run, a sweep's estimates are in every bin's state word from the
+second phase pulse after the sweep on. The first phase pulse after the sweep finds the
 new estimate in a leading run of bins and the old one in the rest, depending
 on how far the correlator has come. ``estimate_latency`` counts from the last scan pulse's write of bin 1,023 to
 fusion's first read of bin 1,023 after ``last_estimate_written``. At the
@@ -276,10 +279,18 @@ cycle after their ``bin_valid``.
 Pulse sequencer
 ~~~~~~~~~~~~~~~
 
-The sequencer runs while ``run`` is set and ``hold_off`` (BIST busy) is low.
+The sequencer starts when ``run`` is set and ``hold_off`` is low, and a
+running sequence stops only when ``run`` is clear at a pulse's end.
+``hold_off`` is BIST busy or correlator busy, so a start waits for the
+correlator's last estimate of the sweep before, and fusion's initializing
+writes in the run's first phase pulse come after every estimate write.
+``laser_phase`` and the laser output registers are on the chip reset and the
+pulse counters on the datapath reset. At ``reset_core`` the laser outputs are
+cleared by ``datapath_stop``, the reset pulse register, on an edge at which
+``laser_phase`` rises, so the output rule holds and ``laser_phase`` runs on.
 Pulse periods are ``max(PULSE_PERIOD, 12288)`` with bit 0 cleared. The laser
 outputs are registers that may change only when ``laser_phase``, which
-toggles every cycle from 0 at reset, is 0, so they change on the edges at
+toggles every cycle from 0 at the chip reset, is 0, so they change on the edges at
 which it rises. ``window_start`` pulses ``window_delay`` cycles after the
 trigger. ``first_phase_pulse`` is high for the whole first phase pulse after
 ``run`` rises. ``sweep_bank`` is bit 0 of ``sweep_count``, which counts sweeps
@@ -298,7 +309,21 @@ The register file, the reference loader (four word writes per packet, one to
 each reference macro), the BIST start, the result framer and the reply path
 sit behind the decoder. The forwarded clock leaves through the clock gate
 ``u_tx_clock_gate``, which is opened one cycle after the core's reset release,
-and the nine output registers hang under the same clock leaf.
+and the nine output registers hang under the same clock leaf. These output
+registers are on the chip reset, and ``datapath_stop`` clears them on a clock
+edge at ``reset_core``.
+
+The framer counts the results that fusion has written in the latest pulse
+(``result_written`` and ``result_bin``, in bin order). It reads result r from
+``outbuf`` only once the count passes r, and holds the slot otherwise, so a
+late result moves every later burst. A fusion write to the word that the
+framer would read in the same cycle holds the read for one cycle, so the two
+ports never meet on one address. The frame's pulse is closed when the next
+pulse writes its result 0, or after 1,024 cycles without the awaited result,
+which only an abandoned window reaches (a window that is still open writes
+its next result within about 60 cycles, even with ``reset_adc`` written back
+to back). Results of a closed pulse that were never written, or whose word a
+later result has overwritten, are sent as 0 without a read.
 
 Memory BIST
 ~~~~~~~~~~~

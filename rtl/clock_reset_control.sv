@@ -14,6 +14,7 @@ module clock_reset_control (
     output logic       clk_rx,
     output logic       rst_core_n,
     output logic       rst_datapath_n,
+    output logic       datapath_stop,
     output logic       rst_adc_n,
     output logic       rst_adc_fifo_n,
     output logic       rst_rx_n,
@@ -139,6 +140,11 @@ module clock_reset_control (
             datapath_reset_pulse <= pulse_active[CORE];
         end
     end
+
+    // DATAPATH STOP
+    // Output registers on the chip reset take reset_core from this register instead of the datapath
+    // reset, so they stop on a clock edge. It is held low in test mode, as the soft requests are.
+    assign datapath_stop = datapath_reset_pulse && !test_mode;
 
     // DOMAIN RESETS
     reset_sync u_datapath_reset (

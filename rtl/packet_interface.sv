@@ -8,6 +8,7 @@ module packet_interface (
     input  logic        rst_core_n,
     input  logic        rst_datapath_n,
     input  logic        rst_fifo_n,
+    input  logic        datapath_stop,    // reset_core pulse, on a core_clk register
     output logic        host_tx_clk,
     output logic        host_tx_valid,
     output logic [7:0]  host_tx_data,
@@ -236,8 +237,13 @@ module packet_interface (
 
     // HOST OUTPUT
     // These nine registers and the forwarding gate share one clock leaf and drive the pads directly.
-    always_ff @(posedge clk or negedge rst_datapath_n) begin
-        if (!rst_datapath_n) begin
+    // They stay on the chip reset, so that reset_core stops a burst on a clock edge through
+    // datapath_stop rather than clearing the pads in mid-cycle.
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            host_tx_valid <= 1'b0;
+            host_tx_data <= 8'd0;
+        end else if (datapath_stop) begin
             host_tx_valid <= 1'b0;
             host_tx_data <= 8'd0;
         end else begin

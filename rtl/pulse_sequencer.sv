@@ -1,12 +1,14 @@
 // Pulse sequencer: laser trigger, step code and capture window timing.
 module pulse_sequencer (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        rst_n,            // chip reset
+    input  logic        rst_datapath_n,
+    input  logic        datapath_stop,    // reset_core pulse, on a core_clk register
     input  logic        test_mode,
     input  logic        run,
     input  logic [15:0] pulse_period,
     input  logic [10:0] window_delay,
-    input  logic        hold_off,
+    input  logic        hold_off,         // delays a start, never a running sequence
     output logic        laser_trig,
     output logic [5:0]  laser_step,
     output logic        laser_phase,
@@ -32,7 +34,6 @@ module pulse_sequencer (
     logic [5:0]  pulse_index_q;
     logic [15:0] sweep_count_q;
     logic        first_phase_pulse_q;
-    logic        enabled;
     logic        pulse_end;
     logic        boundary;
     logic        trigger;
@@ -42,15 +43,13 @@ module pulse_sequencer (
     logic [15:0] period;
 
     // PULSE BOUNDARY
-    assign enabled = run && !hold_off;
-
     assign pulse_end = remaining_q == 16'd1;
 
-    assign boundary = enabled && (!running_q || pulse_end);
+    assign boundary = run && (running_q ? pulse_end : !hold_off);
 
     assign trigger = boundary && !laser_phase_q;
 
-    assign stop = running_q && pulse_end && !enabled;
+    assign stop = running_q && pulse_end && !run;
 
     assign next_index = running_q ? pulse_index_q + 6'd1 : 6'd0;
 
@@ -60,6 +59,8 @@ module pulse_sequencer (
     assign period = pulse_period < MINIMUM_PERIOD ? MINIMUM_PERIOD : {pulse_period[15:1], 1'b0};
 
     // LASER OUTPUTS
+    // The phase and laser registers stay on the chip reset, because an asynchronous clear at
+    // reset_core could cut a trigger or step code in mid-cycle and leave a runt on status[3].
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             laser_phase_q <= 1'b0;
@@ -69,7 +70,9 @@ module pulse_sequencer (
     end
 
     // The laser registers load only while the phase is 0, so they change only as it rises.
-    // The two-cycle output constraint on laser_trig and laser_step relies on this.
+    // The two-cycle output constraint on laser_trig and laser_step relies on this, and datapath_stop
+    // clears them for reset_core on the same edges. The reset_core write clears run before the
+    // datapath reset asserts, so boundary is already held at 0 when the pulse counters clear.
     // They drive their pads with no logic between, and they stay off the scan chains, so test_mode
     // clears them to keep a scan load from firing the laser.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -80,16 +83,21 @@ module pulse_sequencer (
             laser_trig_q <= 1'b0;
             laser_step_q <= '0;
         end else if (!laser_phase_q) begin
-            laser_trig_q <= boundary;
-            if (boundary) begin
-                laser_step_q <= next_code;
+            if (datapath_stop) begin
+                laser_trig_q <= 1'b0;
+                laser_step_q <= '0;
+            end else begin
+                laser_trig_q <= boundary;
+                if (boundary) begin
+                    laser_step_q <= next_code;
+                end
             end
         end
     end
 
     // PULSE COUNTERS
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
             running_q           <= 1'b0;
             first_phase_pulse_q <= 1'b0;
         end else if (trigger) begin
@@ -101,8 +109,8 @@ module pulse_sequencer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
             remaining_q <= '0;
         end else if (trigger) begin
             remaining_q <= period;
@@ -111,8 +119,8 @@ module pulse_sequencer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
             pulse_index_q <= '0;
             sweep_count_q <= '0;
         end else if (trigger) begin
@@ -124,8 +132,8 @@ module pulse_sequencer (
     end
 
     // CAPTURE WINDOW
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
             window_count_q <= '0;
             window_start_q <= 1'b0;
         end else if (trigger) begin

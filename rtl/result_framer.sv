@@ -25,6 +25,8 @@ module result_framer (
     localparam logic [3:0]  CAPTURE_CYCLE = 4'd15;      // outbuf data arrive in the second cycle after the read
     localparam logic [3:0]  READ_RESPONSE_LAST = 4'd8;
     localparam logic [3:0]  ERROR_RESPONSE_LAST = 4'd5;
+    localparam logic [10:0] BUFFER_WORDS = 11'd512;
+    localparam logic [9:0]  WAIT_LIMIT = 10'd1023;
 
     // WAITING RESPONSES
     logic [7:0]  response_address_q;
@@ -60,6 +62,18 @@ module result_framer (
         end
     end
 
+    // WRITTEN RESULTS
+    // Fusion writes a pulse's results in bin order, so the last bin written gives the count.
+    logic [10:0] written_q;   // results of the latest pulse
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written_q <= 11'd0;
+        end else if (result_written) begin
+            written_q <= {1'b0, result_bin} + 11'd1;
+        end
+    end
+
     // BURST SCHEDULE
     // A frame that is asked for during a response waits for its end, and a response waits for the frame's trailer.
     // A frame and a response that could begin in one cycle go in that order.
@@ -73,6 +87,7 @@ module result_framer (
     logic        frame_begin;
     logic        response_begin;
     logic        frame_end;
+    logic        read_hold;
 
     assign frame_request = result_written && result_bin == 10'd0;
     assign sending = frame_active_q || response_active_q;
@@ -100,7 +115,7 @@ module result_framer (
                 response_active_q <= 1'b1;
                 response_is_read_q <= read_pending;
                 cycle_q <= 4'd0;
-            end else if (sending) begin
+            end else if (sending && !read_hold) begin
                 cycle_q <= cycle_q + 4'd1;
                 if (cycle_q == 4'd15) begin
                     slot_q <= slot_q + 11'd1;
@@ -118,19 +133,81 @@ module result_framer (
 
     assign busy = frame_active_q || frame_waiting_q;
 
+    // PULSE STATE
+    // The frame's pulse is closed when the next pulse starts writing the buffer, or after WAIT_LIMIT cycles
+    // without the result that the frame waits for. A window that is still open writes its next result within
+    // about 60 cycles, even with reset_adc written back to back, so only an abandoned window reaches the limit.
+    logic        pulse_closed_q;
+    logic        pulse_replaced_q;   // a newer pulse is writing the buffer
+    logic [10:0] closed_count_q;     // results the pulse wrote
+    logic [9:0]  wait_count_q;
+    logic        result_wait;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pulse_closed_q <= 1'b0;
+            pulse_replaced_q <= 1'b0;
+            closed_count_q <= 11'd0;
+            wait_count_q <= 10'd0;
+        end else begin
+            wait_count_q <= result_wait ? wait_count_q + 10'd1 : 10'd0;
+            if (frame_begin) begin
+                pulse_closed_q <= 1'b0;
+                pulse_replaced_q <= 1'b0;
+            end else if (frame_active_q && frame_request) begin
+                pulse_closed_q <= 1'b1;
+                pulse_replaced_q <= 1'b1;
+                // After a third pulse the words that the second overwrote are unknown, so nothing more is read.
+                if (pulse_replaced_q) begin
+                    closed_count_q <= 11'd0;
+                end else if (!pulse_closed_q) begin
+                    closed_count_q <= written_q;
+                end
+            end else if (result_wait && wait_count_q == WAIT_LIMIT) begin
+                pulse_closed_q <= 1'b1;
+                closed_count_q <= written_q;
+            end
+        end
+    end
+
     // RESULT READ
-    // Result r is read in slot r and sent in slot r+1.
+    // Result r is read in slot r once fusion has written it, and sent in slot r+1. A result that was never
+    // written, or whose word a later result has overwritten, goes out as 0.
+    logic        read_slot;
+    logic [10:0] result_index;
+    logic [10:0] pulse_count;
+    logic        result_present;
+    logic        result_lost;
+    logic        read_taken_q;
     logic [31:0] result_word_q;
 
-    assign frame_men = frame_active_q && cycle_q == READ_CYCLE && !slot_q[10];
+    assign read_slot = frame_active_q && cycle_q == READ_CYCLE && !slot_q[10];
+    assign result_index = {1'b0, slot_q[9:0]};
+    assign pulse_count = pulse_closed_q ? closed_count_q : written_q;
+    assign result_present = pulse_count > result_index;
+    assign result_lost = pulse_count > result_index + BUFFER_WORDS || (pulse_replaced_q && written_q > {2'b00, slot_q[8:0]});
+    assign result_wait = read_slot && !result_present && !pulse_closed_q;
+
+    // A fusion write to the same word holds the read for a cycle, so the two ports never meet on one address.
+    assign read_hold = result_wait || (read_slot && result_written && result_bin[8:0] == slot_q[8:0]);
+
+    assign frame_men = read_slot && !read_hold && result_present && !result_lost;
     assign frame_ren = frame_men;
     assign frame_address = slot_q[8:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_taken_q <= 1'b0;
+        end else if (read_slot && !read_hold) begin
+            read_taken_q <= frame_men;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_word_q <= 32'd0;
         end else if (frame_active_q && cycle_q == CAPTURE_CYCLE) begin
-            result_word_q <= frame_read_data;
+            result_word_q <= read_taken_q ? frame_read_data : 32'd0;
         end
     end
 

@@ -7,6 +7,7 @@ module spectrum_writer (
     input  logic [7:0]       bin_power,
     input  logic             bin_is_scan,
     input  logic [4:0]       bin_step,
+    input  logic             window_start,
     input  logic             sweep_bank,
     input  logic             read_request,
     input  logic [2:0]       read_macro,
@@ -19,8 +20,34 @@ module spectrum_writer (
     output logic [63:0]      macro_write_data,
     output logic [63:0]      macro_bit_mask,
     output logic             last_pulse_bin_written,
-    output logic [9:0]       last_pulse_bin_index
+    output logic [9:0]       last_pulse_bin_index,
+    output logic             last_pulse_bank
 );
+
+    // WINDOW BANK
+    // The bank is taken with window_start and passed on at the window's bin 0, because the last bins
+    // of a long window arrive after the next trigger, when sweep_bank can name the next sweep's bank.
+    logic window_bank_q;
+    logic bin_bank_q;
+    logic bin_bank;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_bank_q <= 1'b0;
+        end else if (window_start) begin
+            window_bank_q <= sweep_bank;
+        end
+    end
+
+    assign bin_bank = (bin_index == 10'd0) ? window_bank_q : bin_bank_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_bank_q <= 1'b0;
+        end else if (bin_valid && bin_index == 10'd0) begin
+            bin_bank_q <= window_bank_q;
+        end
+    end
 
     // WRITE REQUEST
     logic       write_valid_q;
@@ -41,7 +68,7 @@ module spectrum_writer (
         end else begin
             write_valid_q <= bin_valid && bin_is_scan;
             if (bin_valid && bin_is_scan) begin
-                write_macro_q <= {sweep_bank, bin_step[4:3]};
+                write_macro_q <= {bin_bank, bin_step[4:3]};
                 write_byte_q <= bin_step[2:0];
                 write_address_q <= bin_index;
                 write_power_q <= bin_power;
@@ -81,5 +108,6 @@ module spectrum_writer (
     // LAST SCAN PULSE PROGRESS
     assign last_pulse_bin_written = write_valid_q && write_last_q;
     assign last_pulse_bin_index = write_address_q;
+    assign last_pulse_bank = write_macro_q[2];
 
 endmodule

@@ -27,6 +27,7 @@ module undercroft_core #(
     logic       clk_rx;
     logic       rst_core_n;
     logic       rst_datapath_n;
+    logic       datapath_stop;
     logic       rst_adc_n;
     logic       rst_adc_fifo_n;
     logic       rst_rx_n;
@@ -54,6 +55,7 @@ module undercroft_core #(
         .clk_rx             (clk_rx),
         .rst_core_n         (rst_core_n),
         .rst_datapath_n     (rst_datapath_n),
+        .datapath_stop      (datapath_stop),
         .rst_adc_n          (rst_adc_n),
         .rst_adc_fifo_n     (rst_adc_fifo_n),
         .rst_rx_n           (rst_rx_n),
@@ -95,15 +97,18 @@ module undercroft_core #(
     logic        running;
     logic [15:0] sweep_count;
     logic        bist_busy;
+    logic        sequencer_hold;
 
     pulse_sequencer u_seq (
         .clk               (clk_group[1]),
-        .rst_n             (rst_datapath_n),
+        .rst_n             (rst_core_n),
+        .rst_datapath_n    (rst_datapath_n),
+        .datapath_stop     (datapath_stop),
         .test_mode         (test_mode),
         .run               (run),
         .pulse_period      (pulse_period),
         .window_delay      (window_delay),
-        .hold_off          (bist_busy),
+        .hold_off          (sequencer_hold),
         .laser_trig        (laser_trig),
         .laser_step        (laser_step),
         .laser_phase       (laser_phase),
@@ -207,6 +212,7 @@ module undercroft_core #(
     logic             sweep_read_grant;
     logic             last_pulse_bin_written;
     logic [9:0]       last_pulse_bin_index;
+    logic             last_pulse_bank;
 
     spectrum_writer u_swr (
         .clk                    (clk_group[1]),
@@ -216,6 +222,7 @@ module undercroft_core #(
         .bin_power              (bin_power),
         .bin_is_scan            (bin_is_scan),
         .bin_step               (bin_step),
+        .window_start           (window_start),
         .sweep_bank             (sweep_bank),
         .read_request           (sweep_read_request),
         .read_macro             (sweep_read_macro),
@@ -228,7 +235,8 @@ module undercroft_core #(
         .macro_write_data       (sweep_write_data),
         .macro_bit_mask         (sweep_bit_mask),
         .last_pulse_bin_written (last_pulse_bin_written),
-        .last_pulse_bin_index   (last_pulse_bin_index)
+        .last_pulse_bin_index   (last_pulse_bin_index),
+        .last_pulse_bank        (last_pulse_bank)
     );
 
     sram_sp_1024x64 u_swa0 (.clk(clk_group[0]), .test_mode(test_mode), .men(sweep_men[0]), .wen(sweep_wen[0]), .ren(sweep_ren[0]), .address(sweep_address[0]), .write_data(sweep_write_data), .bit_mask(sweep_bit_mask), .read_data(sweep_read_data[0]), .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_address(bist_address), .bist_pattern(bist_pattern), .bist_compare(bist_compare), .bist_clear(bist_clear), .bist_fail(bist_fail[0]));
@@ -268,7 +276,7 @@ module undercroft_core #(
         .scan_enable            (scan_enable),
         .last_pulse_bin_written (last_pulse_bin_written),
         .last_pulse_bin_index   (last_pulse_bin_index),
-        .sweep_bank             (sweep_bank),
+        .sweep_bank             (last_pulse_bank),
         .sweep_read_request     (sweep_read_request),
         .sweep_read_macro       (sweep_read_macro),
         .sweep_read_address     (sweep_read_address),
@@ -379,10 +387,16 @@ module undercroft_core #(
         .bist_fail      (bist_fail[13])
     );
 
+    // SEQUENCER START
+    // A start waits for BIST and for the correlator's last sweep, so that fusion's initializing writes
+    // come after every estimate of that sweep. run counts as work, so that no BIST or reference load is
+    // accepted in the cycles between the end of a hold and the first trigger.
+    assign sequencer_hold = bist_busy || correlator_busy;
+
     // PACKET INTERFACE
     logic idle;
 
-    assign idle = !running && !front_end_busy && !correlator_busy && !fusion_busy;
+    assign idle = !run && !running && !front_end_busy && !correlator_busy && !fusion_busy;
 
     packet_interface u_pkt (
         .clk_rx             (clk_rx),
@@ -393,6 +407,7 @@ module undercroft_core #(
         .rst_core_n         (rst_core_n),
         .rst_datapath_n     (rst_datapath_n),
         .rst_fifo_n         (rst_rx_fifo_n),
+        .datapath_stop      (datapath_stop),
         .host_tx_clk        (host_tx_clk),
         .host_tx_valid      (host_tx_valid_core),
         .host_tx_data       (host_tx_data),
