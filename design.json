@@ -77,7 +77,8 @@
       "+test=bist",
       "+test=shift",
       "+test=phase_ramp",
-      "+test=clip"
+      "+test=clip",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -114,6 +114,7 @@ module undercroft_tb;
     longint cycle = 0;
     bit     checks_armed = 1'b0;   // set once rst_n has acted
     bit     reset_window = 1'b0;   // a reset is asserted or has just been released
+    bit     rst_n_window = 1'b0;   // as reset_window, for rst_n alone
     bit     chip_reset_pending = 1'b0;
     real    reset_release_time = 0.0;
     longint reset_release_rx_edge = 0;
@@ -126,6 +127,7 @@ module undercroft_tb;
     bit  core_clock_parked = 1'b0;
     bit  adc_clock_stopped = 1'b0;
     bit  adc_phase = 1'b1;
+    real core_rise_time = -1.0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -136,8 +138,11 @@ module undercroft_tb;
         // oscillator half a period behind core_clk, and host_rx_clk rises on falling edges of core_clk.
         forever begin
             #(period_ns / 2.0);
-            if (core_clk || !core_clock_parked)
+            if (core_clk || !core_clock_parked) begin
                 core_clk = !core_clk;
+                if (core_clk)
+                    core_rise_time = $realtime;
+            end
             adc_phase = !adc_phase;
             if (!adc_clock_stopped)
                 adc_clk = adc_phase;
@@ -287,6 +292,57 @@ module undercroft_tb;
         end
     endtask
 
+    // SWEEP CASE
+    // tests/cases/sweeps: references of the designed bins (bits 75:64 bin, 63:0 the word of ref<j>, four lines a
+    // bin), their scan words (bits 43:36 step, 35:24 bin, 23:0 word) and every bin's estimate of the sweep.
+    localparam int SWEEP_REFERENCE_LINES = 256;
+    localparam int SWEEP_SCAN_LINES      = 2048;
+
+    logic [75:0] sweep_reference_lines [0:SWEEP_REFERENCE_LINES-1];
+    int          sweep_reference_count = 0;
+    logic [43:0] sweep_scan_lines [0:SWEEP_SCAN_LINES-1];
+    logic [23:0] sweep_words [int];   // by step * BINS + bin
+    logic [15:0] sweep_estimates [0:BINS-1];
+    bit          estimate_frames [int];   // frames whose results are the estimates, the others are 0
+    int          first_estimate_frame = -1;
+    logic [31:0] landed_results [0:BINS-1];   // that frame's results, which the later estimate frames repeat
+    bit          late_frames [int];       // frames whose bursts may start late
+    string       frame_notes [int];       // what a frame shows, printed with its mismatches
+    int          window_delay_setting = WINDOW_DELAY;
+
+    task automatic load_sweep_case();
+        string path;
+        int    lines;
+
+        path = {cases_dir, "/sweeps/references.hex"};
+        sweep_reference_count = count_lines(path);
+        if (sweep_reference_count < 4 || sweep_reference_count > SWEEP_REFERENCE_LINES || sweep_reference_count % 4 != 0) begin
+            fail($sformatf("%s has %0d lines, expected a multiple of 4 up to %0d", path, sweep_reference_count,
+                           SWEEP_REFERENCE_LINES));
+            finish_run();
+        end
+        $readmemh(path, sweep_reference_lines, 0, sweep_reference_count - 1);
+
+        path = {cases_dir, "/sweeps/scan.hex"};
+        lines = count_lines(path);
+        if (lines < 1 || lines > SWEEP_SCAN_LINES) begin
+            fail($sformatf("%s has %0d lines, expected 1 to %0d", path, lines, SWEEP_SCAN_LINES));
+            finish_run();
+        end
+        $readmemh(path, sweep_scan_lines, 0, lines - 1);
+        sweep_words.delete();
+        for (int i = 0; i < lines; i++)
+            sweep_words[int'(sweep_scan_lines[i][43:36]) * BINS + int'(sweep_scan_lines[i][35:24])] = sweep_scan_lines[i][23:0];
+
+        path = {cases_dir, "/sweeps/estimates.hex"};
+        lines = count_lines(path);
+        if (lines != BINS) begin
+            fail($sformatf("%s has %0d lines, expected %0d", path, lines, BINS));
+            finish_run();
+        end
+        $readmemh(path, sweep_estimates);
+    endtask
+
     // CLIP CASE
     // One line per window of tests/cases/clip: bits 111:108 event, 107:104 flags, 95:80 WINDOW_DELAY, 79:64 the sample
     // from which the second word is driven, 55:32 and 23:0 the first and second word.
@@ -375,6 +431,7 @@ module undercroft_tb;
     localparam int ADC_VECTOR   = 3;
     localparam int ADC_RANDOM   = 4;
     localparam int ADC_CLIP     = 5;
+    localparam int ADC_SWEEP    = 6;
 
     int     adc_mode = ADC_ZERO;
     longint adc_index = 0;             // index of the word now on adc_data
@@ -413,6 +470,14 @@ module undercroft_tb;
             ADC_PERIODIC: return periodic_word(index - adc_trigger_index);
             ADC_RANDOM:   return 24'($urandom);
             ADC_CLIP:     return clip_adc_word(index);
+            ADC_SWEEP: begin
+                // Scan pulses drive the designed bins' words, and every other sample is 0 after the offset.
+                sample = index - vector_window_first;
+                key = ((pulse_in_run % 64) / 2) * BINS + int'(sample / BIN_SAMPLES);
+                if (pulse_in_run % 2 == 1 && sample >= 0 && sample < WINDOW_SAMPLES && sweep_words.exists(key))
+                    return sweep_words[key];
+                return {OFFSET_SETTING[27:16], OFFSET_SETTING[11:0]};
+            end
             ADC_VECTOR: begin
                 sample = index - vector_window_first;
                 if (vector_pulse >= 0 && vector_pulse < vector_pulses && sample >= 0 && sample < WINDOW_SAMPLES) begin
@@ -444,6 +509,7 @@ module undercroft_tb;
     // One process drives the link, so its timing code is compiled once however many tests send packets.
     nibble_queue_t link_nibbles;
     int            link_gap = 1;
+    longint        link_start_cycle = 0;   // core_clk cycle at which the latest packet's first nibble was driven
 
     initial begin : link_driver
         forever begin
@@ -453,6 +519,8 @@ module undercroft_tb;
                 #(rx_launch_ns);
                 host_rx_valid = 1'b1;
                 host_rx_data = link_nibbles[i];
+                if (i == 0)
+                    link_start_cycle = cycle;
             end
             @(posedge host_rx_clk);
             #(rx_launch_ns);
@@ -491,6 +559,17 @@ module undercroft_tb;
 
     task automatic send_bytes(byte_queue_t bytes, int nibble_count = -1, int gap = 1);
         send_nibbles(to_nibbles(bytes, nibble_count), gap);
+    endtask
+
+    // Drives the first nibble at the host_rx_clk edge that falls in core_clk cycle launch, which must have the
+    // parity of the rx edges.
+    task automatic send_bytes_at(byte_queue_t bytes, longint launch);
+        do
+            @(posedge host_rx_clk);
+        while (cycle + 2 < launch);
+        if (cycle + 2 != launch)
+            fail($sformatf("no host_rx_clk edge falls in cycle %0d", launch));
+        send_bytes(bytes);
     endtask
 
     // Returns just after rx edge number target, or at once when that edge has passed.
@@ -544,6 +623,7 @@ module undercroft_tb;
     localparam int CHECK_NONE   = 0;
     localparam int CHECK_ZERO   = 1;
     localparam int CHECK_VECTOR = 2;
+    localparam int CHECK_SWEEP  = 3;
 
     clocking tx_cb @(posedge host_tx_clk);
         default input #1step;
@@ -569,6 +649,7 @@ module undercroft_tb;
     string       frame_first_mismatch = "";
     logic [15:0] frame_crc = 16'hFFFF;
     longint      frame_header_edge = 0;
+    longint      frame_burst_edge = 0;   // start of the frame's latest burst
     int          frames_done = 0;
     int          expected_frame_number = 0;
     bit          frame_number_known = 1'b0;
@@ -589,6 +670,8 @@ module undercroft_tb;
     function automatic logic [31:0] expected_result(int number, int bin);
         if (result_check == CHECK_VECTOR && number >= vector_first_frame && number < vector_first_frame + vector_frames)
             return result_vectors[(number - vector_first_frame) * BINS + bin];
+        if (result_check == CHECK_SWEEP && estimate_frames.exists(number))
+            return number == first_estimate_frame ? 32'(signed'(sweep_estimates[bin])) : landed_results[bin];
         return 32'h0;
     endfunction
 
@@ -602,6 +685,7 @@ module undercroft_tb;
         frame_results = 0;
         frame_mismatches = 0;
         frame_header_edge = tx_burst_start_edge;
+        frame_burst_edge = tx_burst_start_edge;
         frame_start_time[frame_number] = $realtime;
         frame_crc = 16'hFFFF;
         for (int i = 0; i < 4; i++)
@@ -611,14 +695,21 @@ module undercroft_tb;
     task automatic frame_result();
         logic [31:0] result;
         logic [31:0] expected;
-        if (tx_burst_start_edge != frame_header_edge + FRAME_SPACING * (frame_results + 1))
+        if (late_frames.exists(frame_number)) begin
+            if (tx_burst_start_edge < frame_burst_edge + FRAME_SPACING)
+                fail($sformatf("frame %0d result %0d burst starts %0d cycles after the previous burst", frame_number,
+                               frame_results, tx_burst_start_edge - frame_burst_edge));
+        end else if (tx_burst_start_edge != frame_header_edge + FRAME_SPACING * (frame_results + 1))
             fail($sformatf("frame %0d result %0d burst starts %0d cycles after the header, expected %0d",
                            frame_number, frame_results, tx_burst_start_edge - frame_header_edge,
                            FRAME_SPACING * (frame_results + 1)));
+        frame_burst_edge = tx_burst_start_edge;
         result = {tx_burst[0], tx_burst[1], tx_burst[2], tx_burst[3]};
         for (int i = 0; i < 4; i++)
             frame_crc = crc16_update(frame_crc, tx_burst[i]);
         expected = expected_result(frame_number, frame_results);
+        if (result_check == CHECK_SWEEP && frame_number == first_estimate_frame)
+            landed_results[frame_results] = result;
         if (result_check != CHECK_NONE && result !== expected) begin
             if (frame_mismatches == 0)
                 frame_first_mismatch = $sformatf("bin %0d is 0x%08x, expected 0x%08x", frame_results, result, expected);
@@ -628,15 +719,17 @@ module undercroft_tb;
     endtask
 
     task automatic frame_trailer();
-        if (tx_burst_start_edge != frame_header_edge + FRAME_SPACING * (BINS + 1))
+        if (late_frames.exists(frame_number) ? tx_burst_start_edge < frame_burst_edge + FRAME_SPACING
+                                             : tx_burst_start_edge != frame_header_edge + FRAME_SPACING * (BINS + 1))
             fail($sformatf("frame %0d trailer starts %0d cycles after the header", frame_number,
                            tx_burst_start_edge - frame_header_edge));
         if ({tx_burst[0], tx_burst[1]} !== frame_crc)
             fail($sformatf("frame %0d trailer 0x%04x, expected CRC 0x%04x", frame_number,
                            {tx_burst[0], tx_burst[1]}, frame_crc));
         if (frame_mismatches != 0)
-            fail($sformatf("frame %0d: %0d results differ, first %s", frame_number, frame_mismatches,
-                           frame_first_mismatch));
+            fail($sformatf("frame %0d%s: %0d results differ, first %s", frame_number,
+                           frame_notes.exists(frame_number) ? {" (", frame_notes[frame_number], ")"} : "",
+                           frame_mismatches, frame_first_mismatch));
         frame_end_time[frame_number] = tx_last_byte_time;
         frame_active = 1'b0;
         frames_done++;
@@ -669,6 +762,8 @@ module undercroft_tb;
                 frame_result();
             else if (frame_results == BINS && tx_burst_length == 2)
                 frame_trailer();
+            else if (reset_window)
+                frame_active = 1'b0;
             else begin
                 fail($sformatf("burst of %0d bytes inside frame %0d after %0d results", tx_burst_length,
                                frame_number, frame_results));
@@ -747,6 +842,11 @@ module undercroft_tb;
     real    last_trigger_time = 0.0;
     logic [6:0] laser_before = '0;
     bit     phase_before = 1'b0;
+    bit     phase_stalled = 1'b0;      // status[3] missed a toggle in the cycle before, already reported
+    logic   running_before = 1'b0;
+    longint running_fall_cycle = 0;   // cycle in which status[0] reads 0 after reading 1
+    logic   valid_before = 1'b0;
+    longint valid_rise_cycle = 0;     // cycle in which host_tx_valid reads 1 after reading 0
     int     laser_hold = 100;
     real    phase_toggle_time [$];     // status[3] edges in test mode
 
@@ -784,13 +884,14 @@ module undercroft_tb;
         end
 
         if (checks_armed && !test_mode) begin
-            if (!reset_window) begin
-                laser_phase_toggles: assert (phase_now != phase_before)
-                else fail("status[3] did not toggle");
+            if (!rst_n_window) begin
+                laser_phase_toggles: assert (phase_now != phase_before || phase_stalled)
+                else fail("status[3] stopped toggling");
             end
+            phase_stalled = phase_now == phase_before;
 
             if (laser_now !== laser_before) begin
-                if (!(reset_window && laser_now == '0)) begin
+                if (!(rst_n_window && laser_now == '0)) begin
                     laser_multicycle: assert (phase_now && !phase_before && laser_hold >= 2)
                     else fail($sformatf("laser outputs changed to 0x%02x where status[3] did not rise (held %0d cycles)",
                                         laser_now, laser_hold));
@@ -809,7 +910,7 @@ module undercroft_tb;
                 adc_trigger_index = adc_index_mid;
                 if (vector_active) begin
                     vector_pulse++;
-                    vector_window_first = adc_index_mid + window_offset;
+                    vector_window_first = adc_index_mid + window_offset + window_delay_setting - WINDOW_DELAY;
                 end
                 if (clip_active)
                     clip_trigger(adc_index_mid);
@@ -823,16 +924,61 @@ module undercroft_tb;
                 spacing_known = 1'b1;
             end else if (core_cb.laser_trig)
                 trigger_high_cycles++;
-            else if (laser_before[6] && !reset_window) begin
-                if (trigger_high_cycles != 2)
+            else if (laser_before[6]) begin
+                if (trigger_high_cycles != 2 && !rst_n_window)
                     fail($sformatf("laser_trig was high for %0d cycles", trigger_high_cycles));
-                if (core_cb.status[0] !== 1'b1)
+                if (core_cb.status[0] !== 1'b1 && !reset_window)
                     fail("status[0] is low during a pulse");
             end
         end
 
+        if (running_before === 1'b1 && core_cb.status[0] === 1'b0)
+            running_fall_cycle = cycle;
+        if (valid_before === 1'b0 && core_cb.host_tx_valid === 1'b1)
+            valid_rise_cycle = cycle;
+        running_before = core_cb.status[0];
+        valid_before = core_cb.host_tx_valid;
         laser_before = laser_now;
         phase_before = phase_now;
+    end
+
+    // OUTPUT EDGES
+    // In zero-delay simulation an asynchronous clear lands in the time step of the clock edge that set it off, so
+    // it shows only as a pin that changes twice in one step, or as a change event that leaves the pin where it was.
+    // Each bit is watched alone, because the bits of a bus may settle one after the other within a step.
+    localparam int WATCHED_BITS = 17;
+    localparam int HOST_BITS    = 9;    // host_tx_valid and host_tx_data, the low bits below
+
+    wire [WATCHED_BITS-1:0] watched_outputs = {status[3], laser_trig, laser_step, host_tx_valid, host_tx_data};
+
+    function automatic string watched_name(int index);
+        if (index == 16)
+            return "status[3]";
+        if (index == 15)
+            return "laser_trig";
+        if (index >= HOST_BITS)
+            return $sformatf("laser_step[%0d]", index - HOST_BITS);
+        if (index == 8)
+            return "host_tx_valid";
+        return $sformatf("host_tx_data[%0d]", index);
+    endfunction
+
+    for (genvar index = 0; index < WATCHED_BITS; index++) begin : gen_output_watch
+        logic last_value = 1'bx;
+        real  last_change = -1.0;
+
+        always @(watched_outputs[index]) begin
+            if (checks_armed && !test_mode && !rst_n_window) begin
+                output_single_change: assert (watched_outputs[index] !== last_value && $realtime != last_change)
+                else fail($sformatf("%s pulsed within one time step", watched_name(index)));
+                if (index < HOST_BITS) begin
+                    host_output_on_edge: assert ($realtime == core_rise_time)
+                    else fail($sformatf("%s changed away from a core_clk rising edge", watched_name(index)));
+                end
+            end
+            last_value = watched_outputs[index];
+            last_change = $realtime;
+        end
     end
 
     // WAITS
@@ -1007,6 +1153,7 @@ module undercroft_tb;
             begin
                 wait_cycles(cycles);
                 reset_window = 1'b0;
+                rst_n_window = 1'b0;
             end
         join_none
     endtask
@@ -1014,6 +1161,7 @@ module undercroft_tb;
     // Holds rst_n low for length cycles from now and returns at the release.
     task automatic pulse_rst_n(int length_cycles);
         reset_window = 1'b1;
+        rst_n_window = 1'b1;
         rst_n = 1'b0;
         #(length_cycles * period_ns);
         rst_n = 1'b1;
@@ -1425,6 +1573,84 @@ module undercroft_tb;
         wait_pin(PIN_RUNNING, 1'b0, 100, "run cleared by reset_core");
     endtask
 
+    // rst_n released in either phase of host_rx_clk, so that the laser phase takes both of its relations to the
+    // rx edges at which packets start
+    task automatic aligned_chip_reset(int parity);
+        @(posedge host_rx_clk);
+        #((0.9 + parity) * period_ns);
+        pulse_rst_n(16);
+    endtask
+
+    // Writes reset_core with its first nibble in cycle launch and returns the cycle in which status[0] reads 0.
+    // The write's E0 comes 30 cycles after its first nibble and its decode at most 8 edges later, so the laser
+    // outputs, within 4 cycles of the decode, and the host link, 3 cycles after it, must be low 42 cycles on.
+    task automatic core_reset_at(longint launch, output longint fall);
+        reset_window = 1'b1;
+        fork
+            send_bytes_at(write_packet(REG_CONTROL, RESET_CORE), launch);
+            begin
+                longint deadline = launch + 400;
+                while (running_fall_cycle < launch && cycle < deadline)
+                    @(posedge core_clk);
+            end
+            begin
+                do
+                    @(negedge core_clk);
+                while (cycle < launch + 42);
+                if (laser_trig !== 1'b0 || laser_step !== 6'h00 || host_tx_valid !== 1'b0)
+                    fail($sformatf("laser outputs %b 0x%02x and host_tx_valid %b 42 cycles after a reset_core write started",
+                                   laser_trig, laser_step, host_tx_valid));
+            end
+        join
+        fall = running_fall_cycle;
+        if (fall < launch)
+            fail("status[0] stayed high after reset_core");
+
+        wait_cycles(100);
+        if (laser_trig !== 1'b0 || laser_step !== 6'h00 || host_tx_valid !== 1'b0)
+            fail($sformatf("laser outputs %b 0x%02x and host_tx_valid %b 100 cycles after reset_core", laser_trig,
+                           laser_step, host_tx_valid));
+        monitor_flush();
+        frame_number_known = 1'b0;
+        end_reset_window(8);
+        clear_run_tracking();
+        wait_cycles(10);
+    endtask
+
+    // The nearest cycle from target on that has the parity of the rx edges
+    function automatic longint rx_cycle(longint target);
+        return target + (target - link_start_cycle) % 2;
+    endfunction
+
+    // Runs to the first scan pulse and writes reset_core in it, timed from latency (first nibble to the fall of
+    // status[0]). With offsets empty the reset is aimed at an edge on which host_tx_valid rises for a result of
+    // frame 0, or at the next edge where this phase cannot reach it. Otherwise status[0] is made to fall at the
+    // lowest offset from the pulse's trigger that is in offsets and that this phase can reach. Returns the offset
+    // reached.
+    task automatic core_reset_in_scan_pulse(int parity, logic [7:0] offsets, longint latency, output int reached);
+        longint trigger;
+        longint launch;
+        longint fall;
+
+        aligned_chip_reset(parity);
+        wait_cycles(20);
+        start_run();
+        wait_trigger_of(0, 1000);
+        trigger = last_trigger_cycle + MIN_PERIOD;
+        if (offsets == 8'h00) begin
+            wait_trigger_of(1, MIN_PERIOD + 100);
+            wait_cycles(1000);
+            launch = rx_cycle(valid_rise_cycle + 4 * FRAME_SPACING + 1 - latency);
+        end else begin
+            launch = trigger + 8 - latency;
+            for (int offset = 7; offset >= 0; offset--)
+                if (offsets[offset] && rx_cycle(trigger + offset - latency) == trigger + offset - latency)
+                    launch = trigger + offset - latency;
+        end
+        core_reset_at(launch, fall);
+        reached = fall - trigger < 8 ? int'(fall - trigger) : -1;
+    endtask
+
     task automatic test_reset_core();
         logic [31:0] value;
         int          first;
@@ -1498,6 +1724,36 @@ module undercroft_tb;
             expect_reg(REG_ERRORS, 32'h0, "ERRORS after the resets during phase pulses");
         end
 
+        // reset_core in the first scan pulse, from both phases of the laser against the rx edges. The latency is
+        // measured in a phase pulse first. The write clears run two cycles before the reset acts, so a write
+        // that would make status[0] fall less than 3 cycles after the trigger stops the sequencer before it.
+        begin
+            longint     latency;
+            longint     fall;
+            int         reached;
+            logic [7:0] left = 8'b0111_1000;
+
+            aligned_chip_reset(0);
+            wait_cycles(20);
+            start_run();
+            wait_trigger_of(0, 1000);
+            core_reset_at(rx_cycle(cycle + 200), fall);
+            latency = fall - link_start_cycle;
+
+            for (int parity = 0; parity < 2; parity++) begin
+                core_reset_in_scan_pulse(parity, 8'h00, latency, reached);
+                repeat (2) begin
+                    core_reset_in_scan_pulse(parity, left, latency, reached);
+                    if (reached >= 0)
+                        left[reached] = 1'b0;
+                end
+            end
+            if (left != 8'h00)
+                fail($sformatf("no reset_core made status[0] fall at the offsets %b from laser_trig", left));
+            chip_reset();
+            wait_cycles(20);
+        end
+
         // A new run after the reset gives whole frames again
         frames_before = frames_done;
         expected_period = MIN_PERIOD;
@@ -1543,6 +1799,7 @@ module undercroft_tb;
             @(posedge core_clk);
             #(0.4 * period_ns);
             reset_window = 1'b1;
+            rst_n_window = 1'b1;
             rst_n = 1'b0;
             wait_cycles(16);
         end
@@ -2372,6 +2629,115 @@ module undercroft_tb;
         clip_active = 1'b0;
     endtask
 
+    // SWEEP EDGES
+    localparam int          SWEEP_DELAY     = 2047;
+    localparam int          SWEEP_PULSES    = 128;
+    localparam logic [31:0] FILTER_ESTIMATE = 32'h0100_0000;   // alpha 0 and gain 1, so the result is the estimate
+    localparam logic [31:0] FILTER_ZERO     = 32'h0000_0000;   // alpha 0 and gain 0, so every result is 0
+    localparam int          ADC_RESET_FIRST     = 68;          // phase pulses with reset_adc, every fourth
+    localparam int          ADC_RESET_REPEATED  = 100;
+    localparam int          ADC_RESET_ABANDONED = 104;
+    localparam int          ADC_RESET_COUNT     = 8;
+    localparam int          ADC_ABANDON_COUNT   = 140;         // about 2,400 cycles of stall, past the next window
+
+    // FILTER for phase pulse `pulse` of the run, written in the middle of the scan pulse before it
+    task automatic sweep_filter_before(int pulse, logic [31:0] filter);
+        wait_trigger_of(pulse - 1, (pulse + 1) * MIN_PERIOD);
+        wait_cycles(2000);
+        reg_write(REG_FILTER, filter);
+    endtask
+
+    // reset_adc, with run kept, early in the window of the phase pulse that has just started. The first write's
+    // nibbles start launch or launch + 1 cycles after laser_trig is seen high, and on the RTL it is decoded about
+    // 37 cycles later (the seventh core_clk edge after E0 of the interface note). Further writes follow back to back.
+    task automatic early_adc_resets(int launch, int count);
+        send_bytes_at(write_packet(REG_CONTROL, CONTROL_RUN | RESET_ADC), rx_cycle(last_trigger_cycle + launch));
+        repeat (count - 1)
+            reg_write(REG_CONTROL, CONTROL_RUN | RESET_ADC);
+    endtask
+
+    task automatic test_sweeps();
+        logic [63:0] words [4];
+        logic [31:0] value;
+        int          bist_cycles;
+        int          first_frame;
+        int          frames_before;
+
+        watchdog_ns = 1_900_000.0 * period_ns;
+        load_sweep_case();
+        power_up();
+        run_bist(1'b1, bist_cycles);
+        for (int line = 0; line < sweep_reference_count; line += 4) begin
+            for (int j = 0; j < 4; j++)
+                words[j] = sweep_reference_lines[line + j][63:0];
+            send_bytes(reference_packet(int'(sweep_reference_lines[line][75:64]), words));
+        end
+        configure(FILTER_ESTIMATE);
+        calibrate_window(window_offset);
+
+        // Frames of the run: 0 until the first sweep's estimates have landed in pulse 66, then the estimates,
+        // except in the phase pulses with reset_adc, where the gain is 0 and bursts may come late
+        first_frame = expected_frame_number;
+        frames_before = frames_done;
+        estimate_frames.delete();
+        late_frames.delete();
+        frame_notes.delete();
+        for (int pulse = 66; pulse < SWEEP_PULSES; pulse += 2)
+            if (pulse < ADC_RESET_FIRST || pulse > ADC_RESET_ABANDONED || pulse % 4 != ADC_RESET_FIRST % 4)
+                estimate_frames[first_frame + pulse / 2] = 1'b1;
+            else begin
+                late_frames[first_frame + pulse / 2] = 1'b1;
+                frame_notes[first_frame + pulse / 2] = $sformatf("pulse %0d, reset_adc early in the window", pulse);
+            end
+        first_estimate_frame = first_frame + 33;
+        frame_notes[first_estimate_frame] = "pulse 66, the estimates of the sweep at WINDOW_DELAY 2047";
+        frame_notes[first_frame + SWEEP_PULSES / 2] = "pulse 0 after run was set again";
+        frame_notes[first_frame + SWEEP_PULSES / 2 + 1] = "pulse 2 after run was set again";
+        result_check = CHECK_SWEEP;
+
+        // First sweep at WINDOW_DELAY 2047, whose scan pulse 31 window ends one cycle before the next sweep's trigger
+        reg_write(REG_WINDOW_DELAY, SWEEP_DELAY);
+        window_delay_setting = SWEEP_DELAY;
+        vector_pulse = -1;
+        vector_active = 1'b1;
+        adc_mode = ADC_SWEEP;
+        start_run();
+        sweep_filter_before(64, FILTER_ZERO);
+        sweep_filter_before(66, FILTER_ESTIMATE);
+        reg_write(REG_WINDOW_DELAY, WINDOW_DELAY);
+        window_delay_setting = WINDOW_DELAY;
+
+        // reset_adc in every fourth phase pulse from 68, once, decoded about 70 to 97 cycles after the trigger,
+        // then from about 73 cycles eight times in pulse 100 and 140 times in pulse 104, whose window is then
+        // abandoned. The phase pulse before each carries the estimates, so a result sent before it is written is
+        // not 0.
+        for (int pulse = ADC_RESET_FIRST; pulse <= ADC_RESET_ABANDONED; pulse += 4) begin
+            sweep_filter_before(pulse, FILTER_ZERO);
+            wait_trigger_of(pulse, 2 * MIN_PERIOD);
+            if (pulse < ADC_RESET_REPEATED)
+                early_adc_resets(32 + pulse - ADC_RESET_FIRST, 1);
+            else
+                early_adc_resets(36, pulse == ADC_RESET_REPEATED ? ADC_RESET_COUNT : ADC_ABANDON_COUNT);
+            sweep_filter_before(pulse + 2, FILTER_ESTIMATE);
+        end
+
+        // run cleared in the second sweep's last pulse and set again about 40 cycles after the sequencer stops,
+        // while the correlator still works on that sweep
+        wait_trigger_of(SWEEP_PULSES - 1, (SWEEP_PULSES - ADC_RESET_ABANDONED) * MIN_PERIOD);
+        wait_cycles(2000);
+        reg_write(REG_CONTROL, 32'h0);
+        start_run();
+        wait_trigger_of(2, 6 * MIN_PERIOD);
+        reg_write(REG_CONTROL, 32'h0);
+        wait_frames(frames_before + SWEEP_PULSES / 2 + 2, 3 * MIN_PERIOD);
+        wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the sweeps");
+        expect_reg(REG_ERRORS, 32'h0100_0000, "ERRORS after the sweeps, the calibration window clipped");
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS after the sweeps", value, STATUS_IDLE | 32'h0C0);
+        if (frames_done != frames_before + SWEEP_PULSES / 2 + 2)
+            fail($sformatf("%0d frames arrived in the sweeps, expected %0d", frames_done - frames_before, SWEEP_PULSES / 2 + 2));
+    endtask
+
     // MAIN
     initial begin : main
         wait (clocks_started);
@@ -2393,6 +2759,7 @@ module undercroft_tb;
             "shift":      test_shift();
             "phase_ramp": test_phase_ramp();
             "clip":       test_clip();
+            "sweeps":     test_sweeps();
             default:      fail({"unknown test ", test_name});
         endcase
         wait_cycles(10);

@@ -66,6 +66,11 @@ CLIP_FILES = {
     "samples": ("clip/samples.hex", 16),
     "expected": ("clip/expected.hex", 32),
 }
+SWEEP_FILES = {
+    "references": ("sweeps/references.hex", 19),
+    "scan": ("sweeps/scan.hex", 11),
+    "estimates": ("sweeps/estimates.hex", 4),
+}
 
 MEAN_BIAS_BIN = 0
 SMALL_POWER_BINS = range(BINS - 8, BINS)
@@ -544,6 +549,84 @@ def check_phase_ramp(adc, run):
             check(abs(step - 0.10) < 0.01, f"pulse {pulse}: the ramp slope at bin {b} is {step:.3f} rad")
 
 
+# SWEEP EDGES
+
+# Two sweeps in one run at the minimum period, the first at WINDOW_DELAY 2047, so that the last bins of its scan
+# pulse 31 are written after the next sweep's first trigger. FILTER is alpha 0, so every result is the scaled
+# shift estimate, and the gain is 0 in the phase pulses listed, where the estimates are still landing or where
+# the bench writes reset_adc.
+SWEEP_SEED = 0x5EE9
+SWEEP_DELAY = 2047
+SWEEP_PULSES = 2 * model.PULSES_PER_SWEEP
+SWEEP_BINS = range(BINS - 12, BINS)
+SWEEP_GAIN = 0x0100
+SWEEP_NO_GAIN_PULSES = (64,) + tuple(range(68, 105, 4))
+SWEEP_GAINS = ((0, SWEEP_GAIN),) + tuple(
+    change for pulse in SWEEP_NO_GAIN_PULSES for change in ((pulse, 0), (pulse + 2, SWEEP_GAIN))
+)
+SWEEP_SETTINGS = model.Settings(
+    pulse_period=PULSE_PERIOD,
+    window_delay=SWEEP_DELAY,
+    offset_i=OFFSET_I,
+    offset_q=OFFSET_Q,
+    alpha_shift=0,
+    shift_gain=SWEEP_GAINS,
+)
+
+
+def last_point_bin(rng):
+    # A bump that reaches the top of the scan, against a broad reference, so that point 31 moves the estimate
+    centre = rng.uniform(19.0, 26.0)
+    shape = bump_shape([(centre, rng.uniform(1.5, 3.0), 1.0), (rng.uniform(4.0, 12.0), rng.uniform(2.0, 4.0), 0.4)])
+    delay = rng.uniform(-4.0, 4.0)
+    return reference_from_shape(rng, shape), sweep_from_shape(rng, shape, delay)
+
+
+def sweep_case():
+    rng = random.Random(SWEEP_SEED)
+    designed = {}
+    words = {}
+    while len(designed) < len(SWEEP_BINS):
+        b = SWEEP_BINS[len(designed)]
+        reference, target = last_point_bin(rng)
+        scan = [scan_value(value, rng.uniform(0, TWO_PI)) for value in target]
+        sweep = [model.front_end(word, OFFSET_I, OFFSET_Q)[1] for word in scan]
+        estimate = model.shift_estimate(sweep, reference)
+        without_last = model.shift_estimate(sweep[:-1] + [0], reference)
+        known = {model.shift_estimate(s, r) for r, s in designed.values()}
+        if abs(estimate - without_last) >= 64 and estimate not in known | {0, -2048}:
+            designed[b] = (reference, sweep)
+            words.update(((step, b), word) for step, word in enumerate(scan))
+
+    references = [designed[b][0] if b in designed else [0] * POINTS for b in range(BINS)]
+    base = adc_value(0, 0)
+    adc = []
+    for pulse in range(SWEEP_PULSES):
+        step = (pulse % model.PULSES_PER_SWEEP) // 2
+        is_scan = pulse % 2 == 1
+        adc.append([words.get((step, b), base) if is_scan else base for b in range(BINS)])
+    return designed, references, words, adc
+
+
+def check_sweep_case(designed, words, run):
+    check(sorted(run.estimates) == [0, 1], "exactly two sweeps must be correlated")
+    check(run.estimates[0] == run.estimates[1], "the two sweeps must give the same estimates")
+    estimates = run.estimates[0]
+    check(all(estimate != 0 for estimate in estimates), "a bin's estimate is 0, like an initialized bin")
+    check(not any(model.is_clipped(word) for word in words.values()), "a scan word clips")
+    for b, (reference, sweep) in designed.items():
+        check(model.spectrum_points(run.spectra[0][b]) == sweep, f"the sweep of bin {b} was not reproduced")
+        without_last = model.shift_estimate(sweep[:-1] + [0], reference)
+        check(abs(estimates[b] - without_last) >= 64, f"point 31 barely moves the estimate of bin {b}")
+    for pulse, results in run.results.items():
+        gain = SWEEP_SETTINGS.gain_at(pulse)
+        landed = pulse > model.PULSES_PER_SWEEP and gain != 0
+        expected = estimates if landed else [0] * BINS
+        check(results == expected, f"sweep case pulse {pulse} does not give {'the estimates' if landed else '0'}")
+    moved = [model.shift_estimate(sweep[:-1] + [0], reference) - estimates[b] for b, (reference, sweep) in designed.items()]
+    return {"smallest move without point 31": min(abs(value) for value in moved)}
+
+
 # CLIP COUNT
 
 # The bench acts on a window at this sample: a reset, a register write, then its reads. A reset_adc
@@ -987,6 +1070,34 @@ def reread_phase_ramp(run):
     check(again.results == run.results, "phase_ramp files do not reproduce the generated run")
 
 
+def write_sweep_case(designed, words, run):
+    files = SWEEP_FILES
+    write_hex(*files["references"], [b << 64 | word for b, (reference, _) in designed.items()
+                                     for word in model.reference_words(reference)])
+    write_hex(*files["scan"], [step << 36 | b << 24 | word for (step, b), word in sorted(words.items())])
+    write_hex(*files["estimates"], [model.unsigned(value, 16) for value in run.estimates[0]])
+
+
+def reread_sweep_case(run):
+    files = SWEEP_FILES
+    lines = read_hex(*files["references"])
+    scan = read_hex(*files["scan"])
+    estimates = read_hex(*files["estimates"])
+    check(len(lines) == 4 * len(SWEEP_BINS), "sweeps references.hex has the wrong length")
+    check(len(scan) == POINTS * len(SWEEP_BINS), "sweeps scan.hex has the wrong length")
+    check(len(estimates) == BINS, "sweeps estimates.hex has the wrong length")
+    references = [[0] * POINTS for _ in range(BINS)]
+    for group in rows(lines, 4):
+        references[group[0] >> 64] = model.reference_points([line & (1 << 64) - 1 for line in group])
+    words = {(line >> 36, line >> 24 & 0xFFF): line & 0xFFFFFF for line in scan}
+    base = adc_value(0, 0)
+    adc = [[words.get(((pulse % model.PULSES_PER_SWEEP) // 2, b), base) if pulse % 2 else base for b in range(BINS)]
+           for pulse in range(SWEEP_PULSES)]
+    again = model.run_sweep(adc, references, SWEEP_SETTINGS)
+    check([model.unsigned(value, 16) for value in again.estimates[0]] == estimates, "sweeps estimates do not match a rerun from the files")
+    check(again.results == run.results, "sweeps files do not reproduce the generated run")
+
+
 def main():
     references, adc, sweeps, targets, phases = workload()
     run = model.run_sweep(adc, references, WORKLOAD_SETTINGS)
@@ -1006,7 +1117,13 @@ def main():
     write_clip(windows, clip_rows)
     reread_clip(windows, clip_rows)
 
-    names = [name for files in (WORKLOAD_FILES, RAMP_FILES, CLIP_FILES) for name, _ in files.values()]
+    designed, sweep_references, sweep_words, sweep_adc = sweep_case()
+    sweep_run = model.run_sweep(sweep_adc, sweep_references, SWEEP_SETTINGS)
+    figures.update(check_sweep_case(designed, sweep_words, sweep_run))
+    write_sweep_case(designed, sweep_words, sweep_run)
+    reread_sweep_case(sweep_run)
+
+    names = [name for files in (WORKLOAD_FILES, RAMP_FILES, CLIP_FILES, SWEEP_FILES) for name, _ in files.values()]
     sizes = {name: (CASES / name).stat().st_size for name in names}
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     check(total < SIZE_LIMIT, f"tests/cases holds {total} bytes, over {SIZE_LIMIT}")
