@@ -306,7 +306,8 @@ module undercroft_tb;
     bit          estimate_frames [int];   // frames whose results are the estimates, the others are 0
     int          first_estimate_frame = -1;
     logic [31:0] landed_results [0:BINS-1];   // that frame's results, which the later estimate frames repeat
-    bit          late_frames [int];       // frames whose bursts may start late
+    bit          late_frames [int];       // frames whose bursts may start late, results twice the estimates
+    bit          abandoned_frames [int];  // late frames whose results may also be 0 where the window was abandoned
     string       frame_notes [int];       // what a frame shows, printed with its mismatches
     int          window_delay_setting = WINDOW_DELAY;
 
@@ -672,6 +673,8 @@ module undercroft_tb;
             return result_vectors[(number - vector_first_frame) * BINS + bin];
         if (result_check == CHECK_SWEEP && estimate_frames.exists(number))
             return number == first_estimate_frame ? 32'(signed'(sweep_estimates[bin])) : landed_results[bin];
+        if (result_check == CHECK_SWEEP && late_frames.exists(number))
+            return landed_results[bin] << 1;
         return 32'h0;
     endfunction
 
@@ -710,7 +713,8 @@ module undercroft_tb;
         expected = expected_result(frame_number, frame_results);
         if (result_check == CHECK_SWEEP && frame_number == first_estimate_frame)
             landed_results[frame_results] = result;
-        if (result_check != CHECK_NONE && result !== expected) begin
+        if (result_check != CHECK_NONE && result !== expected
+                && !(abandoned_frames.exists(frame_number) && result === 32'h0)) begin
             if (frame_mismatches == 0)
                 frame_first_mismatch = $sformatf("bin %0d is 0x%08x, expected 0x%08x", frame_results, result, expected);
             frame_mismatches++;
@@ -2634,6 +2638,7 @@ module undercroft_tb;
     localparam int          SWEEP_PULSES    = 128;
     localparam logic [31:0] FILTER_ESTIMATE = 32'h0100_0000;   // alpha 0 and gain 1, so the result is the estimate
     localparam logic [31:0] FILTER_ZERO     = 32'h0000_0000;   // alpha 0 and gain 0, so every result is 0
+    localparam logic [31:0] FILTER_DOUBLE   = 32'h0200_0000;   // alpha 0 and gain 2, so the result is twice the estimate
     localparam int          ADC_RESET_FIRST     = 68;          // phase pulses with reset_adc, every fourth
     localparam int          ADC_RESET_REPEATED  = 100;
     localparam int          ADC_RESET_ABANDONED = 104;
@@ -2676,17 +2681,21 @@ module undercroft_tb;
         calibrate_window(window_offset);
 
         // Frames of the run: 0 until the first sweep's estimates have landed in pulse 66, then the estimates,
-        // except in the phase pulses with reset_adc, where the gain is 0 and bursts may come late
+        // except in the phase pulses with reset_adc, where the gain is 2 and bursts may come late. A result of the
+        // abandoned window may also be 0, where fusion never wrote it.
         first_frame = expected_frame_number;
         frames_before = frames_done;
         estimate_frames.delete();
         late_frames.delete();
+        abandoned_frames.delete();
         frame_notes.delete();
         for (int pulse = 66; pulse < SWEEP_PULSES; pulse += 2)
             if (pulse < ADC_RESET_FIRST || pulse > ADC_RESET_ABANDONED || pulse % 4 != ADC_RESET_FIRST % 4)
                 estimate_frames[first_frame + pulse / 2] = 1'b1;
             else begin
                 late_frames[first_frame + pulse / 2] = 1'b1;
+                if (pulse == ADC_RESET_ABANDONED)
+                    abandoned_frames[first_frame + pulse / 2] = 1'b1;
                 frame_notes[first_frame + pulse / 2] = $sformatf("pulse %0d, reset_adc early in the window", pulse);
             end
         first_estimate_frame = first_frame + 33;
@@ -2709,10 +2718,10 @@ module undercroft_tb;
 
         // reset_adc in every fourth phase pulse from 68, once, decoded about 70 to 97 cycles after the trigger,
         // then from about 73 cycles eight times in pulse 100 and 140 times in pulse 104, whose window is then
-        // abandoned. The phase pulse before each carries the estimates, so a result sent before it is written is
-        // not 0.
+        // abandoned. The phase pulse before each carries the estimates at gain 1, so a result sent before it is
+        // written differs from the expected one, and a late result sent as 0 does too.
         for (int pulse = ADC_RESET_FIRST; pulse <= ADC_RESET_ABANDONED; pulse += 4) begin
-            sweep_filter_before(pulse, FILTER_ZERO);
+            sweep_filter_before(pulse, FILTER_DOUBLE);
             wait_trigger_of(pulse, 2 * MIN_PERIOD);
             if (pulse < ADC_RESET_REPEATED)
                 early_adc_resets(32 + pulse - ADC_RESET_FIRST, 1);
