@@ -679,6 +679,16 @@ Changes since the freeze:
   laser_trig low after its register. Reason: capture-mode output setup missed
   by 0.80 ns on laser_step[5] in run F5, whose register synthesis had merged
   with the sequencer's pulse index far from the pad (``runs/laser_outputs.rst``).
+- The clip count (``CLIP_COUNT``, ``ERRORS`` bits 31:24, interface note,
+  Clipped samples). Reason: a change of the specification for release 1.3.
+  It was first laid out as a functional ECO on run G8's database
+  (``runs/eco_clip_count.rst``) and is now in the RTL.
+- Four faults seen at the pins on release 1.2's RTL with the clip count, each
+  with a bench run that fails before its mend (``tb/README.rst``): the framer
+  waits for each result, the spectrum writer takes the bank with the window,
+  the sequencer's start waits for the correlator, and the laser and host link
+  outputs are on the chip reset and stop on clock edges at ``reset_core``.
+  The outline is unchanged.
 
 Timing budgets at the slow corner, with 0.3 ns of setup uncertainty and 5%
 derates:

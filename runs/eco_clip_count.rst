@@ -256,7 +256,16 @@ not run, since the sign-off failed.
 Where it stands
 ---------------
 
-Release 1.3 is not signed off. Since trial CC5:
+The ECO was not finished. Release 1.3 is laid out as a new run from
+synthesis instead, with the clip count in ``rtl/`` together with the mends of
+four faults found at the pins, so that the chip is laid out once (run G9,
+``runs/release_1_3.rst``). The ECO's scripts, patches, make rules
+(``eco/clip_count.mk``, no longer included by the Makefile) and sign-off
+configurations (``signoff/undercroft_clip_count*.toml``) stay in the tree
+outside the build and CI. They run at commit 56f26b3, where the patches apply
+to release 1.2's RTL.
+
+At that commit the state was as follows. Since trial CC5:
 
 - a clock leaf takes no new register once it drives eight sinks (first
   stage);
@@ -265,18 +274,13 @@ Release 1.3 is not signed off. Since trial CC5:
 - the fix stage mends the last slew and setup misses, as tried on a copy
   above.
 
-These change the first stage's script, so the next ``make clip-count``
-runs all three stages (about 75, 60 and 30 minutes), then
-``make clip-signoff``, the record, the release run and
-``make clip-handoff``. But the first stage, run with the new leaf rule on a
-scratch copy up to its route, stopped with FLW-0206: no leaf of group 0's
-clock tree near ``u_core.u_afe.clip_running_q[9]_reg`` had room for
-another register under eight sinks. The new registers of the front end
-need a new leaf buffer of their group's tree, which the frozen table's
-clock_tree entry must then list; that is not written, and until it is,
-``make clip-count`` stops in its first stage. The setup miss that the copy left (-0.129 ns) needs
-the new read multiplexers placed beside the registers that they load,
-which is not written.
+The first stage, run with the new leaf rule on a scratch copy up to its
+route, stopped with FLW-0206: no leaf of group 0's clock tree near
+``u_core.u_afe.clip_running_q[9]_reg`` had room for another register under
+eight sinks. The new registers of the front end needed a new leaf buffer of
+their group's tree, which was not written. The setup miss that the copy left
+(-0.129 ns) needed the new read multiplexers placed beside the registers that
+they load, which was not written either.
 
 Known weaknesses:
 
