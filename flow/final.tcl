@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_stage 9_1_eco
+read_stage 9_2_eco_fix
 
 # SUPPLY CONNECTIONS
 # Filler and antenna cells from the routing stage get their rails here too.

@@ -42,7 +42,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan macros scan_replace pdn global_place scan_stitch detail_place place cts global_route detail_route eco \
+.PHONY: synth floorplan macros scan_replace pdn global_place scan_stitch detail_place place cts global_route detail_route eco eco_fix \
 	check-floorplan check-floorplan-bad check-chains check-chains-bad ci-flow clean-flow
 
 # STAGES
@@ -85,6 +85,10 @@ detail_route: global_route
 eco: detail_route
 	$(call run_stage,9_1_eco,9_1_eco.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slew_sizing.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_trim.tcl $(RESULT_DIR)/9_detail_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
+# The last misses of run G9's sign-off, mended on the ECO's routed database.
+eco_fix: eco
+	$(call run_stage,9_2_eco_fix,9_2_eco_fix.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco_fix.tcl $(RESULT_DIR)/9_1_eco.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/eco_fix.tcl)
+
 # FINISHING
 # The stream and fill steps run KLayout with the kit's technology, whose PCell library draws
 # the seal ring.
@@ -96,12 +100,12 @@ FILL_ARGS := -rd stream_file=$(RESULT_DIR)/10_stream.gds -rd gds_file=$(RESULT_D
 	-rd picture=$(REPORT_DIR)/10_final.png
 
 # FINAL_DEPENDS= on the command line finishes a database copied into RESULT_DIR by hand.
-FINAL_DEPENDS ?= eco
+FINAL_DEPENDS ?= eco_fix
 
 .PHONY: final check-gds check-gds-bad
 
 final: $(FINAL_DEPENDS)
-	$(call run_stage,10_final,10_final.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl $(RESULT_DIR)/9_1_eco.odb,900,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+	$(call run_stage,10_final,10_final.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl $(RESULT_DIR)/9_2_eco_fix.odb,900,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	$(call run_stage,10_stream,10_stream.gds,$(FLOW_DIR)/stream_gds.py $(RESULT_DIR)/10_final.def $(RESULT_DIR)/10_final_views.txt,900,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(FLOW_DIR)/stream_gds.py $(STREAM_ARGS))
 	$(call run_stage,10_fill,10_final.gds,$(FLOW_DIR)/fill_gds.py $(RESULT_DIR)/10_stream.gds $(REPORT_DIR)/10_final_cells.txt,1800,$(KLAYOUT_ENV) klayout -zz -r $(FLOW_DIR)/fill_gds.py $(FILL_ARGS))
 

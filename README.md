@@ -40,51 +40,34 @@ mode and corner in `runs/worst_paths_g8.txt`. What stays open:
   since a release run allows nothing on the pending list. Its record check
   passes all 30 figures.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 adds the clip count (`CLIP_COUNT` at 0x0D and `ERRORS` bits
-31:24, interface note, Clipped samples) to release 1.2's routed chip as a
-functional ECO. The frozen RTL, bench, model and flow keep their content,
-so `make signoff` still rebuilds G8. On a copy of G8's build folder, the
-released `make final` that `make clip-signoff` runs first reported all 15
-of its stages up to date at commit 1c9cae1 (trial CC5), and the final
-database there is G8's byte for byte (sha256 d5ce2f17…). The copy's final
-stage had run once more in the previous session, since the copy's own came
-from a trial script, and it wrote that same database. The change
-is a patch set in `eco/clip_count/`, the ECO is make stages on G8's final
-database (`make clip-count`), and it has its own sign-off
-(`make clip-signoff`, `signoff/undercroft_clip_count.toml`). The run
-record is [`runs/eco_clip_count.rst`](runs/eco_clip_count.rst).
+31:24, interface note, Clipped samples) and mends four faults that were seen
+at the pins on release 1.2's RTL with the clip count:
 
-**Release 1.3 is not signed off, and release 1.2 (G8) stays the released
-design.** Trial CC5 built the changed chip once (the two stages of
-commit 85d02bd), and `make clip-signoff` ran on it; the verdicts are in
-`runs/signoff_clip_count.txt`. What it showed:
+- a frame could carry the previous frame's word after a `reset_adc` early in
+  a phase window (the framer now waits for each result);
+- with `WINDOW_DELAY` near 2,047 at the minimum period, scan pulse 31's last
+  bins went into the next sweep's bank (the spectrum writer now takes the
+  bank with the window);
+- `run` set again while the correlator finished a sweep left some bins with
+  the old estimate (the sequencer's start now waits for the correlator);
+- `reset_core` cut the laser outputs off the `status[3]` phase and the host
+  link outputs in mid-cycle (they are now on the chip reset and stop on clock
+  edges).
 
-- The command ended `SIGNOFF FAIL undercroft_clip_count (not signed off):
-  26 passed; failed: power, ir, slack, electrical`. Passing among them:
-  design, bench (11 runs, `clip` among them), coverage, mutants, gatesim,
-  equiv (so the 37 cones that the cone finder left to it are equal),
-  frozen (`cells_moved` 0), routing, antenna, LVS and DRC (the kit's main
-  rules). Every own check passed with its bad case except the clock tree
-  check.
-- Failing: setup at slow, -0.201 ns on two endpoints of the new read path
-  into `response_data_q`; electrical, on internal pins up to 1.78 ns of
-  slew on released nets and on clock leaves that the new registers took
-  past the fanout limit of 8 (up to 11); the clock tree check's register
-  spread, 0.442 ns against the plan's 0.4 ns; and power and IR, whose
-  workload was named in a form that sign-off does not take (fixed since;
-  the shift configuration then passed power and IR alone).
-- Since then (not run end to end): a clock leaf takes no new register once
-  it drives eight sinks, clock nets keep their wires unless their pins
-  change, and a fix stage (`eco/clip_count/eco_fix.tcl`) mends the last
-  slew and setup misses on the closure's extracted routes. The first stage
-  must therefore run again, about 75 minutes, then the closure, the fix
-  stage, `make clip-signoff`, the release run and `make clip-handoff`.
-  Run on a copy, the first stage with the new leaf rule stops (FLW-0206):
-  group 0's leaves near the front end have no room under eight sinks, and
-  the new leaf buffer that they need is not written, so `make clip-count`
-  stops there for now.
+Each fault has a bench check that fails before its mend and passes after it
+(`tb/README.rst`). The interface note, the plan and the integration note
+give the outcomes, together with seventeen corrections and additions to the
+documents. All changes are in `rtl/`, and the chip is laid out once, from
+synthesis (run G9, [`runs/release_1_3.rst`](runs/release_1_3.rst)).
+
+The clip count was first laid out as a functional ECO on run G8's routed
+database ([`runs/eco_clip_count.rst`](runs/eco_clip_count.rst)). That ECO
+was not finished. Its scripts, patches, make rules (`eco/clip_count.mk`) and
+sign-off configurations (`signoff/undercroft_clip_count*.toml`) stay in the
+tree outside the build and CI, and they run at commit 56f26b3.
 
 ## Releases
 
