@@ -140,7 +140,91 @@ clock's leaf ``clkbuf_host_tx_0_net`` (cumulative ratio 240.37 on Metal3 at
 the transmit clock gate's CLK pin, against 200), since the rounds put no
 diode on a clock net.
 
-Sign-off
---------
+Sign-off of run G9
+------------------
 
-See ``runs/signoff_g9.txt`` and ``runs/worst_paths_g9.txt``.
+``make signoff SIGNOFF_CORES=12`` at commit 136b0b6, on G9's final database
+(``runs/signoff_g9.txt``, ``runs/worst_paths_g9.txt``). Setup passed in every
+mode and corner. The command failed on these items:
+
+.. code-block:: text
+
+   FAIL  antenna      clkbuf_host_tx_0_net on Metal3 at u_core.u_pkt.u_tx_clock_gate.u_cell/CLK (ratio 240.37, at most 200.00)
+   FAIL  electrical   capacitance/*/slow_1p08V_125C: u_core.u_outbuf.u_macro/B_DOUT[0] 66.9 fF (at most 64)
+   FAIL  slack        hold/shift/fast_1p32V_m40C: -0.044648 ns, rd_pointer_gray_q[2]_reg/Q to g_pointer_sync[2].u_rd_pointer_sync.stage1_q_reg/D; 4 endpoints
+   FAIL  slack        hold/capture/fast_1p32V_m40C: -0.044632 ns, the same 4 endpoints
+   FAIL  clocks       slew/*/typ_1p20V_25C: 153.78 ps (at most 150), u_core.u_pkt.host_tx_valid_reg/CLK; 2 of 5357 pins over
+   FAIL  clocks       port_skew/capture/slow_1p08V_125C/core_clk: 0.70338 ns (at most 0.5), u_core.u_clkrst.u_adc_reset.u_sync.stage2_q_reg/CLK at 3.982, mean 3.279
+   FAIL  clocks       port_skew/capture/typ_1p20V_25C/core_clk: 0.51511 ns (at most 0.5), the same register at 2.634, mean 2.119
+
+The bond pads' slew stayed open on its two ``tool:`` rows. Of the own checks
+only the clock tree check failed, on the register spread (0.432 ns against
+0.4 ns). The causes, read from the reports and the database:
+
+- The hold miss is the one that run G5 met on the same four paths. The ECO's
+  ``sg13g2_dlygate4sd3_1`` ahead of each first stage gives 0.25 ns, and the
+  later tree left the capture clock through the ADC test tap 0.045 ns short.
+- The ECO's antenna rounds put no diode on a clock net, and the forwarded
+  clock's leaf runs from the transmit clock gate to two output registers
+  900 µm away.
+- Placement put ``b_read_data[0]_reg`` 200 µm along the output buffer
+  macro's edge from its pin; the other 31 bits sit within 30 µm of theirs.
+- In capture mode the ADC reset synchronizer's second stage, a port register
+  because rst_n reaches it directly in test mode, takes core_clk through the
+  ADC test tap. The tree stage balanced that tap to the core_clk mean with 8
+  delay buffers; the ECO's trim then took core_clk's late branches down by up
+  to 0.6 ns and left the tap as it was.
+
+The fix stage
+-------------
+
+``flow/eco_fix.tcl`` (make stage ``9_2_eco_fix``, commit 15f3f47) works on
+the ECO's routed database and the final stage reads its result. It puts a
+second ``sg13g2_dlygate4sd3_1`` ahead of each of the four first stages, moves
+``b_read_data[0]_reg`` to the column of its pin (legalized 36 µm from it),
+and puts an ``sg13g2_antennanp`` beside the transmit clock gate on the leaf
+net. It routes the 15 nets of those cells again and leaves every other wire
+(726 s, 0 router markers, 0 antenna nets). It was run by ``make final
+RESULT_DIR=build/fix`` on a copy of G9's build folder, then signed off with
+``signoff run signoff/undercroft.toml -D results=build/fix --out
+build/signoff/fix -j 8`` (not ``make signoff``) and the own checks with that
+folder. The command's last lines (log kept outside the project):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 641 s
+   OPEN  electrical   29 of 37 items passed, 659 s
+   PASS  slack        78 of 78 items passed, 664 s
+   FAIL  clocks       39 of 41 items passed, 1016 s
+           fail port_skew/capture/slow_1p08V_125C/core_clk: 0.70342 ns (at most 0.5), u_core.u_clkrst.u_adc_reset.u_sync.stage2_q_reg/CLK at 3.982, mean 3.279
+           fail port_skew/capture/typ_1p20V_25C/core_clk: 0.51514 ns (at most 0.5), the same register at 2.634, mean 2.119
+   PASS  lvs          26 of 26 items passed, 3420 s
+   PASS  drc          3 of 3 items passed, 3988 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF FAIL undercroft (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.026 ns (capture, ``scan_out[6]``), hold +0.035 ns (func and bist,
+fast), 77.36 mW. The record check compared the run's figures with those of
+run G9 in ``runs/signoff.csv``. The port skew rows were added to
+``signoff/pending`` while this run was under way, after it had read the
+list. Of the own checks, ``make checks``, ``scan-sim``, ``bist-sim``,
+``bist-sim-bad`` and ``check-x-netlist`` ran with ``RESULT_DIR=build/fix``:
+all pass but the clock tree check (register spread 0.453 ns). The other own
+checks read the RTL or the placement, which the fix stage leaves as they
+are.
+
+The clock pin slew at typ passed there as well, since the leaf net was
+routed again with its diode; a trial that also sized the leaf buffer up
+was stopped and not kept, because the run without it had passed. The
+port skew and the register spread stay open in ``signoff/pending``. The
+register spread grew from 0.432 to 0.453 ns, because the moved register
+stayed on its clock leaf 200 µm away (3.461 ns, the latest register).
+
+Not run
+-------
+
+- ``make signoff`` on the committed flow in one piece: the sign-off above
+  ran on G9's stages with the fix stage run after them in a copied folder,
+  whose content hashes equal those that ``make`` computes.
+- The release run and ``make handoff`` on release 1.3, and the integration
+  note's measured figures on G9.

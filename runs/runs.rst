@@ -720,5 +720,35 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers; antenna 46, 2, 1, 1, 0 nets; 12 slew buffers routed with none
      - not read
      - eco_clip_count.rst, signoff_clip_count.txt; not signed off
+   * - G9a
+     - 56ccfc6 (make final RESULT_DIR=build/pilot, empty build folder)
+     - detailed route, stopped by hand in its antenna rounds
+     - -0.489 (global route after repair, ``scan_out[6]``)
+     - -1.231
+     - +0.004 (global route, fast)
+     - 0
+     - 0 router markers; 90 antenna nets after the first routing
+     - 33,144 synthesized cells
+     - release_1_3.rst; the clip count in ``rtl/`` without the mends
+   * - G9
+     - 990c419 (make final, empty build folder), make signoff at 136b0b6
+     - final GDS, make signoff
+     - +0.026 (flow, after the ECO)
+     - 0.000
+     - +0.034 (flow, fast)
+     - 0
+     - 0 router markers; antenna 10, 2, 1, 1 nets over the ECO's rounds, one left on a clock net; DRC (main rules) and LVS pass
+     - 773,526 µm² of standard cells and 60,654 µm² of diodes (final report)
+     - release_1_3.rst, signoff_g9.txt; release 1.3; make signoff SIGNOFF FAIL (25 passed; failed antenna, slack, clocks, electrical); register spread 0.432 ns
+   * - G9 fix stage
+     - 15f3f47 (stage 9_2_eco_fix on a copy of G9's build folder, build/fix)
+     - final GDS, signoff run with ``-D results=build/fix``, own checks on that folder
+     - +0.026 (sign-off, capture, ``scan_out[6]``)
+     - 0.000
+     - +0.035 (sign-off, fast, func and bist)
+     - 0
+     - 0 router markers, 0 antenna nets (15 nets routed again); DRC (main rules) and LVS pass
+     - 834,250 µm² of cells (``check-floorplan-final``)
+     - release_1_3.rst; SIGNOFF FAIL on clocks alone (port skew in capture), electrical open on the bond pads; register spread 0.453 ns
 
 Synthesis counts for the correlator width are in lanes.rst.
