@@ -207,15 +207,17 @@ Setup +0.026 ns (capture, ``scan_out[6]``), hold +0.035 ns (func and bist,
 fast), 77.36 mW. The record check compared the run's figures with those of
 run G9 in ``runs/signoff.csv``. The port skew rows were added to
 ``signoff/pending`` while this run was under way, after it had read the
-list. Of the own checks, ``make checks``, ``scan-sim``, ``bist-sim``,
+list. ``signoff run ... -D results=build/fix --only clocks`` afterwards ended
+``SIGNOFF PARTIAL`` with clocks ``OPEN`` on those two rows (266 s). Of the own checks, ``make checks``, ``scan-sim``, ``bist-sim``,
 ``bist-sim-bad`` and ``check-x-netlist`` ran with ``RESULT_DIR=build/fix``:
 all pass but the clock tree check (register spread 0.453 ns). The other own
 checks read the RTL or the placement, which the fix stage leaves as they
 are.
 
-The clock pin slew at typ passed there as well, since the leaf net was
-routed again with its diode; a trial that also sized the leaf buffer up
-was stopped and not kept, because the run without it had passed. The
+The clock pin slew at typ passed there as well. The leaf net was routed
+again with its diode, which is the only change on it; why its slew fell was
+not analysed. A trial that also sized the leaf buffer up was stopped and not
+kept, because the run without it had passed. The
 port skew and the register spread stay open in ``signoff/pending``. The
 register spread grew from 0.432 to 0.453 ns, because the moved register
 stayed on its clock leaf 200 µm away (3.461 ns, the latest register).

@@ -42,7 +42,7 @@ and puts a diode on the clock leaf. It was run on a copy of G9's build
 folder (`make final RESULT_DIR=build/fix`), which `make` finds up to date
 with the committed flow, and signed off there with `signoff run
 signoff/undercroft.toml -D results=build/fix` and the own checks, not with
-one `make signoff` (`runs/release_1_3.rst`). That run ended `SIGNOFF FAIL undercroft (not signed off): 28 passed; failed: clocks; open: electrical`: hold, antenna, the macro pin and the clock-pin slew pass, DRC (the kit's main rules) and LVS pass, the record check passes all 30 figures, and electrical is open on the bond pads alone. scan-sim, bist-sim with its bad cases and check-x-netlist pass on its netlist. What stays open
+one `make signoff` (`runs/release_1_3.rst`). That run ended `SIGNOFF FAIL undercroft (not signed off): 28 passed; failed: clocks; open: electrical`: hold, antenna, the macro pin and the clock-pin slew pass, DRC (the kit's main rules) and LVS pass, the record check passes all 30 figures, and electrical is open on the bond pads alone. scan-sim, bist-sim with its bad cases and check-x-netlist pass on its netlist. The port skew rows were added to `signoff/pending` while that run was under way; `--only clocks` on the same folder afterwards read clocks as `OPEN` on them. What stays open
 on the committed flow:
 
 - **Clocks, in `signoff/pending`:** the port skew in capture mode, unchanged
