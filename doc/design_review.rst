@@ -175,7 +175,7 @@ done with each:
 Clip count ECO (release 1.3)
 ----------------------------
 
-The interface note's Clipped samples section and the plan's Clip count ECO
+The interface note's Clipped samples section and the plan's Clip count
 section were reviewed before the patch's RTL was written, against the
 released RTL and run G8's final database, by a reviewer who had no part in
 the change. The cases below are the findings, and each fix is in the note,

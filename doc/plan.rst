@@ -727,15 +727,11 @@ Power and area budgets:
   to 1,000 nets) are planned within 6.5%, so masks that a unit never needs
   are tied.
 
-Clip count ECO (release 1.3)
-----------------------------
+Clip count (release 1.3)
+------------------------
 
 Release 1.3 adds ``CLIP_COUNT`` and ``ERRORS.clipped_windows`` (interface
-note, Clipped samples) as a functional ECO on release 1.2's routed chip (run
-G8). The frozen RTL, flow scripts and build stages stay as they are, so
-``make signoff`` still rebuilds G8. The RTL change is a patch that make
-applies to a copy of the tree, and the ECO is a script on G8's final
-database.
+note, Clipped samples) in the RTL.
 
 Logic
 ~~~~~
