@@ -19,6 +19,7 @@ module packet_interface (
     output logic [8:0]  frame_address,
     input  logic [31:0] frame_read_data,
     input  logic        datapath_idle,
+    output logic        frame_busy,       // a frame is going out or waits to
     input  logic        running,
     input  logic        adc_reset_busy,
     input  logic        rx_reset_busy,
@@ -162,6 +163,7 @@ module packet_interface (
     logic status_error;
 
     assign chip_idle = datapath_idle && !framer_busy && !loader_busy && !bist_busy;
+    assign frame_busy = framer_busy;
 
     register_file u_registers (
         .clk                (clk),

@@ -98,6 +98,7 @@ module undercroft_core #(
     logic [15:0] sweep_count;
     logic        bist_busy;
     logic        sequencer_hold;
+    logic        frame_busy;
 
     pulse_sequencer u_seq (
         .clk               (clk_group[1]),
@@ -388,10 +389,11 @@ module undercroft_core #(
     );
 
     // SEQUENCER START
-    // A start waits for BIST and for the correlator's last sweep, so that fusion's initializing writes
-    // come after every estimate of that sweep. run counts as work, so that no BIST or reference load is
-    // accepted in the cycles between the end of a hold and the first trigger.
-    assign sequencer_hold = bist_busy || correlator_busy;
+    // A start waits for BIST, for the correlator's last sweep and for the frame under way. Fusion's
+    // initializing writes then come after every estimate of that sweep, and the new pulse's results
+    // cannot overwrite an outbuf word that the frame has still to send. run counts as work, so that no
+    // BIST or reference load is accepted in the cycles between the end of a hold and the first trigger.
+    assign sequencer_hold = bist_busy || correlator_busy || frame_busy;
 
     // PACKET INTERFACE
     logic idle;
@@ -418,6 +420,7 @@ module undercroft_core #(
         .frame_address      (frame_address),
         .frame_read_data    (frame_read_data),
         .datapath_idle      (idle),
+        .frame_busy         (frame_busy),
         .running            (running),
         .adc_reset_busy     (adc_reset_busy),
         .rx_reset_busy      (rx_reset_busy),
