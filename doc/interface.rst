@@ -276,18 +276,21 @@ When the framer has waited 1,024 cycles for a result, or the next phase
 pulse's first result is written first, the window is taken as abandoned. That
 result and every later one of the frame are then sent as 0 at 16 cycles each,
 and the frame keeps its header, frame number, 1,024 result bursts and trailer.
-A result whose ``outbuf`` word a later pulse has overwritten before its burst
-is also sent as 0. A result of 0 is therefore also what the host sees of a
-result that was lost.
+A result of 0 is therefore also what the host sees of an abandoned window.
 
-When ``run`` is cleared during a phase pulse and set again within about 16,402
-cycles less the pulse period after that pulse ends (4,100 cycles at the
-minimum period), the new run's first result can come while the pulse's frame
-is still going out. The new frame's header then waits for that frame's
-trailer, up to about 4,100 cycles, and the frame is sent complete. This frame
-belongs to the first phase pulse after ``run`` is set, whose results are all
-0. The new pulse's results overwrite ``outbuf`` words that the previous frame
-has not yet sent, and the previous frame sends those results as 0.
+A new run's first trigger waits for the frame under way (see Pulse sequence),
+so the last frame of the previous run is sent whole, with every result that
+fusion wrote in its pulse, before the new run's first result.
+
+Phase pulses of a sweep are two pulse periods apart, so a frame normally ends
+more than 6,000 cycles before the next frame's first result. A frame that has
+waited for late results through most of a phase window, which takes
+``reset_adc`` written back to back, can still be going out when the next
+phase pulse's first result comes. The next frame's header then waits for its
+trailer. If that header comes more than about 2,000 cycles after the frame's
+first result, fusion writes a result into an ``outbuf`` word that the frame
+has not yet sent, and that word's result is sent as 0. We derived this case
+from the RTL and have not simulated it.
 
 Responses leave only between frames. The first byte of a response that need
 not wait is launched on the second ``core_clk`` rising edge after its packet's
@@ -495,7 +498,11 @@ the sweep goes on. The next ``run`` starts a new sweep at pulse 0. When
 ``run`` is set while the correlator is still working on the sweep that ended
 before, the first trigger waits until the correlator has written that sweep's
 last estimate, about 2.7 pulse periods after the sweep's last trigger at 16
-lanes and the minimum period.
+lanes and the minimum period. The first trigger also waits until the frame
+under way has been sent. A frame's trailer ends about ``WINDOW_DELAY`` +
+16,441 cycles after its phase pulse's trigger, so with ``run`` cleared during
+a phase pulse at the minimum period and a ``WINDOW_DELAY`` of 2,047 the first
+trigger comes about 6,200 cycles after the stop.
 
 Idle
 ----
@@ -606,7 +613,7 @@ Where two requests can meet on one memory in one cycle, the outcome is fixed.
      - cannot meet, loads are accepted only when idle
    * - ``outbuf``
      - fusion write (port A) and framer read (port B)
-     - never the same address in one cycle, because the framer reads only results already written in its pulse and a fusion write to the word that it would read holds the read for one cycle. A frame that falls more than 512 results behind fusion (one whose header waited for the previous frame's trailer, see Result frames and responses) sends each result whose word a later result has overwritten as 0. Such a frame belongs to the first phase pulse after ``run`` is set, whose results are all 0.
+     - never the same address in one cycle, because the framer reads only results already written in its pulse and a fusion write to the word that it would read holds the read for one cycle. A word is written again only after its frame has sent it, because a frame keeps within 400 results of fusion and a new run's first trigger waits for the frame under way. The one exception, a frame whose header waited for a late previous frame, is given in Result frames and responses.
    * - every macro
      - BIST and functional access
      - cannot meet, BIST starts only when idle and the sequencer cannot start while BIST runs (``run`` written during BIST takes effect after it)

@@ -281,9 +281,12 @@ Pulse sequencer
 
 The sequencer starts when ``run`` is set and ``hold_off`` is low, and a
 running sequence stops only when ``run`` is clear at a pulse's end.
-``hold_off`` is BIST busy or correlator busy, so a start waits for the
-correlator's last estimate of the sweep before, and fusion's initializing
-writes in the run's first phase pulse come after every estimate write.
+``hold_off`` is BIST busy, correlator busy or framer busy. A start then
+waits for the correlator's last estimate of the sweep before, so fusion's
+initializing writes in the run's first phase pulse come after every estimate
+write. It also waits for the frame under way, so the run's first results
+cannot rewrite an ``outbuf`` word that the previous run's last frame has still
+to send.
 ``laser_phase`` and the laser output registers are on the chip reset and the
 pulse counters on the datapath reset. At ``reset_core`` the laser outputs are
 cleared by ``datapath_stop``, the reset pulse register, on an edge at which
@@ -689,6 +692,12 @@ Changes since the freeze:
   the sequencer's start waits for the correlator, and the laser and host link
   outputs are on the chip reset and stop on clock edges at ``reset_core``.
   The outline is unchanged.
+- The sequencer's start waits for the frame under way (``frame_busy`` from
+  the packet interface into ``hold_off``). Reason: a fault seen at the pins on
+  release 1.3's RTL, where ``run`` set again right after a phase pulse with a
+  lower ``WINDOW_DELAY`` let the new pulse rewrite ``outbuf`` words that the
+  previous frame had not sent. Its bench run fails before the mend
+  (``tb/README.rst``). The outline is unchanged.
 
 Timing budgets at the slow corner, with 0.3 ns of setup uncertainty and 5%
 derates:

@@ -1365,8 +1365,16 @@ module undercroft_tb;
         figure("window_offset_samples", $sformatf("%0d", window_offset));
     endtask
 
+    // The ramp runs at WINDOW_DELAY 2047, so the last pulse's frame goes on about 6,200 cycles past the pulse's end.
+    // run is cleared in that pulse, WINDOW_DELAY set to 0, and run set again as soon as the sequencer stops. A first
+    // trigger that did not wait for the frame would put the new results into outbuf ahead of it from about result 858.
+    localparam int RAMP_DELAY           = 2047;
+    localparam int RESTART_CLEAR_LAUNCH = 2245;   // decoded about 2,280 cycles after the trigger
+
     task automatic test_phase_ramp();
-        int frames_before;
+        int     frames_before;
+        int     ramp_last_frame;
+        longint stop_cycle;
 
         watchdog_ns = 200_000.0 * period_ns;
         load_vectors("phase_ramp", RAMP_PULSES, RAMP_FRAMES, 1'b0);
@@ -1382,13 +1390,40 @@ module undercroft_tb;
         vector_pulses = RAMP_PULSES;
         vector_active = 1'b1;
         adc_mode = ADC_VECTOR;
+        reg_write(REG_WINDOW_DELAY, RAMP_DELAY);
+        window_delay_setting = RAMP_DELAY;
         start_run();
         wait_trigger_of(RAMP_PULSES - 1, (RAMP_PULSES + 1) * MIN_PERIOD);
+
+        // Restart after the last ramp pulse
+        ramp_last_frame = vector_first_frame + RAMP_FRAMES - 1;
+        frame_notes[ramp_last_frame] = "last ramp pulse, run set again when it ended";
+        send_bytes_at(write_packet(REG_CONTROL, 32'h0), rx_cycle(last_trigger_cycle + RESTART_CLEAR_LAUNCH));
+        reg_write(REG_WINDOW_DELAY, 32'h0);
+        window_delay_setting = 0;
+        start_run();
+        stop_cycle = running_fall_cycle;
+        wait_trigger_of(0, 2 * MIN_PERIOD);
+        figure("restart_trigger_after_stop_cycles", $sformatf("%0d", last_trigger_cycle - stop_cycle));
+
+        // The host samples the trailer's last byte on the edge after its launch, and the trigger may rise on that edge.
+        if (pulse_in_run >= 0) begin
+            if (!frame_end_time.exists(ramp_last_frame) || run_trigger_time[0] < frame_end_time[ramp_last_frame])
+                fail($sformatf("the new run's first trigger came %0d cycles after the stop, before the trailer of frame %0d (%0d results out)",
+                               last_trigger_cycle - stop_cycle, ramp_last_frame, frame_results));
+            else
+                figure("restart_trigger_after_trailer_cycles",
+                       $sformatf("%0.0f", (run_trigger_time[0] - frame_end_time[ramp_last_frame]) / period_ns + 1.0));
+        end
+
+        // The new run's single pulse initializes every bin, so its frame is all 0.
         reg_write(REG_CONTROL, 32'h0);
-        wait_frames(frames_before + RAMP_FRAMES, 3 * MIN_PERIOD);
+        wait_frames(frames_before + RAMP_FRAMES + 1, 3 * MIN_PERIOD);
         wait_pin(PIN_IDLE, 1'b1, 2000, "idle after the phase ramp");
         expect_reg(REG_ERRORS, errors_after_vectors(RAMP_PULSES), "ERRORS after the phase ramp");
         expect_reg(REG_CLIP_COUNT, clip_vectors[RAMP_PULSES - 1], "CLIP_COUNT after the phase ramp");
+        if (frames_done != frames_before + RAMP_FRAMES + 1)
+            fail($sformatf("%0d frames arrived in the phase ramp, expected %0d", frames_done - frames_before, RAMP_FRAMES + 1));
     endtask
 
     // ADC RESET
