@@ -74,6 +74,100 @@ $diode setLocation [$gate_box xMax] [$gate_box yMin]
 $diode setPlacementStatus PLACED
 note "antenna diode on [$clock_net getName] beside the transmit clock gate"
 
+# CLOCK TIMING
+# The clock steps below read the ECO's extraction of its routed database.
+read_spef -corner slow $result_dir/9_1_eco_slow.spef
+read_spef -corner fast $result_dir/9_1_eco_fast.spef
+source flow/clock_balance.tcl
+source flow/clock_trim.tcl
+
+# REGISTER SPREAD
+# Run G9's sign-off read the core_clk registers from 3.008 to 3.461 ns at slow with the fix stage,
+# against the plan's register spread of 0.4 ns. The 181 earliest, in fusion, lay below 3.06 ns on
+# one branch, and the next above 3.11 ns. A branch whose registers all lie more than 0.36 ns before
+# the latest register gets delay buffers at its driver, as many as the gap needs and its own latest
+# sink leaves room for. A branch that clocks an SRAM is walked through, since the macros are kept
+# early for their read paths.
+set spread_window 0.36
+set spread_step 0.1
+set register_latency {}
+dict for {sink value} [clock_latency_table core_clk slow] {
+    if {![string match *u_macro/* $sink]} {
+        dict set register_latency $sink $value
+    }
+}
+set core_clk_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+lassign [clock_tree_span $core_clk_root $register_latency] spread_low spread_high
+note [format "register spread: core_clk registers %.3f to %.3f ns at slow on the ECO's extraction" $spread_low $spread_high]
+set target_low [expr {$spread_high - $spread_window}]
+set queue [list $core_clk_root]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [clock_tree_span $net $register_latency] branch_low branch_high
+    if {$branch_low eq "" || $branch_low >= $target_low} continue
+    set need [expr {int(ceil(($target_low - $branch_low) / $spread_step))}]
+    set room [expr {int(floor(($spread_high - 0.05 - $branch_high) / $spread_step))}]
+    set macros [llength [lsearch -all [clock_tree_sinks $net] *u_macro/*]]
+    if {$net ne $core_clk_root && $macros == 0 && $room >= $need} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        for {set i 0} {$i < $need} {incr i} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clkdelay_spread -net_name clkdelay_spread_net
+        }
+        note [format "register spread: %d delay buffers on %s (registers %.3f to %.3f ns)" \
+            $need [$net getName] $branch_low $branch_high]
+        continue
+    }
+    foreach {kind item} [clock_tree_children $net] {
+        if {$kind eq "net" && $item ne "NULL"} {
+            lappend queue $item
+        }
+    }
+}
+
+# ADC TEST TAP
+# The ECO's latest-branch trim takes delay buffers off core_clk's late branches and moves the core_clk
+# mean earlier, but leaves the ADC test tap as the global route stage set it. On run G9's ECO
+# extraction the ADC registers came 0.507 ns after the mean at slow in test mode (0.031 ns before it
+# on the detailed route's extraction), and sign-off read the capture-mode port skew at 0.703 ns on the
+# ADC reset synchronizer, against 0.5 ns. Delay buffers come off the tap, nearest the tap buffer
+# first, until the registers lie as close as the steps allow to 0.1 ns after the mean at slow. Each
+# step makes the ADC-to-core hold paths of shift and capture tighter at fast by about 0.07 ns (run G9:
+# 0.38 ns on the worst).
+set tap_target -0.1
+set tap_offset [test_tap_offset slow u_core.u_clkrst.u_adc_clock_mux.u_cell clkbuf_adc_test adc_clk]
+note [format "ADC test tap: registers %.3f ns before the core_clk mean at slow on the ECO's extraction" $tap_offset]
+set tap_buffers {}
+set tap [find_inst clkbuf_adc_test]
+set chain_net [[$tap findITerm A] getNet]
+while {1} {
+    set buffer [[$chain_net getFirstOutput] getInst]
+    if {![string match clkdelay_adc* [$buffer getName]]} break
+    set step [clock_arrival_step $buffer core_clk slow]
+    if {abs($tap_offset + $step - $tap_target) >= abs($tap_offset - $tap_target)} break
+    set tap_offset [expr {$tap_offset + $step}]
+    lappend tap_buffers $buffer $step
+    set chain_net [[$buffer findITerm A] getNet]
+}
+set tap_nets {}
+foreach {buffer step} $tap_buffers {
+    set output [[$buffer findITerm X] getNet]
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    note [format "ADC test tap: delay buffer %s removed (%.3f ns)" [$buffer getName] $step]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set tap_nets [lsearch -all -inline -not -exact $tap_nets $output]
+    lappend tap_nets $input
+}
+note [format "ADC test tap: registers %.3f ns before the mean at slow after removal, as counted" $tap_offset]
+
 # LEGALIZATION
 # Only the new cells and the moved register move; every other cell is locked where it stands.
 set status {}
@@ -115,6 +209,9 @@ foreach inst $moved_cells {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set rerouted [$net getName] $net
     }
+}
+foreach net [lsort -unique $tap_nets] {
+    dict set rerouted [$net getName] $net
 }
 dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
