@@ -127,54 +127,112 @@ while {[llength $queue]} {
     }
 }
 
-# ADC TEST TAP
+# TEST CLOCK TAPS
 # The ECO's latest-branch trim takes delay buffers off core_clk's late branches and moves the core_clk
-# mean earlier, but leaves the ADC test tap as the global route stage set it. On run G9's ECO
-# extraction the ADC registers came 0.507 ns after the mean at slow in test mode (0.031 ns before it
-# on the detailed route's extraction), and sign-off read the capture-mode port skew at 0.703 ns on the
-# ADC reset synchronizer, against 0.5 ns. Delay buffers come off the tap, nearest the tap buffer
-# first, until the registers lie as close as the steps allow to 0.1 ns after the mean at slow. Each
-# step makes the ADC-to-core hold paths of shift and capture tighter at fast by about 0.07 ns (run G9:
-# 0.38 ns on the worst).
-set tap_target -0.1
-set tap_offset [test_tap_offset slow u_core.u_clkrst.u_adc_clock_mux.u_cell clkbuf_adc_test adc_clk]
-note [format "ADC test tap: registers %.3f ns before the core_clk mean at slow on the ECO's extraction" $tap_offset]
-set tap_buffers {}
-set tap [find_inst clkbuf_adc_test]
-set chain_net [[$tap findITerm A] getNet]
-while {1} {
-    set buffer [[$chain_net getFirstOutput] getInst]
-    if {![string match clkdelay_adc* [$buffer getName]]} break
-    set step [clock_arrival_step $buffer core_clk slow]
-    if {abs($tap_offset + $step - $tap_target) >= abs($tap_offset - $tap_target)} break
-    set tap_offset [expr {$tap_offset + $step}]
-    lappend tap_buffers $buffer $step
-    set chain_net [[$buffer findITerm A] getNet]
-}
-set tap_nets {}
-foreach {buffer step} $tap_buffers {
-    set output [[$buffer findITerm X] getNet]
-    set input [[$buffer findITerm A] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $input
+# mean earlier, but leaves the ADC and receive test taps as the global route stage set them. On run
+# G9's ECO extraction the ADC registers came 0.507 ns after the mean at slow in test mode (0.031 ns
+# before it on the detailed route's extraction), and sign-off read the capture-mode port skew at
+# 0.703 ns on the ADC reset synchronizer, against 0.5 ns. In run G10 the receive registers came late
+# in the same way, 12 delay buffers behind their tap, and capture-mode output setup missed by
+# 0.107 ns at slow from u_receiver.data_q[1]_reg, the last register of scan chain 7, to scan_out[7].
+# Delay buffers come off each tap, nearest the tap buffer first, until its registers lie as close as
+# the steps allow to the target at slow: 0.1 ns after the mean for the ADC registers, the mean itself
+# for the receive registers, whose last scan register drives scan_out[7]. Each step makes the tap's
+# hold paths into the core in shift and capture tighter at fast by about 0.07 ns (run G9: 0.38 ns on
+# the worst ADC path).
+set clock_nets {}
+foreach {label mux tap_name clock delay_cells tap_target} {
+    ADC u_core.u_clkrst.u_adc_clock_mux.u_cell clkbuf_adc_test adc_clk clkdelay_adc* -0.1
+    receive u_core.u_clkrst.u_rx_clock_mux.u_cell clkbuf_rx_test host_rx_clk clkdelay_rx* 0.0
+} {
+    set tap_offset [test_tap_offset slow $mux $tap_name $clock]
+    note [format "%s test tap: registers %.3f ns before the core_clk mean at slow on the ECO's extraction" \
+        $label $tap_offset]
+    set tap_buffers {}
+    set chain_net [[[find_inst $tap_name] findITerm A] getNet]
+    while {1} {
+        set buffer [[$chain_net getFirstOutput] getInst]
+        if {![string match $delay_cells [$buffer getName]]} break
+        set step [clock_arrival_step $buffer core_clk slow]
+        if {abs($tap_offset + $step - $tap_target) >= abs($tap_offset - $tap_target)} break
+        set tap_offset [expr {$tap_offset + $step}]
+        lappend tap_buffers $buffer $step
+        set chain_net [[$buffer findITerm A] getNet]
     }
-    note [format "ADC test tap: delay buffer %s removed (%.3f ns)" [$buffer getName] $step]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    set tap_nets [lsearch -all -inline -not -exact $tap_nets $output]
-    lappend tap_nets $input
+    foreach {buffer step} $tap_buffers {
+        set output [[$buffer findITerm X] getNet]
+        set input [[$buffer findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        note [format "%s test tap: delay buffer %s removed (%.3f ns)" $label [$buffer getName] $step]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set clock_nets [lsearch -all -inline -not -exact $clock_nets $output]
+        lappend clock_nets $input
+    }
+    note [format "%s test tap: registers %.3f ns before the mean at slow after removal, as counted" \
+        $label $tap_offset]
 }
-note [format "ADC test tap: registers %.3f ns before the mean at slow after removal, as counted" $tap_offset]
+
+# FORWARDED CLOCK LEAF FANOUT
+# The ECO hands each host link register to the nearer of the two forwarded clock leaves, with no
+# bound on their fanout. In run G10 all nine registers went to clkbuf_host_tx_1 and only the transmit
+# clock gate stayed on clkbuf_host_tx_0, and sign-off's electrical check read a fanout of 9 against 8.
+# While a leaf has more than eight loads, the one nearest the other leaf's buffer moves over, and that
+# buffer moves to the centre of its loads (a first trial that left it beside the gate read 198.73 ps
+# of clock pin slew at typ on the moved register, against 150 ps). Both leaves hang under the same
+# parent, so every load keeps the same number of stages.
+proc leaf_loads {leaf} {
+    set loads {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+set released [list $register]
+set leaves [list [find_inst clkbuf_host_tx_0] [find_inst clkbuf_host_tx_1]]
+foreach leaf $leaves other [lreverse $leaves] {
+    while {[llength [leaf_loads $leaf]] > 8} {
+        lassign [$other getLocation] ox oy
+        set nearest ""
+        foreach iterm [leaf_loads $leaf] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $iterm
+                set best $distance
+            }
+        }
+        $nearest disconnect
+        $nearest connect [[$other findITerm X] getNet]
+        note "forwarded clock leaf: [[$nearest getInst] getName] moved from [$leaf getName] to [$other getName]"
+        lappend clock_nets [[$leaf findITerm X] getNet] [[$other findITerm X] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [leaf_loads $other] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $other setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $other setPlacementStatus PLACED
+        lappend released $other
+    }
+}
 
 # LEGALIZATION
-# Only the new cells and the moved register move; every other cell is locked where it stands.
+# Only the new cells, the moved register and the moved leaf buffers move; every other cell is locked
+# where it stands.
 set status {}
-set moved_cells [list $register $diode]
+set moved_cells [list $diode {*}$released]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && $inst ne $register} {
+    if {[dict exists $before $name] && $inst ni $released} {
         dict set status $name [$inst getPlacementStatus]
         if {[$inst getPlacementStatus] ni {FIRM COVER}} {
             $inst setPlacementStatus LOCKED
@@ -210,7 +268,7 @@ foreach inst $moved_cells {
         dict set rerouted [$net getName] $net
     }
 }
-foreach net [lsort -unique $tap_nets] {
+foreach net [lsort -unique $clock_nets] {
     dict set rerouted [$net getName] $net
 }
 dict for {name net} $rerouted {
