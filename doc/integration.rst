@@ -20,11 +20,13 @@ bd78d2f) were not read again on G8. Run G8 is not signed off; its open item
 is in Items not signed off and ``runs/signoff_g8.txt``. The pinout table was
 generated from G3's final database; G4 to G8 kept G3's floorplan, pads and
 placement up to the clock tree, so pads, sides and coordinates are the same.
-Release 1.3 is run G9, laid out again from synthesis with the same floorplan
-and pad ring (its floorplan check passes on the planned pad sides). This
-note's measured figures have not been read again on G9; its sign-off is in
-``runs/signoff_g9.txt`` and ``runs/release_1_3.rst``, and the hand-off views
-have not been written from it.
+Release 1.3 is run G9 and release 1.4 is run G10, each laid out again from
+synthesis with the same floorplan and pad ring (their floorplan checks pass
+on the planned pad sides). This note's measured figures have not been read
+again on G9 or G10. Their sign-off is in ``runs/signoff_g9.txt``,
+``runs/release_1_3.rst``, ``runs/signoff_g10.txt`` and
+``runs/release_1_4.rst``, and the hand-off views have not been written from
+either.
 
 Pinout
 ------

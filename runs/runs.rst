@@ -750,5 +750,45 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers, 0 antenna nets (15 nets routed again); DRC (main rules) and LVS pass
      - 834,250 µm² of cells (``check-floorplan-final``)
      - release_1_3.rst; SIGNOFF FAIL on clocks alone (port skew in capture), electrical open on the bond pads; register spread 0.453 ns
+   * - G9 fix stage, clock steps
+     - 7c7d6b4 (stage 9_2_eco_fix and the final stage by hand on a copy of G9's ECO database, build/fix3)
+     - final database, signoff run ``--only clocks,slack`` and the clock tree check on that folder
+     - +0.026 (sign-off, capture, ``scan_out[6]``)
+     - 0.000
+     - +0.018 (sign-off, fast, correlator peak registers)
+     - 0
+     - 0 router markers, 0 antenna nets (20 nets routed again)
+     - not read
+     - release_1_4.rst; port skew in capture 0.325 ns (was 0.703), register spread 0.361 ns (was 0.453)
+   * - G10, first sign-off
+     - 1e14c39 (make eco, empty build folder), make signoff at 7c7d6b4
+     - final GDS, make signoff stopped by hand during DRC
+     - -0.107 (sign-off, capture output ``scan_out[7]``)
+     - -0.107
+     - +0.030 (flow, fast)
+     - 0
+     - 0 router markers; antenna 14, 0 nets over the ECO's rounds; LVS passes, DRC not finished
+     - 33,596 synthesized cells
+     - release_1_4.rst; electrical fanout 9 on clkbuf_host_tx_1; core_clk insertion 3.700 ns (own check)
+   * - G10 fix stage trials
+     - 79e6c9a and a first form of it (stage 9_2_eco_fix and the final stage by hand on a copy of G10's ECO database)
+     - final database, signoff run ``--only electrical,slack,clocks,antenna``
+     - +0.087 (sign-off)
+     - 0.000
+     - +0.030 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets (21 nets routed again)
+     - not read
+     - release_1_4.rst; the first form read 198.73 ps of clock pin slew at typ on the moved host link register; the second passed
+   * - G10
+     - 1e14c39 (make eco, empty build folder), make signoff at 79e6c9a
+     - final GDS, make signoff
+     - +0.087 (sign-off, capture, ``scan_out[6]``)
+     - 0.000
+     - +0.030 (sign-off, fast)
+     - 0
+     - 0 router markers; antenna 14, 0 nets over the ECO's rounds; DRC (main rules) and LVS pass
+     - 775,230 µm² of standard cells and 59,282 µm² of diodes (final report)
+     - release_1_4.rst, signoff_g10.txt; release 1.4; make signoff SIGNOFF OPEN (28 passed; electrical open on the bond pads); core_clk insertion 3.699 ns (own check)
 
 Synthesis counts for the correlator width are in lanes.rst.

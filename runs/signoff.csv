@@ -9,24 +9,26 @@ undercroft,bench_parked_reset_read_cycles,11
 undercroft,bench_peak_window_end_ns,9.5561e+06
 undercroft,bench_peak_window_start_ns,9.51462e+06
 undercroft,bench_reset_first_packet_rx_cycles,3
+undercroft,bench_restart_trigger_after_stop_cycles,6199
+undercroft,bench_restart_trigger_after_trailer_cycles,1
 undercroft,bench_rx_reset_first_packet_rx_cycles,16
 undercroft,bench_shift_window_end_ns,101185
 undercroft,bench_shift_window_start_ns,29185
 undercroft,bench_window_offset_samples,59
-undercroft,cell_area_um2,834179
+undercroft,cell_area_um2,834512
 undercroft,core_area_um2,8.02273e+06
 undercroft,die_area_um2,1.29169e+07
 undercroft,excepted_endpoints,18260
 undercroft,exceptions,23
-undercroft,hold_slack_ns,-0.044648
+undercroft,hold_slack_ns,0.030013
 undercroft,max_delays_ns,10
 undercroft,multicycles,3
 undercroft,period_ns,10
-undercroft,power_mw,77.353
-undercroft,setup_slack_ns,0.026335
-undercroft,synth_cells,33726
-undercroft,timed_endpoints,65907
-undercroft,wire_length_um,3.50123e+06
+undercroft,power_mw,78.1416
+undercroft,setup_slack_ns,0.087121
+undercroft,synth_cells,33668
+undercroft,timed_endpoints,65909
+undercroft,wire_length_um,3.35447e+06
 undercroft_clip_count,bench_bist_cycles,10304
 undercroft_clip_count,bench_core_reset_first_packet_rx_cycles,16
 undercroft_clip_count,bench_correlator_cycles_per_bin,32

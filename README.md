@@ -10,66 +10,70 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run G9](runs/undercroft_routed_g9.png)
+![Routed chip with seal ring and fill, run G10](runs/undercroft_routed_g10.png)
 
-**The chip is not signed off.** Release 1.3 is run G9: `make signoff` with an
-empty build folder, from synthesis of the RTL with the clip count and the
-four mends below (flow of commit 990c419, sign-off at commit 136b0b6). It
-ends `SIGNOFF FAIL undercroft (not signed off): 25 passed; failed: antenna, slack, clocks, electrical`. The verdicts and figures are in `runs/signoff_g9.txt`,
-and the worst path of each mode and corner in `runs/worst_paths_g9.txt`.
-Setup passes in every mode and corner. What failed:
+**The chip is not signed off.** Release 1.4 is run G10: `make signoff` with
+an empty build folder, from synthesis of the RTL whose sequencer start waits
+for the frame under way (the flow to the ECO at commit 1e14c39, the fix stage,
+final stage and sign-off at commit 79e6c9a, whose RTL and constraints are the
+same). It ends `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`. The verdicts and figures are in
+`runs/signoff_g10.txt`, the worst path of each mode and corner in
+`runs/worst_paths_g10.txt`, and the run's record in
+[`runs/release_1_4.rst`](runs/release_1_4.rst). Setup and hold pass in every
+mode and corner (+0.087 ns and +0.030 ns), and so do DRC (the kit's main
+rules), LVS, antenna, clocks, equivalence, the bench, gate-level simulation,
+power and IR. What stays open:
 
-- **Hold, shift and capture at fast:** -0.045 ns on the ADC FIFO's four read
-  pointer synchronizer first stages, behind the ECO's one delay cell.
-- **Antenna:** one clock net, the forwarded clock's leaf, at the transmit
-  clock gate's CLK pin (ratio 240.37 against 200), since the ECO's antenna
-  rounds put no diode on a clock net.
-- **Electrical:** 66.9 fF on the output buffer macro's `B_DOUT[0]` against its
-  64 fF limit (its read data register was placed 200 µm along the macro's
-  edge), besides the bond pads of the two `tool:` rows below.
-- **Clocks:** 153.78 ps of slew at typ on `host_tx_valid_reg/CLK` (limit
-  150 ps), and in capture mode the port registers' skew at core_clk, 0.703 ns
-  at slow and 0.515 ns at typ against 0.5 ns, on the ADC reset
-  synchronizer's second stage, which takes core_clk through the ADC test tap.
-- **Own clock tree check:** register spread 0.432 ns against the plan's
-  0.4 ns (core_clk insertion 3.008 to 3.440 ns, skew 0.432 ns, both within
-  their limits). Every other own check passes with its bad cases.
-
-A fix stage on the ECO's routed database (`flow/eco_fix.tcl`, make stage
-`9_2_eco_fix`, which the final stage now reads) adds a second delay cell
-ahead of those four first stages, moves the read data register to its pin
-and puts a diode on the clock leaf. It was run on a copy of G9's build
-folder (`make final RESULT_DIR=build/fix`), which `make` finds up to date
-with the committed flow, and signed off there with `signoff run
-signoff/undercroft.toml -D results=build/fix` and the own checks, not with
-one `make signoff` (`runs/release_1_3.rst`). That run ended `SIGNOFF FAIL undercroft (not signed off): 28 passed; failed: clocks; open: electrical`: hold, antenna, the macro pin and the clock-pin slew pass, DRC (the kit's main rules) and LVS pass, the record check passes all 30 figures, and electrical is open on the bond pads alone. scan-sim, bist-sim with its bad cases and check-x-netlist pass on its netlist. The port skew rows were added to `signoff/pending` while that run was under way; `--only clocks` on the same folder afterwards read clocks as `OPEN` on them. What stays open
-on the committed flow:
-
-- **Clocks, in `signoff/pending`:** the port skew in capture mode, unchanged
-  by the fix stage. The tree stage balanced the ADC test tap to the core_clk
-  mean, and the ECO's latest-branch trim then took core_clk's late branches
-  down without it.
-- **Own clock tree check, in `signoff/pending`:** register spread 0.453 ns,
-  since the moved register stays on its clock leaf.
-
+- **Own clock tree check, in `signoff/pending`:** core_clk insertion
+  3.699 ns at slow against the plan's 3.5 ns (register spread 0.361 ns and
+  skew 0.361 ns pass). The tree stage's branch balance put chains of up to
+  nine delay buffers below the group gates to meet the latest branch at that
+  stage, and the ECO's latest-branch trim took core_clk down only to 3.668 ns
+  by its own reading (run G9: 3.394 ns). The latest registers are the output
+  buffer's read data registers. Port budgets count from the mean clock
+  arrival, so sign-off's timing does not depend on this figure.
 - **Electrical, two `tool:` rows in `signoff/pending`.** The bond pads of the
   output pads drive the 5 pF board load with a slew over the design-wide
   1.0 ns limit: 29 at 1.56 ns at slow and 19 at up to 1.026 ns at typ. The
   command judges these board-facing pins but refuses to list them under
   `[[timing.macro_pin]]` ("matches no macro or pad pin", tried again on run
-  G9), though it exempts the pads' own pins on the same nets.
-  `make check-pad-load` stands in. Two trials cleared the item but failed
-  another check, so neither was kept (`runs/bond_pads.rst`). With the bond
-  pads' pins off the pad nets, LVS failed (76 shorts). With the bond pads
-  removed from the database as physical-only cells and the layout unchanged,
-  DRC failed on 1,103 markers of the kit's Pad.fR rules where each bond pad
-  meets its I/O cell. DRC leaves those uncounted only while both cells are in
-  the database.
-- **No release run.** `signoff run signoff/undercroft.toml --release` was not
-  run on release 1.3, since its sign-off failed.
+  G9 with its fix stage), though it exempts the pads' own pins on the same
+  nets. `make check-pad-load` stands in. Two trials cleared the item but
+  failed another check, so neither was kept (`runs/bond_pads.rst`). With the
+  bond pads' pins off the pad nets, LVS failed (76 shorts). With the bond
+  pads removed from the database as physical-only cells and the layout
+  unchanged, DRC failed on 1,103 markers of the kit's Pad.fR rules where each
+  bond pad meets its I/O cell. DRC leaves those uncounted only while both
+  cells are in the database.
+- **No release run.** `signoff run signoff/undercroft.toml --release` allows
+  nothing open, so it was not run on release 1.4.
 
-Release 1.2 (run G8) stays as recorded in `runs/signoff_g8.txt`: it ended
-`SIGNOFF OPEN` on the bond pads alone.
+Release 1.3 (run G9) stays as recorded in `runs/signoff_g9.txt` and
+`runs/release_1_3.rst`: it ended `SIGNOFF FAIL` on hold in shift and capture,
+one antenna net, one macro pin's capacitance, clock pin slew and port skew.
+Release 1.2 (run G8) ended `SIGNOFF OPEN` on the bond pads alone
+(`runs/signoff_g8.txt`).
+
+## Release 1.4
+
+Release 1.4 mends one fault seen at the pins on release 1.3's RTL. With
+`run` cleared in a phase pulse and set again as soon as the sequencer stopped,
+after `WINDOW_DELAY` had been lowered, the new run's first pulse wrote
+`outbuf` words that the previous frame had not sent, and the frame sent up to
+166 results as 0. The sequencer's start now also waits for the frame under
+way, so the first trigger comes after that frame's trailer (interface note,
+Pulse sequence). The bench's `phase_ramp` run ends with that restart. It
+fails on release 1.3's RTL and passes after the mend (`tb/README.rst`).
+
+The fix stage `9_2_eco_fix`, which the final stage reads, works on the ECO's
+routed database. Besides the fixes it carried for run G9, it now reads the
+ECO's extraction and puts delay buffers on core_clk branches that lie more
+than 0.36 ns before the latest register, takes delay buffers off the ADC and
+receive test taps until their registers lie near the core_clk mean in test
+mode, and keeps each forwarded clock leaf at a fanout of at most 8. Run G10's
+first sign-off, before the last two steps, failed on capture-mode output
+setup to `scan_out[7]` (-0.107 ns) and a clock leaf fanout of 9; the record
+gives both runs.
 
 ## Release 1.3
 
@@ -104,10 +108,11 @@ tree outside the build and CI, and they run at commit 56f26b3.
 
 The RTL was frozen at commit eef07f6 (doc/plan.rst, RTL freeze). The outline
 is held by the core height in `flow/plan.tcl`, and an RTL change since then
-needs a reason from a report, a review or a failing test. Release 1.3's
-changes and their reasons are listed there too. The releases so
+needs a reason from a report, a review or a failing test. The changes of
+releases 1.3 and 1.4 and their reasons are listed there too. The releases so
 far, each with its commit and sign-off record:
 
+- 1.4: run G10, flow of commit 1e14c39 to the ECO and 79e6c9a from the fix stage, [`runs/signoff_g10.txt`](runs/signoff_g10.txt). Open on the bond pads; the own clock tree check fails on the core_clk insertion (3.699 ns).
 - 1.3: run G9, flow of commit 990c419, [`runs/signoff_g9.txt`](runs/signoff_g9.txt). Not signed off: hold in shift and capture, one antenna net, one macro pin's capacitance, clock pin slew and port skew, the register spread and the bond pads (see above).
 - 1.2: run G8, commit 0a034b1, [`runs/signoff_g8.txt`](runs/signoff_g8.txt). Open on the bond pads alone.
 - 1.1: run G7, commit 253e43b, [`runs/signoff_g7.txt`](runs/signoff_g7.txt). Open on 35 internal pins over the slew limit at slow, the bond pads and core_clk insertion (3.535 ns).
@@ -120,40 +125,38 @@ and the earlier release runs G3, G4b and G5, is in
 ## Targets
 
 Bench figures come from the sign-off bench run of the `workload` test. Flow
-figures name their run (`runs/runs.rst`). G9 is release 1.3, signed off with
-`make signoff`. "G9 fixed" is G9 with the fix stage `9_2_eco_fix`, which the
-committed flow runs, signed off by `signoff run -D results=build/fix` and the
-own checks on that folder (`runs/release_1_3.rst`). G8 is release 1.2.
+figures name their run (`runs/runs.rst`). G10 is release 1.4, signed off with
+`make signoff` (`runs/release_1_4.rst`). G9 is release 1.3 and G8 release 1.2.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 62,000 in the limits) | G9: 33,654 (G8: 33,151) | G9 `reports/synth_area.txt` |
-| Core utilization | 52% | G9: 53.30% sized, 55.05% with the cells the tools added | G9 `check-floorplan-final` |
-| Setup, all modes | slack of at least 0 | G9 and G9 fixed: met in every mode and corner, G9: +0.026 ns (capture, slow, `scan_out[6]`), func +0.393 ns | G9 `make signoff`, `runs/worst_paths_g9.txt` |
-| Hold, all modes | slack of at least 0 | G9: -0.045 ns in shift and capture at fast (ADC FIFO read pointer synchronizers, 4 endpoints), func and bist +0.035 ns (fast); G9 fixed: met | G9 `make signoff`; G9 fixed `slack` |
-| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | G9: skew 0.432 ns, latest 3.440 ns; G9 fixed: 0.453 ns, 3.461 ns (G8: 0.374 ns, 3.369 ns) | `check-clock-tree` |
-| core_clk register spread, slow | 0.4 ns (plan) | G9: 0.432 ns; G9 fixed: 0.453 ns, not met, in `signoff/pending` | `check-clock-tree` |
-| Port skew at core_clk | 0.5 ns | G9 and G9 fixed: 0.703 ns at slow and 0.515 ns at typ in capture on one register, not met, in `signoff/pending`; other modes within | `clocks` |
-| Clock-pin slew at typ | 150 ps | G9: 153.78 ps on two host_tx register pins; G9 fixed: met | `clocks` |
-| SRAM clock pins early | at most 0.2 ns before the registers | G9: 0.057 ns after the earliest register | G9 `check-clock-tree` |
-| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G9: 0.907 to 0.977 ns slow, 0.367 to 0.427 ns fast | G9 `check-clock-tree` |
-| Slew, capacitance, fanout | Liberty's and 1.0 ns | G9: 66.9 fF on the output buffer's `B_DOUT[0]` (64 fF); G9 fixed: no internal pin over; both: the output pads' bond pads over at slow (29) and typ (19), open as `tool:` rows | `electrical` |
-| Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | G9 `check-pad-load` |
-| Hold buffers | under 10% of cell area | G9: 1.17% | G9 `check-hold-buffers` |
-| Scan chains | 8, two per group, within 5% | G9: 646 to 677 flops, 4.58% apart | G9 `check-chains` |
-| Final-netlist shift and capture | every chain, all groups | G9: passes (2,051 rounds); G9 fixed: passes | `scan-sim` |
-| Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | G9 and G9 fixed: pass; the bad cases report their macros | `bist-sim`, `bist-sim-bad` |
-| No control output unknown after reset | four-state run | passes on the final netlists of G9 and G9 fixed and on the RTL | `check-x-netlist`, `check-x` |
+| Synthesized cells | about 31,000 (at most 62,000 in the limits) | G10: 33,596 (G9: 33,654) | G10 `reports/synth_area.txt` |
+| Core utilization | 52% | G10: 53.28% sized, 55.05% with the cells the tools added | G10 `check-floorplan-final` |
+| Setup, all modes | slack of at least 0 | G10: met in every mode and corner, +0.087 ns (capture, slow, `scan_out[6]`), func +0.238 ns | G10 `make signoff`, `runs/worst_paths_g10.txt` |
+| Hold, all modes | slack of at least 0 | G10: met, +0.030 ns (fast, every mode) | G10 `make signoff` |
+| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | G10: skew 0.361 ns; latest 3.699 ns, not met, in `signoff/pending` (G9: 0.432 ns, 3.440 ns) | G10 `check-clock-tree` |
+| core_clk register spread, slow | 0.4 ns (plan) | G10: 0.361 ns (G9: 0.432 ns) | G10 `check-clock-tree` |
+| Port skew at core_clk | 0.5 ns | G10: 0.240 ns in capture at slow, other modes within (G9: 0.703 ns in capture) | G10 `clocks` |
+| Clock-pin slew at typ | 150 ps | G10: 133.91 ps (`host_tx_data[6]_reg`) | G10 `clocks` |
+| SRAM clock pins early | at most 0.2 ns before the registers | G10: 0.058 ns after the earliest register | G10 `check-clock-tree` |
+| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G10: 0.908 to 0.979 ns slow, 0.368 to 0.428 ns fast | G10 `check-clock-tree` |
+| Slew, capacitance, fanout | Liberty's and 1.0 ns | G10: no internal pin over; the output pads' bond pads over at slow (29) and typ (19), open as `tool:` rows | G10 `electrical` |
+| Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | G10 `check-pad-load` |
+| Hold buffers | under 10% of cell area | G10: 1.16% | G10 `check-hold-buffers` |
+| Scan chains | 8, two per group, within 5% | G10: 646 to 677 flops, 4.58% apart | G10 `check-chains` |
+| Final-netlist shift and capture | every chain, all groups | G10: passes (2,051 rounds) | G10 `scan-sim` |
+| Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | G10: pass; the bad cases report their macros | G10 `bist-sim`, `bist-sim-bad` |
+| No control output unknown after reset | four-state run | passes on G10's final netlist and on the RTL | `check-x-netlist`, `check-x` |
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
-| Global route overflow | none | G9: none | G9 `logs/8_global_route.log` |
-| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G9: func 5.86 mV VDD, 4.57 mV VSS; shift 4.23 mV VDD, 3.56 mV VSS (maps `runs/ir_vdd_func_g9.png`, `runs/ir_vss_func_g9.png`, `runs/ir_vdd_shift_g9.png`, `runs/ir_vss_shift_g9.png`) | G9 sign-off `ir` |
-| Power, functional peak | within the limits file | G9: 77.35 mW, shift 64.64 mW | G9 sign-off `power_mw` |
-| Antenna | no violation | G9: one clock net (ratio 240.37); G9 fixed: passes | `antenna` |
-| Grid, routing | no violation | G9: both pass | G9 `make signoff` |
-| DRC and LVS | no violation | G9 and G9 fixed: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | `drc`, `lvs` |
-| Equivalence | final netlist equal to the synthesized one | G9: passes | G9 `make signoff` `equiv` |
+| Global route overflow | none | G10: none | G10 `logs/8_global_route.log` |
+| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G10: func 5.87 mV VDD, 4.63 mV VSS; shift 4.27 mV VDD, 3.39 mV VSS (maps `runs/ir_vdd_func_g10.png`, `runs/ir_vss_func_g10.png`, `runs/ir_vdd_shift_g10.png`, `runs/ir_vss_shift_g10.png`) | G10 sign-off `ir` |
+| Power, functional peak | within the limits file | G10: 78.14 mW, shift 64.34 mW | G10 sign-off `power_mw` |
+| Antenna | no violation | G10: passes | G10 `antenna` |
+| Grid, routing | no violation | G10: both pass | G10 `make signoff` |
+| DRC and LVS | no violation | G10: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | G10 `drc`, `lvs` |
+| Equivalence | final netlist equal to the synthesized one | G10: passes | G10 `make signoff` `equiv` |
 
 ## Using it
 
@@ -187,10 +190,9 @@ buffers, ADC capture, floorplan), `check-chains`, `scan-sim`, `bist-sim` and
 `bist-sim-bad` (memory BIST on the final netlist with the kit's SRAM models,
 started and read at the pins), `check-rmw`, `check-x` and `check-x-netlist`,
 `check-floorplan` and `check-pad-load`. `build/signoff/summary.txt` lists
-each verdict. On run G9 with an empty build folder the flow took 64 min to
-the detailed route (part of it beside another run), 62 min for the ECO and
-7 min for the final stage and the filled GDS, then 1 h 17 min for the
-command. The fix stage `9_2_eco_fix` adds about 12 min. DRC runs the kit's main rules, as
+each verdict. On run G10 with an empty build folder the flow took 68 min to
+the detailed route, 53 min for the ECO, 7 min for the fix stage and 6 min for
+the final stage and the filled GDS, then 50 min for the command. DRC runs the kit's main rules, as
 a release does at this size (set in `signoff/undercroft.toml`). With the
 extra rules, run G1's DRC took 3 h 15 min.
 
@@ -201,7 +203,7 @@ described above. It requires the SDC's 5 pF board load to lie inside every
 delay and transition table of each output pad master at every corner.
 
 `make handoff` writes the integration views from the final database (last
-run on run G8, not on release 1.3): GDS, abstract LEF, Liberty per corner, netlists with and without
+run on run G8, not on releases 1.3 and 1.4): GDS, abstract LEF, Liberty per corner, netlists with and without
 supplies, SPEF per corner and SDC per mode. `doc/integration.rst` lists them,
 and `make pinout` regenerates the integration note's pad table.
 
