@@ -191,7 +191,7 @@ buffers, ADC capture, floorplan), `check-chains`, `scan-sim`, `bist-sim` and
 started and read at the pins), `check-rmw`, `check-x` and `check-x-netlist`,
 `check-floorplan` and `check-pad-load`. `build/signoff/summary.txt` lists
 each verdict. On run G10 with an empty build folder the flow took 68 min to
-the detailed route, 53 min for the ECO, 7 min for the fix stage and 6 min for
+the detailed route, 52 min for the ECO, 7 min for the fix stage and 6 min for
 the final stage and the filled GDS, then 50 min for the command. DRC runs the kit's main rules, as
 a release does at this size (set in `signoff/undercroft.toml`). With the
 extra rules, run G1's DRC took 3 h 15 min.
