@@ -12,6 +12,7 @@ module packet_interface (
     output logic        host_tx_clk,
     output logic        host_tx_valid,
     output logic [7:0]  host_tx_data,
+    input  logic        phase_window_start,
     input  logic        result_written,
     input  logic [9:0]  result_bin,
     output logic        frame_men,
@@ -219,6 +220,7 @@ module packet_interface (
     result_framer u_framer (
         .clk             (clk),
         .rst_n           (rst_datapath_n),
+        .window_opened   (phase_window_start),
         .result_written  (result_written),
         .result_bin      (result_bin),
         .frame_men       (frame_men),

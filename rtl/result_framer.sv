@@ -2,6 +2,7 @@
 module result_framer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        window_opened,    // a phase pulse's capture window opens
     input  logic        result_written,
     input  logic [9:0]  result_bin,
     output logic        frame_men,
@@ -25,8 +26,8 @@ module result_framer (
     localparam logic [3:0]  CAPTURE_CYCLE = 4'd15;      // outbuf data arrive in the second cycle after the read
     localparam logic [3:0]  READ_RESPONSE_LAST = 4'd8;
     localparam logic [3:0]  ERROR_RESPONSE_LAST = 4'd5;
-    localparam logic [10:0] BUFFER_WORDS = 11'd512;
     localparam logic [9:0]  WAIT_LIMIT = 10'd1023;
+    localparam logic [12:0] LAG_LIMIT = 13'd4096;
 
     // WAITING RESPONSES
     logic [7:0]  response_address_q;
@@ -69,6 +70,8 @@ module result_framer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             written_q <= 11'd0;
+        end else if (window_opened) begin
+            written_q <= 11'd0;
         end else if (result_written) begin
             written_q <= {1'b0, result_bin} + 11'd1;
         end
@@ -79,6 +82,9 @@ module result_framer (
     // A frame and a response that could begin in one cycle go in that order.
     logic        frame_active_q;
     logic        frame_waiting_q;
+    logic        frame_due_q;      // the latest phase window's frame has not begun
+    logic [12:0] lag_q;
+    logic        lag_spent;
     logic [3:0]  cycle_q;   // cycle in the slot, or byte of a response
     logic [10:0] slot_q;
     logic [15:0] frame_number_q;
@@ -87,9 +93,9 @@ module result_framer (
     logic        frame_begin;
     logic        response_begin;
     logic        frame_end;
-    logic        read_hold;
+    logic        result_wait;
 
-    assign frame_request = result_written && result_bin == 10'd0;
+    assign frame_request = frame_due_q && ((result_written && result_bin == 10'd0) || lag_spent);
     assign sending = frame_active_q || response_active_q;
     assign frame_begin = (frame_request || frame_waiting_q) && !sending;
     assign response_begin = (read_pending || error_pending) && !sending;
@@ -115,7 +121,7 @@ module result_framer (
                 response_active_q <= 1'b1;
                 response_is_read_q <= read_pending;
                 cycle_q <= 4'd0;
-            end else if (sending && !read_hold) begin
+            end else if (sending && !result_wait) begin
                 cycle_q <= cycle_q + 4'd1;
                 if (cycle_q == 4'd15) begin
                     slot_q <= slot_q + 11'd1;
@@ -133,37 +139,48 @@ module result_framer (
 
     assign busy = frame_active_q || frame_waiting_q;
 
+    // FRAME LAG
+    // Cycles since the phase window opened in which the frame was due but not started, or waited for a result.
+    // At LAG_LIMIT the frame starts if it has not, and its pulse is closed. The frame then ends at most about
+    // 20,510 cycles after its window opened, before the next phase window can open (22,529 cycles at least),
+    // so the next pulse never writes a word that the frame has still to send.
+    assign lag_spent = lag_q == LAG_LIMIT;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_due_q <= 1'b0;
+            lag_q <= 13'd0;
+        end else if (window_opened) begin
+            frame_due_q <= 1'b1;
+            lag_q <= 13'd0;
+        end else begin
+            if (frame_begin) begin
+                frame_due_q <= 1'b0;
+            end
+            if (!lag_spent && (frame_due_q || result_wait)) begin
+                lag_q <= lag_q + 13'd1;
+            end
+        end
+    end
+
     // PULSE STATE
-    // The frame's pulse is closed when the next pulse starts writing the buffer, or after WAIT_LIMIT cycles
-    // without the result that the frame waits for. A window that is still open writes its next result within
-    // about 60 cycles, even with reset_adc written back to back, so only an abandoned window reaches the limit.
+    // The frame's pulse is closed after WAIT_LIMIT cycles without the result that the frame waits for, or once
+    // the frame's lag is spent. A window that is still open writes its next result within about 60 cycles, even
+    // with reset_adc written back to back, so only an abandoned window reaches WAIT_LIMIT.
     logic        pulse_closed_q;
-    logic        pulse_replaced_q;   // a newer pulse is writing the buffer
     logic [10:0] closed_count_q;     // results the pulse wrote
     logic [9:0]  wait_count_q;
-    logic        result_wait;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pulse_closed_q <= 1'b0;
-            pulse_replaced_q <= 1'b0;
             closed_count_q <= 11'd0;
             wait_count_q <= 10'd0;
         end else begin
             wait_count_q <= result_wait ? wait_count_q + 10'd1 : 10'd0;
             if (frame_begin) begin
                 pulse_closed_q <= 1'b0;
-                pulse_replaced_q <= 1'b0;
-            end else if (frame_active_q && frame_request) begin
-                pulse_closed_q <= 1'b1;
-                pulse_replaced_q <= 1'b1;
-                // After a third pulse the words that the second overwrote are unknown, so nothing more is read.
-                if (pulse_replaced_q) begin
-                    closed_count_q <= 11'd0;
-                end else if (!pulse_closed_q) begin
-                    closed_count_q <= written_q;
-                end
-            end else if (result_wait && wait_count_q == WAIT_LIMIT) begin
+            end else if (!pulse_closed_q && ((result_wait && wait_count_q == WAIT_LIMIT) || (frame_active_q && lag_spent))) begin
                 pulse_closed_q <= 1'b1;
                 closed_count_q <= written_q;
             end
@@ -172,12 +189,12 @@ module result_framer (
 
     // RESULT READ
     // Result r is read in slot r once fusion has written it, and sent in slot r+1. A result that was never
-    // written, or whose word a later result has overwritten, goes out as 0.
+    // written goes out as 0. Fusion keeps less than 400 results ahead of the frame, so a word is never
+    // written while its result waits to be read.
     logic        read_slot;
     logic [10:0] result_index;
     logic [10:0] pulse_count;
     logic        result_present;
-    logic        result_lost;
     logic        read_taken_q;
     logic [31:0] result_word_q;
 
@@ -185,20 +202,16 @@ module result_framer (
     assign result_index = {1'b0, slot_q[9:0]};
     assign pulse_count = pulse_closed_q ? closed_count_q : written_q;
     assign result_present = pulse_count > result_index;
-    assign result_lost = pulse_count > result_index + BUFFER_WORDS || (pulse_replaced_q && written_q > {2'b00, slot_q[8:0]});
     assign result_wait = read_slot && !result_present && !pulse_closed_q;
 
-    // A fusion write to the same word holds the read for a cycle, so the two ports never meet on one address.
-    assign read_hold = result_wait || (read_slot && result_written && result_bin[8:0] == slot_q[8:0]);
-
-    assign frame_men = read_slot && !read_hold && result_present && !result_lost;
+    assign frame_men = read_slot && result_present;
     assign frame_ren = frame_men;
     assign frame_address = slot_q[8:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_taken_q <= 1'b0;
-        end else if (read_slot && !read_hold) begin
+        end else if (read_slot && !result_wait) begin
             read_taken_q <= frame_men;
         end
     end

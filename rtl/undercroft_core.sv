@@ -413,6 +413,7 @@ module undercroft_core #(
         .host_tx_clk        (host_tx_clk),
         .host_tx_valid      (host_tx_valid_core),
         .host_tx_data       (host_tx_data),
+        .phase_window_start (window_start && !pulse_is_scan),
         .result_written     (result_written),
         .result_bin         (result_bin),
         .frame_men          (frame_men),
