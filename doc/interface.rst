@@ -265,32 +265,36 @@ delivers the pulse's first result, and bursts then start every 16 cycles:
 result r at 16(r+1) cycles after the header and the trailer at 16 x 1,025.
 Results leave in bin order. The frame number counts phase pulses since the
 last ``rst_n`` or ``reset_core``, starting at 0. A frame takes at least 16,402
-cycles, so it normally ends well before the next phase pulse's first result.
+cycles.
 
 A result is sent only once fusion has written it in the frame's pulse. The
 burst of result r starts 16 cycles after the burst before it, or 5 cycles
 after fusion writes result r if that is later. A late result, for example
 behind a ``reset_adc`` that stops the ADC FIFO in mid-window, therefore moves
 its burst and every later burst of the frame by the same number of cycles.
-When the framer has waited 1,024 cycles for a result, or the next phase
-pulse's first result is written first, the window is taken as abandoned. That
-result and every later one of the frame are then sent as 0 at 16 cycles each,
-and the frame keeps its header, frame number, 1,024 result bursts and trailer.
-A result of 0 is therefore also what the host sees of an abandoned window.
+The window is taken as abandoned in two cases:
+
+* the framer has waited 1,024 cycles for one result;
+* the frame's lag has reached 4,096 cycles. The lag counts from
+  ``WINDOW_DELAY`` core_clk cycles after the trigger, where the window opens
+  even if the ADC FIFO delivers no sample. It counts every cycle in which the
+  frame's header is due but has not started and every cycle in which a burst
+  waits for its result. A header that has not started by then starts at
+  once.
+
+The result that the frame waits for (result 0 for a header that had not
+started) and every later one are then sent as 0 at 16 cycles each, even
+those that fusion writes afterwards, and the
+frame keeps its header, frame number, 1,024 result bursts and trailer. A
+result of 0 is therefore also what the host sees of an abandoned window.
+A frame therefore ends at most about 20,510 cycles after its window opens. The next
+phase window opens at least 22,529 cycles later (two minimum pulse periods
+less a ``WINDOW_DELAY`` of 2,047), so each frame ends before the next phase
+pulse's first result, and every result sent is its own pulse's.
 
 A new run's first trigger waits for the frame under way (see Pulse sequence),
 so the last frame of the previous run is sent whole, with every result that
 fusion wrote in its pulse, before the new run's first result.
-
-Phase pulses of a sweep are two pulse periods apart, so a frame normally ends
-more than 6,000 cycles before the next frame's first result. A frame that has
-waited for late results through most of a phase window, which takes
-``reset_adc`` written back to back, can still be going out when the next
-phase pulse's first result comes. The next frame's header then waits for its
-trailer. If that header comes more than about 2,000 cycles after the frame's
-first result, fusion writes a result into an ``outbuf`` word that the frame
-has not yet sent, and that word's result is sent as 0. We derived this case
-from the RTL and have not simulated it.
 
 Responses leave only between frames. The first byte of a response that need
 not wait is launched on the second ``core_clk`` rising edge after its packet's
@@ -613,7 +617,7 @@ Where two requests can meet on one memory in one cycle, the outcome is fixed.
      - cannot meet, loads are accepted only when idle
    * - ``outbuf``
      - fusion write (port A) and framer read (port B)
-     - never the same address in one cycle, because the framer reads only results already written in its pulse and a fusion write to the word that it would read holds the read for one cycle. A word is written again only after its frame has sent it, because a frame keeps within 400 results of fusion and a new run's first trigger waits for the frame under way. The one exception, a frame whose header waited for a late previous frame, is given in Result frames and responses.
+     - never the same address in one cycle, because the framer reads only results already written in its pulse, and a word is written again only after its frame has sent it. Fusion keeps less than 400 results ahead of the frame, a frame ends before the next phase window opens (Result frames and responses), and a new run's first trigger waits for the frame under way.
    * - every macro
      - BIST and functional access
      - cannot meet, BIST starts only when idle and the sequencer cannot start while BIST runs (``run`` written during BIST takes effect after it)

@@ -317,16 +317,22 @@ registers are on the chip reset, and ``datapath_stop`` clears them on a clock
 edge at ``reset_core``.
 
 The framer counts the results that fusion has written in the latest pulse
-(``result_written`` and ``result_bin``, in bin order). It reads result r from
-``outbuf`` only once the count passes r, and holds the slot otherwise, so a
-late result moves every later burst. A fusion write to the word that the
-framer would read in the same cycle holds the read for one cycle, so the two
-ports never meet on one address. The frame's pulse is closed when the next
-pulse writes its result 0, or after 1,024 cycles without the awaited result,
-which only an abandoned window reaches (a window that is still open writes
-its next result within about 60 cycles, even with ``reset_adc`` written back
-to back). Results of a closed pulse that were never written, or whose word a
-later result has overwritten, are sent as 0 without a read.
+(``result_written`` and ``result_bin``, in bin order). The count clears when
+a phase window opens (``window_start`` of a phase pulse). The framer reads
+result r from ``outbuf`` only once the count passes r, and holds the slot
+otherwise, so a late result moves every later burst. The frame's pulse is
+closed after 1,024 cycles without the awaited result, which only an abandoned
+window reaches (a window that is still open writes its next result within
+about 60 cycles, even with ``reset_adc`` written back to back). A lag counter
+bounds the whole frame. From the window's opening it counts the cycles in
+which the header is due but not started and those in which a slot waits for
+its result. At 4,096 the header starts if it has not, and the pulse is
+closed. Results of a closed pulse that were never written are sent as 0
+without a read. A frame therefore ends at most about 20,510 cycles after its
+window opens, while the next phase window opens at least 22,529 cycles after
+it. Fusion writes at most one result in 10 cycles and a frame sends one in
+16, so fusion keeps less than 400 results ahead of the frame, and a word is
+never written while its result waits to be sent.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -698,6 +704,13 @@ Changes since the freeze:
   lower ``WINDOW_DELAY`` let the new pulse rewrite ``outbuf`` words that the
   previous frame had not sent. Its bench run fails before the mend
   (``tb/README.rst``). The outline is unchanged.
+- The framer bounds each frame's lag from its phase window's opening at
+  4,096 cycles (Packet interface). Reason: a fault seen at the pins on
+  release 1.4's RTL, where a phase window held up by ``reset_adc`` written
+  back to back made its frame end so late that the next phase pulse's frame
+  fell more than 512 results behind fusion and sent some results as 0. Its
+  bench run fails before the mend (Top-level testbench, Runs). The outline is
+  unchanged.
 
 Timing budgets at the slow corner, with 0.3 ns of setup uncertainty and 5%
 derates:

@@ -655,7 +655,8 @@ module undercroft_tb;
     int          expected_frame_number = 0;
     bit          frame_number_known = 1'b0;
     real         frame_end_time [int];
-    real         frame_start_time [int];
+    real         frame_start_time [int];   // host_tx_clk edge that samples the header's first byte
+    int          frame_zero_results [int];
 
     logic [7:0]  read_response_address [$];
     logic [31:0] read_response_data [$];
@@ -689,7 +690,8 @@ module undercroft_tb;
         frame_mismatches = 0;
         frame_header_edge = tx_burst_start_edge;
         frame_burst_edge = tx_burst_start_edge;
-        frame_start_time[frame_number] = $realtime;
+        frame_start_time[frame_number] = tx_burst_start_time;
+        frame_zero_results[frame_number] = 0;
         frame_crc = 16'hFFFF;
         for (int i = 0; i < 4; i++)
             frame_crc = crc16_update(frame_crc, tx_burst[i]);
@@ -711,6 +713,8 @@ module undercroft_tb;
         for (int i = 0; i < 4; i++)
             frame_crc = crc16_update(frame_crc, tx_burst[i]);
         expected = expected_result(frame_number, frame_results);
+        if (result === 32'h0)
+            frame_zero_results[frame_number]++;
         if (result_check == CHECK_SWEEP && frame_number == first_estimate_frame)
             landed_results[frame_results] = result;
         if (result_check != CHECK_NONE && result !== expected
@@ -2680,6 +2684,23 @@ module undercroft_tb;
     localparam int          ADC_RESET_COUNT     = 8;
     localparam int          ADC_ABANDON_COUNT   = 140;         // about 2,400 cycles of stall, past the next window
 
+    // Pulse 108 runs at WINDOW_DELAY 2047 and takes reset_adc back to back from 100 cycles into its window until
+    // after the next trigger, so its window is abandoned when the scan window opens. Pulse 110 follows at
+    // WINDOW_DELAY 0, so its first results come as early as they can behind a late frame. Pulses 108 and 112 have
+    // gain 2 and the phase pulses around them gain 1, so a word sent in the frame of another pulse is seen.
+    //
+    // Back-to-back reset_adc still lets about a quarter of the samples through, so the first result of a window
+    // comes within about 60 cycles. For a window with no result within the lag limit, adc_clk is stopped instead,
+    // from before pulse 112's window opens to well past the limit, and reset_adc then clears fifo_underflow.
+    localparam int HELD_PULSE        = 108;
+    localparam int HELD_RESET_LAUNCH = 2147;
+    localparam int HELD_RESET_COUNT  = 402;    // one every 30 cycles, the last from 14,177 cycles after the trigger
+    localparam int LATE_PULSE        = 112;
+    localparam int LATE_STOP_LEAD    = 300;    // cycles before the trigger
+    localparam int LATE_STOP_CYCLES  = 5300;
+    localparam int LAG_LIMIT         = 4096;
+    localparam int LAG_MARGIN        = 40;     // cycles by which the late header may follow the limit
+
     // FILTER for phase pulse `pulse` of the run, written in the middle of the scan pulse before it
     task automatic sweep_filter_before(int pulse, logic [31:0] filter);
         wait_trigger_of(pulse - 1, (pulse + 1) * MIN_PERIOD);
@@ -2702,6 +2723,10 @@ module undercroft_tb;
         int          bist_cycles;
         int          first_frame;
         int          frames_before;
+        int          frame;
+        int          held_frame;
+        int          late_frame;
+        real         header_cycles;
 
         watchdog_ns = 1_900_000.0 * period_ns;
         load_sweep_case();
@@ -2716,25 +2741,34 @@ module undercroft_tb;
         calibrate_window(window_offset);
 
         // Frames of the run: 0 until the first sweep's estimates have landed in pulse 66, then the estimates,
-        // except in the phase pulses with reset_adc, where the gain is 2 and bursts may come late. A result of the
-        // abandoned window may also be 0, where fusion never wrote it.
+        // except in the phase pulses with reset_adc, where the gain is 2 and bursts may come late, and in the
+        // frame sent at the lag limit, which is 0. A result of an abandoned window may also be 0, where fusion
+        // never wrote it.
         first_frame = expected_frame_number;
         frames_before = frames_done;
+        held_frame = first_frame + HELD_PULSE / 2;
+        late_frame = first_frame + LATE_PULSE / 2;
         estimate_frames.delete();
         late_frames.delete();
         abandoned_frames.delete();
         frame_notes.delete();
-        for (int pulse = 66; pulse < SWEEP_PULSES; pulse += 2)
-            if (pulse < ADC_RESET_FIRST || pulse > ADC_RESET_ABANDONED || pulse % 4 != ADC_RESET_FIRST % 4)
-                estimate_frames[first_frame + pulse / 2] = 1'b1;
-            else begin
-                late_frames[first_frame + pulse / 2] = 1'b1;
-                if (pulse == ADC_RESET_ABANDONED)
-                    abandoned_frames[first_frame + pulse / 2] = 1'b1;
-                frame_notes[first_frame + pulse / 2] = $sformatf("pulse %0d, reset_adc early in the window", pulse);
-            end
+        for (int pulse = 66; pulse < SWEEP_PULSES; pulse += 2) begin
+            frame = first_frame + pulse / 2;
+            if (frame == held_frame || (pulse >= ADC_RESET_FIRST && pulse <= ADC_RESET_ABANDONED
+                                        && pulse % 4 == ADC_RESET_FIRST % 4)) begin
+                late_frames[frame] = 1'b1;
+                if (pulse == ADC_RESET_ABANDONED || frame == held_frame)
+                    abandoned_frames[frame] = 1'b1;
+                frame_notes[frame] = $sformatf("pulse %0d, reset_adc early in the window", pulse);
+            end else if (frame != late_frame)
+                estimate_frames[frame] = 1'b1;
+        end
         first_estimate_frame = first_frame + 33;
         frame_notes[first_estimate_frame] = "pulse 66, the estimates of the sweep at WINDOW_DELAY 2047";
+        frame_notes[held_frame] = $sformatf("pulse %0d, reset_adc back to back until its window was abandoned", HELD_PULSE);
+        frame_notes[held_frame + 1] = $sformatf("pulse %0d, the first after the held window", HELD_PULSE + 2);
+        frame_notes[late_frame] = $sformatf("pulse %0d, adc_clk stopped past the lag limit", LATE_PULSE);
+        frame_notes[late_frame + 1] = $sformatf("pulse %0d, the first after the frame sent at the lag limit", LATE_PULSE + 2);
         frame_notes[first_frame + SWEEP_PULSES / 2] = "pulse 0 after run was set again";
         frame_notes[first_frame + SWEEP_PULSES / 2 + 1] = "pulse 2 after run was set again";
         result_check = CHECK_SWEEP;
@@ -2765,9 +2799,51 @@ module undercroft_tb;
             sweep_filter_before(pulse + 2, FILTER_ESTIMATE);
         end
 
+        // Held window, with WINDOW_DELAY 2047 and gain 2 written in the scan pulse before it
+        sweep_filter_before(HELD_PULSE, FILTER_DOUBLE);
+        reg_write(REG_WINDOW_DELAY, SWEEP_DELAY);
+        window_delay_setting = SWEEP_DELAY;
+        wait_trigger_of(HELD_PULSE, 2 * MIN_PERIOD);
+        early_adc_resets(HELD_RESET_LAUNCH, HELD_RESET_COUNT);
+        if (pulse_in_run != HELD_PULSE + 1)
+            fail($sformatf("the held window's resets ended in pulse %0d", pulse_in_run));
+        reg_write(REG_WINDOW_DELAY, 32'h0);
+        window_delay_setting = 0;
+
+        // Gain 1 for the next phase pulse, written well after the held window gave way to this scan pulse's window
+        wait_until_cycle(last_trigger_cycle + 4000);
+        reg_write(REG_FILTER, FILTER_ESTIMATE);
+
+        // The held frame has ended and the next one's header has gone out. A header is launched one cycle before
+        // the host_tx_clk edge that samples it.
+        sweep_filter_before(LATE_PULSE, FILTER_DOUBLE);
+        if (!frame_zero_results.exists(held_frame) || frame_zero_results[held_frame] == 0)
+            fail("no result of the held window was sent as 0, so the window was not abandoned");
+        if (frame_start_time.exists(held_frame + 1))
+            figure("held_clean_header_after_trigger_cycles",
+                   $sformatf("%0.0f", (frame_start_time[held_frame + 1] - run_trigger_time[HELD_PULSE + 2]) / period_ns - 1.0));
+
+        // Window with no result within the lag limit
+        wait_until_cycle(last_trigger_cycle + MIN_PERIOD - LATE_STOP_LEAD);
+        stop_adc_clock(LATE_STOP_CYCLES);
+        if (status[PIN_ERROR] !== 1'b1)
+            fail($sformatf("status[1] is low after adc_clk stopped in pulse %0d", LATE_PULSE));
+        reg_write(REG_CONTROL, CONTROL_RUN | RESET_ADC);
+        sweep_filter_before(LATE_PULSE + 2, FILTER_ESTIMATE);
+        if (!frame_start_time.exists(late_frame))
+            fail($sformatf("frame %0d has no header by the middle of the next scan pulse", late_frame));
+        else begin
+            header_cycles = (frame_start_time[late_frame] - run_trigger_time[LATE_PULSE]) / period_ns - 1.0
+                            - window_delay_setting;
+            figure("held_header_after_window_cycles", $sformatf("%0.0f", header_cycles));
+            if (header_cycles < LAG_LIMIT || header_cycles > LAG_LIMIT + LAG_MARGIN)
+                fail($sformatf("frame %0d header started %0.0f cycles after its window opened, expected %0d to %0d",
+                               late_frame, header_cycles, LAG_LIMIT, LAG_LIMIT + LAG_MARGIN));
+        end
+
         // run cleared in the second sweep's last pulse and set again about 40 cycles after the sequencer stops,
         // while the correlator still works on that sweep
-        wait_trigger_of(SWEEP_PULSES - 1, (SWEEP_PULSES - ADC_RESET_ABANDONED) * MIN_PERIOD);
+        wait_trigger_of(SWEEP_PULSES - 1, (SWEEP_PULSES - LATE_PULSE) * MIN_PERIOD);
         wait_cycles(2000);
         reg_write(REG_CONTROL, 32'h0);
         start_run();
