@@ -64,15 +64,18 @@ module result_framer (
     end
 
     // WRITTEN RESULTS
-    // Fusion writes a pulse's results in bin order, so the last bin written gives the count.
-    logic [10:0] written_q;   // results of the latest pulse
+    // Fusion writes a pulse's results in bin order, so the last bin written gives the count. The count stops
+    // when the frame's pulse is closed, so results that fusion writes after that are sent as 0.
+    logic [10:0] written_q;   // results of the latest phase window
+    logic        pulse_closed_q;
+    logic        pulse_closing;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             written_q <= 11'd0;
         end else if (window_opened) begin
             written_q <= 11'd0;
-        end else if (result_written) begin
+        end else if (result_written && !pulse_closed_q && !pulse_closing) begin
             written_q <= {1'b0, result_bin} + 11'd1;
         end
     end
@@ -167,22 +170,20 @@ module result_framer (
     // The frame's pulse is closed after WAIT_LIMIT cycles without the result that the frame waits for, or once
     // the frame's lag is spent. A window that is still open writes its next result within about 60 cycles, even
     // with reset_adc written back to back, so only an abandoned window reaches WAIT_LIMIT.
-    logic        pulse_closed_q;
-    logic [10:0] closed_count_q;     // results the pulse wrote
     logic [9:0]  wait_count_q;
+
+    assign pulse_closing = !pulse_closed_q && ((result_wait && wait_count_q == WAIT_LIMIT) || (frame_active_q && lag_spent));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pulse_closed_q <= 1'b0;
-            closed_count_q <= 11'd0;
             wait_count_q <= 10'd0;
         end else begin
             wait_count_q <= result_wait ? wait_count_q + 10'd1 : 10'd0;
-            if (frame_begin) begin
+            if (window_opened) begin
                 pulse_closed_q <= 1'b0;
-            end else if (!pulse_closed_q && ((result_wait && wait_count_q == WAIT_LIMIT) || (frame_active_q && lag_spent))) begin
+            end else if (pulse_closing) begin
                 pulse_closed_q <= 1'b1;
-                closed_count_q <= written_q;
             end
         end
     end
@@ -193,15 +194,13 @@ module result_framer (
     // written while its result waits to be read.
     logic        read_slot;
     logic [10:0] result_index;
-    logic [10:0] pulse_count;
     logic        result_present;
     logic        read_taken_q;
     logic [31:0] result_word_q;
 
     assign read_slot = frame_active_q && cycle_q == READ_CYCLE && !slot_q[10];
     assign result_index = {1'b0, slot_q[9:0]};
-    assign pulse_count = pulse_closed_q ? closed_count_q : written_q;
-    assign result_present = pulse_count > result_index;
+    assign result_present = written_q > result_index;
     assign result_wait = read_slot && !result_present && !pulse_closed_q;
 
     assign frame_men = read_slot && result_present;
