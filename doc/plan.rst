@@ -318,7 +318,8 @@ edge at ``reset_core``.
 
 The framer counts the results that fusion has written in the latest pulse
 (``result_written`` and ``result_bin``, in bin order). The count clears when
-a phase window opens (``window_start`` of a phase pulse). The framer reads
+a phase window opens (``window_start`` of a phase pulse) and stops when the
+frame's pulse is closed. The framer reads
 result r from ``outbuf`` only once the count passes r, and holds the slot
 otherwise, so a late result moves every later burst. The frame's pulse is
 closed after 1,024 cycles without the awaited result, which only an abandoned
@@ -327,8 +328,8 @@ about 60 cycles, even with ``reset_adc`` written back to back). A lag counter
 bounds the whole frame. From the window's opening it counts the cycles in
 which the header is due but not started and those in which a slot waits for
 its result. At 4,096 the header starts if it has not, and the pulse is
-closed. Results of a closed pulse that were never written are sent as 0
-without a read. A frame therefore ends at most about 20,510 cycles after its
+closed. Results that the count had not reached when the pulse closed are
+sent as 0 without a read. A frame therefore ends at most about 20,510 cycles after its
 window opens, while the next phase window opens at least 22,529 cycles after
 it. Fusion writes at most one result in 10 cycles and a frame sends one in
 16, so fusion keeps less than 400 results ahead of the frame, and a word is

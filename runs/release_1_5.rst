@@ -1,0 +1,88 @@
+Release 1.5: run G11 from synthesis
+===================================
+
+Release 1.5 mends one fault seen at the pins on release 1.4's RTL and is laid
+out once, as a new run from synthesis. The floorplan, constraints, flow and
+outline are those of release 1.4, fix stage included. The run used this
+machine's 15 cores with the flow's thread counts (8 for the detailed route, 7
+in the ECO and the fix stage).
+
+The fault
+---------
+
+A phase window held up by ``reset_adc`` made the next phase pulse lose
+results. With ``reset_adc`` written back to back from about 100 cycles into a
+phase window at ``WINDOW_DELAY`` 2,047 until the next (scan) window opened,
+and ``WINDOW_DELAY`` lowered to 0 for the next phase pulse, the held frame
+waited for each late result and, once it gave up, still sent every remaining
+result at 16 cycles each. It ended about 8,500 cycles late. The next frame's
+header waited for its trailer, fusion ran more than 512 results ahead of that
+frame, and the framer sent the overwritten results as 0. Release 1.4's
+restart mend holds only the sequencer's start, so it cannot help a running
+sequence.
+
+The framer now bounds each frame's lag (commit bfd579c). From the opening of
+each phase window it counts the cycles in which the frame is due but has not
+started and those in which a burst waits for its result. At 4,096 such cycles
+a header that has not started starts, and the pulse is closed, so the results
+not yet written go out as 0. A frame then ends at most about 20,510 cycles
+after its window opened, while the next phase window opens at least 22,529
+cycles after it, so fusion never writes a word that the frame still has to
+send. The result-lost and replaced-pulse terms and the collision hold, which
+can no longer act, were removed, and the framer's result count clears when a
+phase window opens.
+
+The first form of the mend kept a separate closed count. It added flops to
+clock group 3, and CI's chain check on a clean clone of e6a48c7 failed on
+balance (the requirements allow 5%):
+
+.. code-block:: text
+
+   6      3          683        0  group 3
+   7      3          683        1  group 3, rx mux
+   FAIL balance      lengths 646 to 683, 5.42% apart (limit 5%)
+
+The count now stops when the pulse closes, in place of the closed count's 11
+flops (commit 99c14b8). A first G11 run of the flow from synthesis on
+bfd579c was stopped during its ECO for this, and G11 was started again from
+an empty build folder at 99c14b8.
+
+The bench's ``sweeps`` run now carries the case in its second sweep (commit
+e6a48c7): pulse 108 held by 402 ``reset_adc`` writes at ``WINDOW_DELAY``
+2,047, every result of pulse 110 at ``WINDOW_DELAY`` 0 compared, and in pulse
+112 adc_clk stopped past the lag limit, whose header must come 4,096 to 4,136
+cycles after its window opens with every result 0. It is part of the sweeps
+run because the sign-off command's design check allows at most 12 bench runs.
+On release 1.4's RTL (59c8694) it fails:
+
+.. code-block:: text
+
+   FIGURE held_clean_header_after_trigger_cycles 2406
+   BENCH FAIL at 14000165.0 ns: frame 56 (pulse 110, the first after the held window): 55 results differ, first bin 457 is 0x00000000, expected 0xfffff800
+   FIGURE held_header_after_window_cycles 5044
+   BENCH FAIL at 14201031.0 ns: frame 57 header started 5044 cycles after its window opened, expected 4096 to 4136
+
+On the mended RTL ``signoff run --only lock,design,bench,mutants,coverage -j
+4`` passed: bench 17 of 17 (the runs took 58 s), mutants 29 of 30 and 20 of
+20 with release 1.3's one survivor (the sequencer's stop with ``run`` stuck at
+1), coverage with lines at 99.4% and branches at 99.2%. Pulse 110's header
+comes 39 cycles after its trigger, and pulse 112's 4,099 cycles after its
+window opens. A probe build outside the repository read the held frame's lag
+reaching the limit 6,799 cycles after its window opened, with 168 results
+written, and its trailer 20,499 cycles after the opening, 2,030 cycles before
+pulse 110's window.
+
+Weaknesses found on the way, not mended here:
+
+- The bench judges the lag limit only where a header has not started (pulse
+  112). The closing point of a frame that has started is read only by the
+  probe above. On release 1.4's RTL the held frame itself passes, and only the
+  frames after it show the fault.
+- Back-to-back ``reset_adc`` lets about a quarter of the samples through, so
+  it cannot hold a window's first result back to the limit. The bench stops
+  adc_clk to reach that branch.
+- The fusion assertion ``update_within_ten_cycles`` fired 5 ns into a
+  Verilator run that started from random register values before ``rst_n``
+  was ever applied, because it is gated only by ``rst_n``. Sign-off's bench
+  does not start that way.
+- The bench takes 58 s against the 40 s aim.
