@@ -1,11 +1,10 @@
-Release 1.5: run G11 from synthesis
-===================================
+Release 1.5: the framer's lag limit, run G11
+============================================
 
-Release 1.5 mends one fault seen at the pins on release 1.4's RTL and is laid
-out once, as a new run from synthesis. The floorplan, constraints, flow and
-outline are those of release 1.4, fix stage included. The run used this
-machine's 15 cores with the flow's thread counts (8 for the detailed route, 7
-in the ECO and the fix stage).
+Release 1.5 mends one fault seen at the pins on release 1.4's RTL. It was to
+be laid out once, as a new run from synthesis (G11) with the floorplan,
+constraints, flow and outline of release 1.4, fix stage included. G11 did not
+get past the detailed route, so release 1.5 is not laid out or signed off.
 
 The fault
 ---------
@@ -86,3 +85,36 @@ Weaknesses found on the way, not mended here:
   was ever applied, because it is gated only by ``rst_n``. Sign-off's bench
   does not start that way.
 - The bench takes 58 s against the 40 s aim.
+
+Layout
+------
+
+G11 ran ``make eco`` from an empty build folder at 99c14b8 with the flow's
+thread counts (8 for the detailed route). Synthesis gave 33,692 cells (G10:
+33,596). The placed chains passed the chain check at 646 to 678 flops, 4.72%
+apart. Global route had no overflow, with worst setup slack -0.371 ns and
+hold -0.001 ns at slow on its own estimate (G10: -0.758 ns and +0.089 ns).
+
+The detailed route stage failed on its two-hour limit:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna round 0: 84 violating nets
+   antenna round 1: 21 violating nets
+   9_detail_route: FAILED after 7201 s
+
+The first route needed 41 iterations and 96 minutes to reach 0 markers,
+against 12 iterations in G10, where the stage took 51 minutes. The last
+markers sat on Metal4, Metal5 and TopMetal1 (shorts and spacing), between 3
+and 123 of them from the 15th iteration to the 40th. Where they lay was not read, since the
+router's marker report was overwritten by the antenna rounds. Each antenna
+round routes again (G10: 66 and 12 nets). The first round's route reached 0
+markers, and the second was at 977 markers in its first iteration when the
+limit stopped it. The stage's limit is now four hours (``flow/flow.mk``). A
+stage's hash does not include its limit, so the stages up to global route
+stay valid in the build folder.
+
+Not done for release 1.5: the ECO, the fix stage, the final stage, ``make
+signoff``, the own checks on the final database, and a sign-off record. The
+layout and sign-off of run G10 are of release 1.4's RTL, without the mend.

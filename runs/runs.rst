@@ -790,5 +790,25 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - 0 router markers; antenna 14, 0 nets over the ECO's rounds; DRC (main rules) and LVS pass
      - 775,230 µm² of standard cells and 59,282 µm² of diodes (final report)
      - release_1_4.rst, signoff_g10.txt; release 1.4; make signoff SIGNOFF OPEN (28 passed; electrical open on the bond pads); core_clk insertion 3.699 ns (own check)
+   * - G11, first start
+     - bfd579c (make eco, empty build folder)
+     - ECO, stopped by hand
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers after the detailed route
+     - not read
+     - release_1_5.rst; stopped because CI's chain check failed on this RTL (group 3's chains 683 flops, 5.42% apart)
+   * - G11
+     - 99c14b8 (make eco, empty build folder)
+     - detailed route, stopped by the stage's two-hour limit in its second antenna round
+     - -0.371 (flow, global route, slow)
+     - -1.083
+     - -0.001 (flow, global route, slow)
+     - 0
+     - first route 0 markers after 41 iterations; antenna 84 then 21 nets; the second round's route stopped at 977 markers
+     - 33,692 synthesized cells
+     - release_1_5.rst; release 1.5 not laid out; chains 646 to 678 flops, 4.72% apart
 
 Synthesis counts for the correlator width are in lanes.rst.

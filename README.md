@@ -10,9 +10,18 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run G10](runs/undercroft_routed_g10.png)
+![Routed chip with seal ring and fill, run G10 (release 1.4)](runs/undercroft_routed_g10.png)
 
-**The chip is not signed off.** Release 1.4 is run G10: `make signoff` with
+**The chip is not signed off, and the RTL in this tree is not laid out.** The
+RTL is release 1.5, which adds the framer's lag limit (below). Its layout,
+run G11 from synthesis at commit 99c14b8, stopped in the detailed route stage
+on the stage's two-hour limit, so release 1.5 has no ECO, final database or
+sign-off ([`runs/release_1_5.rst`](runs/release_1_5.rst)). The stage's limit
+is now four hours. The bench, mutants and coverage pass on the release 1.5
+RTL (`signoff run --only lock,design,bench,mutants,coverage`).
+
+The latest layout and sign-off are release 1.4's, of the RTL before the lag
+limit, and the figures below are theirs. Release 1.4 is run G10: `make signoff` with
 an empty build folder, from synthesis of the RTL whose sequencer start waits
 for the frame under way (the flow to the ECO at commit 1e14c39, the fix stage,
 final stage and sign-off at commit 79e6c9a, whose RTL and constraints are the
@@ -37,7 +46,7 @@ power and IR. What stays open:
   1.0 ns limit: 29 at 1.56 ns at slow and 19 at up to 1.026 ns at typ. The
   command judges these board-facing pins but refuses to list them under
   `[[timing.macro_pin]]` ("matches no macro or pad pin", tried again on run
-  G9 with its fix stage), though it exempts the pads' own pins on the same
+  G10's final database on 2026-12-27), though it exempts the pads' own pins on the same
   nets. `make check-pad-load` stands in. Two trials cleared the item but
   failed another check, so neither was kept (`runs/bond_pads.rst`). With the
   bond pads' pins off the pad nets, LVS failed (76 shorts). With the bond
@@ -46,13 +55,30 @@ power and IR. What stays open:
   bond pad meets its I/O cell. DRC leaves those uncounted only while both
   cells are in the database.
 - **No release run.** `signoff run signoff/undercroft.toml --release` allows
-  nothing open, so it was not run on release 1.4.
+  nothing open, so it was not run on release 1.4 or 1.5.
 
 Release 1.3 (run G9) stays as recorded in `runs/signoff_g9.txt` and
 `runs/release_1_3.rst`: it ended `SIGNOFF FAIL` on hold in shift and capture,
 one antenna net, one macro pin's capacitance, clock pin slew and port skew.
 Release 1.2 (run G8) ended `SIGNOFF OPEN` on the bond pads alone
 (`runs/signoff_g8.txt`).
+
+## Release 1.5
+
+Release 1.5 mends one fault seen at the pins on release 1.4's RTL. A phase
+window held up by `reset_adc` written back to back until the next window
+opened made its frame end about 8,500 cycles late. With `WINDOW_DELAY`
+lowered for the next phase pulse, that pulse's frame waited for the late
+trailer, fell more than 512 results behind fusion and sent some results as 0.
+The framer now bounds each frame's lag, counted from the opening of its phase
+window, at 4,096 cycles. At the limit a header that has not started starts,
+and the results not yet written go out as 0, so every frame ends before the
+next phase window opens (interface note, Result frames and responses). The
+bench's `sweeps` run now carries the case in its second sweep, because the
+sign-off command allows at most 12 bench runs. It fails on release 1.4's RTL
+and passes after the mend (`tb/README.rst`). The chip was to be laid out
+once, from synthesis, with the flow of release 1.4. That run, G11, stopped
+in the detailed route ([`runs/release_1_5.rst`](runs/release_1_5.rst)).
 
 ## Release 1.4
 
@@ -109,9 +135,10 @@ tree outside the build and CI, and they run at commit 56f26b3.
 The RTL was frozen at commit eef07f6 (doc/plan.rst, RTL freeze). The outline
 is held by the core height in `flow/plan.tcl`, and an RTL change since then
 needs a reason from a report, a review or a failing test. The changes of
-releases 1.3 and 1.4 and their reasons are listed there too. The releases so
+releases 1.3 to 1.5 and their reasons are listed there too. The releases so
 far, each with its commit and sign-off record:
 
+- 1.5: run G11, flow of commit 99c14b8, stopped in the detailed route (`runs/release_1_5.rst`). Not laid out or signed off.
 - 1.4: run G10, flow of commit 1e14c39 to the ECO and 79e6c9a from the fix stage, [`runs/signoff_g10.txt`](runs/signoff_g10.txt). Open on the bond pads; the own clock tree check fails on the core_clk insertion (3.699 ns).
 - 1.3: run G9, flow of commit 990c419, [`runs/signoff_g9.txt`](runs/signoff_g9.txt). Not signed off: hold in shift and capture, one antenna net, one macro pin's capacitance, clock pin slew and port skew, the register spread and the bond pads (see above).
 - 1.2: run G8, commit 0a034b1, [`runs/signoff_g8.txt`](runs/signoff_g8.txt). Open on the bond pads alone.
@@ -127,12 +154,14 @@ and the earlier release runs G3, G4b and G5, is in
 Bench figures come from the sign-off bench run of the `workload` test. Flow
 figures name their run (`runs/runs.rst`). G10 is release 1.4, signed off with
 `make signoff` (`runs/release_1_4.rst`). G9 is release 1.3 and G8 release 1.2.
+G11 (release 1.5) reached the detailed route only, so its figures are given
+where it has them. The bench figures are the same on releases 1.4 and 1.5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 62,000 in the limits) | G10: 33,596 (G9: 33,654) | G10 `reports/synth_area.txt` |
+| Synthesized cells | about 31,000 (at most 62,000 in the limits) | G11: 33,692; G10: 33,596 (G9: 33,654) | G11 and G10 `reports/synth_area.txt` |
 | Core utilization | 52% | G10: 53.28% sized, 55.05% with the cells the tools added | G10 `check-floorplan-final` |
 | Setup, all modes | slack of at least 0 | G10: met in every mode and corner, +0.087 ns (capture, slow, `scan_out[6]`), func +0.238 ns | G10 `make signoff`, `runs/worst_paths_g10.txt` |
 | Hold, all modes | slack of at least 0 | G10: met, +0.030 ns (fast, every mode) | G10 `make signoff` |
@@ -145,12 +174,12 @@ figures name their run (`runs/runs.rst`). G10 is release 1.4, signed off with
 | Slew, capacitance, fanout | Liberty's and 1.0 ns | G10: no internal pin over; the output pads' bond pads over at slow (29) and typ (19), open as `tool:` rows | G10 `electrical` |
 | Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | G10 `check-pad-load` |
 | Hold buffers | under 10% of cell area | G10: 1.16% | G10 `check-hold-buffers` |
-| Scan chains | 8, two per group, within 5% | G10: 646 to 677 flops, 4.58% apart | G10 `check-chains` |
+| Scan chains | 8, two per group, within 5% | G11 placed: 646 to 678 flops, 4.72% apart; G10: 646 to 677 flops, 4.58% apart | G11 and G10 `check-chains` |
 | Final-netlist shift and capture | every chain, all groups | G10: passes (2,051 rounds) | G10 `scan-sim` |
 | Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | G10: pass; the bad cases report their macros | G10 `bist-sim`, `bist-sim-bad` |
 | No control output unknown after reset | four-state run | passes on G10's final netlist and on the RTL | `check-x-netlist`, `check-x` |
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
-| Global route overflow | none | G10: none | G10 `logs/8_global_route.log` |
+| Global route overflow | none | G11: none; G10: none | G11 and G10 `logs/8_global_route.log` |
 | Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G10: func 5.87 mV VDD, 4.63 mV VSS; shift 4.27 mV VDD, 3.39 mV VSS (maps `runs/ir_vdd_func_g10.png`, `runs/ir_vss_func_g10.png`, `runs/ir_vdd_shift_g10.png`, `runs/ir_vss_shift_g10.png`) | G10 sign-off `ir` |
 | Power, functional peak | within the limits file | G10: 78.14 mW, shift 64.34 mW | G10 sign-off `power_mw` |
 | Antenna | no violation | G10: passes | G10 `antenna` |
@@ -192,7 +221,8 @@ started and read at the pins), `check-rmw`, `check-x` and `check-x-netlist`,
 `check-floorplan` and `check-pad-load`. `build/signoff/summary.txt` lists
 each verdict. On run G10 with an empty build folder the flow took 68 min to
 the detailed route, 52 min for the ECO, 7 min for the fix stage and 6 min for
-the final stage and the filled GDS, then 50 min for the command. DRC runs the kit's main rules, as
+the final stage and the filled GDS, then 50 min for the command. On run G11
+the detailed route stage alone ran past two hours (its first route 96 min). DRC runs the kit's main rules, as
 a release does at this size (set in `signoff/undercroft.toml`). With the
 extra rules, run G1's DRC took 3 h 15 min.
 
@@ -203,7 +233,7 @@ described above. It requires the SDC's 5 pF board load to lie inside every
 delay and transition table of each output pad master at every corner.
 
 `make handoff` writes the integration views from the final database (last
-run on run G8, not on releases 1.3 and 1.4): GDS, abstract LEF, Liberty per corner, netlists with and without
+run on run G8, not on releases 1.3 to 1.5): GDS, abstract LEF, Liberty per corner, netlists with and without
 supplies, SPEF per corner and SDC per mode. `doc/integration.rst` lists them,
 and `make pinout` regenerates the integration note's pad table.
 
