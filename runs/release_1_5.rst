@@ -115,6 +115,11 @@ limit stopped it. The stage's limit is now four hours (``flow/flow.mk``). A
 stage's hash does not include its limit, so the stages up to global route
 stay valid in the build folder.
 
+The own checks that read only the RTL ran on release 1.5's RTL at 5c5a625
+(``make check-x check-x-bad check-rmw check-rmw-bad``): ``check-x`` passes,
+``check-rmw`` passes at 6 cycles against 10, and both bad cases are rejected
+as expected.
+
 Not done for release 1.5: the ECO, the fix stage, the final stage, ``make
 signoff``, the own checks on the final database, and a sign-off record. The
 layout and sign-off of run G10 are of release 1.4's RTL, without the mend.
