@@ -107,10 +107,23 @@ The detailed route stage failed on its two-hour limit:
 The first route needed 41 iterations and 96 minutes to reach 0 markers,
 against 12 iterations in G10, where the stage took 51 minutes. The last
 markers sat on Metal4, Metal5 and TopMetal1 (shorts and spacing), between 3
-and 123 of them from the 15th iteration to the 40th. Where they lay was not read, since the
-router's marker report was overwritten by the antenna rounds. Each antenna
-round routes again (G10: 66 and 12 nets). The first round's route reached 0
-markers, and the second was at 977 markers in its first iteration when the
+and 123 of them from the 15th iteration to the 40th. To find them, the
+route was run again on a scratch copy of the global route's database with the
+stage's settings and 8 threads, stopped after iteration 20 (``detailed_route
+-droute_end_iter 20``). It gave the same counts as G11 (1,695, 109 and 73
+after the first three iterations, 59 after iteration 20), and its marker
+report puts all 59 markers in one strip, x 1,048 to 1,134 µm and y 1,108 to
+1,763 µm. That strip lies over the macros ``swa3`` and ``swb2``, which stand
+one above the other in the west column (x 680 to 1,465 µm). The nets in it are
+long repeated wires that cross both macros from north to south on Metal5 and
+TopMetal1, for example ``net7610`` from ``wire7611`` at (1,089, 1,777) to
+``load_slew7610`` at (1,089, 1,058), which feeds two macro pin buffers. Their
+markers are shorts to VDD on Metal4 and between each other on Metal5 and
+TopMetal1. The route did clear them at iteration 41, so the flow was not
+changed for them.
+
+Each antenna round routes again (G10: 66 and 12 nets). The first round's
+route reached 0 markers, and the second was at 977 markers in its first iteration when the
 limit stopped it. The stage's limit is now four hours (``flow/flow.mk``). A
 stage's hash does not include its limit, so the stages up to global route
 stay valid in the build folder.
