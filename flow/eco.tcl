@@ -85,19 +85,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-# Over the SRAMs the nets that the ECO guides again keep off Metal4, where the macros' own supplies
-# lie, and take at most half of TopMetal1. In run G7's first attempt the routing left 25 and then
-# 28 markers over one SRAM at x 1,761 to 1,777 um: shorts and spacing between nets crossing it on
-# TopMetal1 beside a VSS stripe, and against the macro's VSS and VDD on Metal4 (trial X3 left 5
-# at the same place, run G5 left 41 over swa3 and swb2). The edges stay open for the pins.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set region [list [expr {[ord::dbu_to_microns [$box xMin]] + 10.0}] [expr {[ord::dbu_to_microns [$box yMin]] + 10.0}] \
-        [expr {[ord::dbu_to_microns [$box xMax]] - 10.0}] [expr {[ord::dbu_to_microns [$box yMax]] - 10.0}]]
-    set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
-    set_global_routing_region_adjustment $region -layer TopMetal1 -adjustment 0.5
-}
+# Over the SRAMs the nets that the ECO guides again keep off Metal4 and half of TopMetal1.
+source flow/sram_regions.tcl
+keep_routes_off_srams $block
 global_route -start_incremental
 
 # CLOCK BALANCE ON THE EXTRACTION

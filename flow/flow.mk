@@ -76,7 +76,7 @@ cts: detail_place
 	$(call run_stage,7_cts,7_cts.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/6_2_detail_place.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 global_route: cts
-	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),5400,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_regions.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),5400,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 # The stage routes, then makes up to two antenna rounds that each route again. Run G11's first
 # route took 41 iterations (96 min) and its rounds did not finish within two hours in all.
@@ -85,7 +85,7 @@ detail_route: global_route
 
 # The last timing misses are mended on the routed database, with extracted parasitics.
 eco: detail_route
-	$(call run_stage,9_1_eco,9_1_eco.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slew_sizing.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_trim.tcl $(RESULT_DIR)/9_detail_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,9_1_eco,9_1_eco.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/sram_regions.tcl $(FLOW_DIR)/slew_sizing.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_trim.tcl $(RESULT_DIR)/9_detail_route.odb $(SDC_INPUTS),7200,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # The last misses of run G9's sign-off, mended on the ECO's routed database.
 eco_fix: eco

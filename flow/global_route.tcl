@@ -82,6 +82,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+# Over the SRAMs, nets keep off Metal4 and half of TopMetal1 (flow/sram_regions.tcl).
+source flow/sram_regions.tcl
+keep_routes_off_srams $block
 tee -file $report_dir/8_global_route_log.txt {global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/8_congestion.rpt}
 estimate_parasitics -global_routing
