@@ -24,6 +24,7 @@ make target                script                       result
 ``global_route``           ``flow/global_route.tcl``    ``8_global_route.odb``
 ``detail_route``           ``flow/detail_route.tcl``    ``9_detail_route.odb``
 ``eco``                    ``flow/eco.tcl``             ``9_1_eco.odb``
+``eco_fix``                ``flow/eco_fix.tcl``         ``9_2_eco_fix.odb``
 ``final``                  ``flow/final.tcl`` and two   ``10_final.odb``, ``10_final.gds``
                            KLayout scripts
 =========================  ===========================  =====================================
@@ -32,7 +33,8 @@ A stage runs again only when the content of one of its inputs changes: its scrip
 Tcl files, the upstream result, the RTL files for synthesis and the SDC for placement. The
 SHA-256 of these and of the command line is kept beside the result (``.NAME.sha256``) and written
 only after the stage has passed, so a failed stage always runs again. Every stage runs under
-``timeout`` on four threads.
+``timeout`` with a fixed thread count: eight for the detailed route, seven for the ECO and the
+fix stage, four for the others.
 
 The RTL file list and top come from ``design.json`` (``files`` and ``top``) when it exists, else
 every ``rtl/*.sv`` with top ``undercroft``. ``RTL_FILES``, ``TOP`` and ``SDC_FILE`` can be set on
@@ -374,6 +376,10 @@ Global route
   database, 388 core signal nets reached the two top layers, the top-tree branch that had detoured
   round the column gap (2,575 um of guides for a 548 um run) took 751 um, and the route needed 3
   extra iterations for overflow instead of 12 (``runs/clock_layers.rst``).
+- Over each SRAM, 10 um inside its edge, signal nets keep off Metal4 and take at most half of
+  TopMetal1 (``flow/sram_regions.tcl``, which the ECO shares). Without it, run G11's detailed
+  route needed 41 iterations to clear its last markers, all over ``swa3`` and ``swb2``; with it,
+  run G12's first route reached 0 markers in four iterations (``runs/release_1_5.rst``).
 - On the global-route estimate: branch balance again (routed clock wires detour round the
   macros), the ADC test tap tuned again to 0.35 ns after the core_clk mean (from run F4's data,
   by this measure the offset grew 0.38 ns at slow from global route to the final extraction),

@@ -78,8 +78,7 @@ cts: detail_place
 global_route: cts
 	$(call run_stage,8_global_route,8_global_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_regions.tcl $(FLOW_DIR)/clock_balance.tcl $(RESULT_DIR)/7_cts.odb $(SDC_INPUTS),5400,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
-# The stage routes, then makes up to two antenna rounds that each route again. Run G11's first
-# route took 41 iterations (96 min) and its rounds did not finish within two hours in all.
+# The stage routes, then makes up to two antenna rounds that each route again (run G12: 29 min).
 detail_route: global_route
 	$(call run_stage,9_detail_route,9_detail_route.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/detail_route.tcl $(RESULT_DIR)/8_global_route.odb $(SDC_INPUTS),14400,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
