@@ -277,20 +277,107 @@ dict for {name net} $rerouted {
     }
 }
 note "nets routed again: [dict size $rerouted]"
-global_connect
-global_route -end_incremental -congestion_iterations 50
 set_thread_count 7
-detailed_route -output_drc $report_dir/9_2_eco_fix_drc.rpt -verbose 1 -droute_end_iter 47
-set drc_file $report_dir/9_2_eco_fix_drc.rpt
-if {![file exists $drc_file]} {
-    utl::error FLW 143 "Router report $drc_file is missing."
+# Routes the nets whose wires were destroyed, then counts the router's markers and the nets over
+# the antenna ratio.
+proc route_touched_nets {} {
+    global_connect
+    global_route -end_incremental -congestion_iterations 50
+    detailed_route -output_drc $::report_dir/9_2_eco_fix_drc.rpt -verbose 1 -droute_end_iter 47
+    set drc_file $::report_dir/9_2_eco_fix_drc.rpt
+    if {![file exists $drc_file]} {
+        utl::error FLW 143 "Router report $drc_file is missing."
+    }
+    set channel [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    note "router markers: $markers"
+    set antenna_nets [check_antennas -report_file $::report_dir/9_2_eco_fix_antenna.txt]
+    note "nets over the antenna ratio: $antenna_nets"
+    return $antenna_nets
 }
-set channel [open $drc_file]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-note "router markers: $markers"
-set antenna_nets [check_antennas -report_file $report_dir/9_2_eco_fix_antenna.txt]
-note "nets over the antenna ratio: $antenna_nets"
+set antenna_nets [route_touched_nets]
+
+# CLOCK PIN ANTENNAS
+# The ECO's antenna rounds put no diode on a clock net. In run G12 this stage's routing left the
+# forwarded clock leaf clkbuf_host_tx_0_net over the ratio at u_core.u_pkt.host_tx_valid_reg/CLK
+# (cumulative 444.82 on TopMetal1, against 200), once the diode beside the transmit clock gate had
+# changed the net's route. Each clock pin that the check reads over the ratio gets an
+# sg13g2_antennanp beside its cell; the diodes alone are legalized, and their nets are routed
+# again, in up to two rounds. Signal nets are the ECO's: a signal pin over the ratio is noted and
+# left to sign-off's antenna check.
+proc antenna_report_pins {file} {
+    set pins {}
+    set pin ""
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Net:} $line]} {
+            set pin ""
+        }
+        regexp {^\s*Pin:\s+(\S+)} $line -> pin
+        if {[string match "*(VIOLATED)*" $line]} {
+            if {$pin eq ""} {
+                utl::error FLW 146 "Antenna report line outside a pin: $line"
+            }
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+for {set round 0} {$antenna_nets > 0 && $round < 2} {incr round} {
+    set pins [antenna_report_pins $report_dir/9_2_eco_fix_antenna.txt]
+    if {![llength $pins]} {
+        utl::error FLW 147 "check_antennas found $antenna_nets nets but the report names no pin."
+    }
+    global_route -start_incremental
+    set diodes {}
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 148 "No pin or net for antenna pin $name."
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "CLOCK"} {
+            note "antenna round $round: $name on signal net [$net getName] left to sign-off"
+            continue
+        }
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
+            antenna_clock_pin_${round}_[llength $diodes]]
+        [$diode findITerm A] connect $net
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend diodes $diode
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        note "antenna round $round: diode [$diode getName] on [$net getName] beside $name"
+    }
+    if {![llength $diodes]} {
+        global_route -end_incremental -congestion_iterations 50
+        break
+    }
+    set status {}
+    foreach inst [$block getInsts] {
+        if {$inst in $diodes} continue
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] ni {FIRM COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name placement} $status {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    foreach diode $diodes {
+        lassign [$diode getLocation] x y
+        note [format "placed %s at %.2f %.2f" [$diode getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    set antenna_nets [route_touched_nets]
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
