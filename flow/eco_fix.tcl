@@ -225,9 +225,30 @@ foreach leaf $leaves other [lreverse $leaves] {
     }
 }
 
+# SLEW ON THE ECO'S EXTRACTION
+# The ECO's slew passes after its antenna rounds stop after two, and the second one's changes are
+# routed but not read again. Run G12's first sign-off read five internal pins over 1.0 ns at slow:
+# macro_pin_buffer_388/A 1.160 ns, antenna_eco_5386/A 1.160 ns, antenna_eco_5385/A 1.056 ns,
+# wire7563/A 1.047 ns and ANTENNA_184/A 1.046 ns. On the ECO's last extraction, the driver of each
+# signal net with a pin over 0.95 ns is sized up one step at a time, and a driver with no stronger
+# twin gets an sg13g2_buf_8 beside it (flow/slew_sizing.tcl, as in the ECO). Resized drivers move
+# and are routed again with the other changed cells.
+source flow/slew_sizing.tcl
+set_max_transition 0.95 [current_design]
+set slew_swaps [repair_slew_by_sizing 4 $report]
+set slew_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
+set_max_transition 1.0 [current_design]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend released $inst
+    }
+}
+note "slew on the ECO's extraction: $slew_swaps drivers upsized, $slew_buffers buffers"
+
 # LEGALIZATION
-# Only the new cells, the moved register and the moved leaf buffers move; every other cell is locked
-# where it stands.
+# Only the new cells, the resized drivers, the moved register and the moved leaf buffers move;
+# every other cell is locked where it stands.
 set status {}
 set moved_cells [list $diode {*}$released]
 foreach inst [$block getInsts] {

@@ -88,7 +88,7 @@ eco: detail_route
 
 # The last misses of run G9's sign-off, mended on the ECO's routed database.
 eco_fix: eco
-	$(call run_stage,9_2_eco_fix,9_2_eco_fix.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco_fix.tcl $(RESULT_DIR)/9_1_eco.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/eco_fix.tcl)
+	$(call run_stage,9_2_eco_fix,9_2_eco_fix.odb,$(OPENROAD_COMMON) $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/slew_sizing.tcl $(RESULT_DIR)/9_1_eco.odb $(SDC_INPUTS),3600,$(OPENROAD) $(FLOW_DIR)/eco_fix.tcl)
 
 # FINISHING
 # The stream and fill steps run KLayout with the kit's technology, whose PCell library draws
