@@ -227,16 +227,72 @@ foreach leaf $leaves other [lreverse $leaves] {
 
 # SLEW ON THE ECO'S EXTRACTION
 # The ECO's slew passes after its antenna rounds stop after two, and the second one's changes are
-# routed but not read again. Run G12's first sign-off read five internal pins over 1.0 ns at slow:
-# macro_pin_buffer_388/A 1.160 ns, antenna_eco_5386/A 1.160 ns, antenna_eco_5385/A 1.056 ns,
-# wire7563/A 1.047 ns and ANTENNA_184/A 1.046 ns. On the ECO's last extraction, the driver of each
-# signal net with a pin over 0.95 ns is sized up one step at a time, and a driver with no stronger
-# twin gets an sg13g2_buf_8 beside it (flow/slew_sizing.tcl, as in the ECO). Resized drivers move
-# and are routed again with the other changed cells.
+# routed but not read again. Run G12's first sign-off read five internal pins over 1.0 ns at slow,
+# all on net7563: macro_pin_buffer_388/A 1.160 ns, antenna_eco_5386/A 1.160 ns,
+# antenna_eco_5385/A 1.056 ns, wire7563/A 1.047 ns and ANTENNA_184/A 1.046 ns. Its driver, the
+# ECO's slew buffer slew_buffer9045 (sg13g2_buf_8), lies some 600 um north of two groups of loads
+# about 700 um apart, so the wire sets the slew: in a trial, sizing it to sg13g2_buf_16 and a
+# buffer beside it left all five pins as they were. On the ECO's last extraction, the driver of
+# each signal net with a pin over 0.95 ns is first sized up one step at a time
+# (flow/slew_sizing.tcl, as in the ECO). Where a net is still over, its pins over the limit are
+# grouped (within 100 um of a group's first pin), and each group gets an sg13g2_buf_8 at its
+# centre that drives that group alone. Resized drivers move and are routed again with the other
+# changed cells.
 source flow/slew_sizing.tcl
 set_max_transition 0.95 [current_design]
 set slew_swaps [repair_slew_by_sizing 4 $report]
-set slew_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
+set slew_groups {}
+foreach name [slew_violator_pins] {
+    set net [violator_net $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set db_pin [sta::sta_to_db_pin $sta_pin]
+    if {![$db_pin isInputSignal]} continue
+    lassign [[$db_pin getInst] getLocation] x y
+    set key [$net getName]
+    set placed 0
+    if {[dict exists $slew_groups $key]} {
+        set groups [dict get $slew_groups $key]
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [lindex $groups $g] gx gy pins
+            if {abs($x - $gx) + abs($y - $gy) <= [ord::microns_to_dbu 100]} {
+                lset groups $g [list $gx $gy [concat $pins [list [list $name $x $y]]]]
+                set placed 1
+                break
+            }
+        }
+    } else {
+        set groups {}
+    }
+    if {!$placed} {
+        lappend groups [list $x $y [list [list $name $x $y]]]
+    }
+    dict set slew_groups $key $groups
+}
+set slew_buffers 0
+dict for {key groups} $slew_groups {
+    foreach group $groups {
+        set pins [lindex $group 2]
+        set xs {}
+        set ys {}
+        set sta_pins {}
+        foreach item $pins {
+            lassign $item name x y
+            lappend xs $x
+            lappend ys $y
+            lappend sta_pins [get_pins [string map {[ \\[ ] \\]} $name]]
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pins \
+            -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+            -buffer_name slew_group -net_name slew_group_net
+        note "slew on $key: sg13g2_buf_8 for [llength $pins] pins at [format %.1f [ord::dbu_to_microns $cx]] [format %.1f [ord::dbu_to_microns $cy]]"
+        incr slew_buffers
+    }
+}
 set_max_transition 1.0 [current_design]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -244,7 +300,7 @@ foreach inst [$block getInsts] {
         lappend released $inst
     }
 }
-note "slew on the ECO's extraction: $slew_swaps drivers upsized, $slew_buffers buffers"
+note "slew on the ECO's extraction: $slew_swaps drivers upsized, $slew_buffers group buffers"
 
 # LEGALIZATION
 # Only the new cells, the resized drivers, the moved register and the moved leaf buffers move;
@@ -319,14 +375,13 @@ proc route_touched_nets {} {
 }
 set antenna_nets [route_touched_nets]
 
-# CLOCK PIN ANTENNAS
+# ANTENNAS AFTER THE ROUTING
 # The ECO's antenna rounds put no diode on a clock net. In run G12 this stage's routing left the
 # forwarded clock leaf clkbuf_host_tx_0_net over the ratio at u_core.u_pkt.host_tx_valid_reg/CLK
 # (cumulative 444.82 on TopMetal1, against 200), once the diode beside the transmit clock gate had
-# changed the net's route. Each clock pin that the check reads over the ratio gets an
-# sg13g2_antennanp beside its cell; the diodes alone are legalized, and their nets are routed
-# again, in up to two rounds. Signal nets are the ECO's: a signal pin over the ratio is noted and
-# left to sign-off's antenna check.
+# changed the net's route. Each pin that the check reads over the ratio, on a clock net or on a
+# net that this stage split for slew, gets an sg13g2_antennanp beside its cell; the diodes alone
+# are legalized, and their nets are routed again, in up to two rounds.
 proc antenna_report_pins {file} {
     set pins {}
     set pin ""
@@ -361,12 +416,8 @@ for {set round 0} {$antenna_nets > 0 && $round < 2} {incr round} {
             utl::error FLW 148 "No pin or net for antenna pin $name."
         }
         set net [$iterm getNet]
-        if {[$net getSigType] ne "CLOCK"} {
-            note "antenna round $round: $name on signal net [$net getName] left to sign-off"
-            continue
-        }
         set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
-            antenna_clock_pin_${round}_[llength $diodes]]
+            antenna_fix_pin_${round}_[llength $diodes]]
         [$diode findITerm A] connect $net
         lassign [$inst getLocation] x y
         $diode setLocation $x $y
