@@ -378,8 +378,8 @@ Global route
   extra iterations for overflow instead of 12 (``runs/clock_layers.rst``).
 - Over each SRAM, 10 um inside its edge, signal nets keep off Metal4 and take at most half of
   TopMetal1 (``flow/sram_regions.tcl``, which the ECO shares). Without it, run G11's detailed
-  route needed 41 iterations to clear its last markers, all over ``swa3`` and ``swb2``; with it,
-  run G12's first route reached 0 markers in four iterations (``runs/release_1_5.rst``).
+  route cleared its last markers, all over ``swa3`` and ``swb2``, only at iteration 41; with it,
+  run G12's first route reached 0 markers at iteration 4 (``runs/release_1_5.rst``).
 - On the global-route estimate: branch balance again (routed clock wires detour round the
   macros), the ADC test tap tuned again to 0.35 ns after the core_clk mean (from run F4's data,
   by this measure the offset grew 0.38 ns at slow from global route to the final extraction),

@@ -284,8 +284,8 @@ dict for {key groups} $slew_groups {
             lappend ys $y
             lappend sta_pins [get_pins [string map {[ \\[ ] \\]} $name]]
         }
-        set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-        set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pins \
             -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
             -buffer_name slew_group -net_name slew_group_net

@@ -1,10 +1,12 @@
-Release 1.5: the framer's lag limit, run G11
-============================================
+Release 1.5: the framer's lag limit, runs G11 and G12
+=====================================================
 
-Release 1.5 mends one fault seen at the pins on release 1.4's RTL. It was to
-be laid out once, as a new run from synthesis (G11) with the floorplan,
-constraints, flow and outline of release 1.4, fix stage included. G11 did not
-get past the detailed route, so release 1.5 is not laid out or signed off.
+Release 1.5 mends one fault seen at the pins on release 1.4's RTL. It was
+laid out once more from synthesis with the floorplan, constraints, outline and
+fix stage of release 1.4. The first run, G11, with release 1.4's flow
+unchanged, stopped in the detailed route. Run G12 adds one flow change, which
+keeps the global route's signal nets off Metal4 and half of TopMetal1 over the
+SRAMs, and is release 1.5's layout and sign-off.
 
 The fault
 ---------
@@ -89,6 +91,9 @@ Weaknesses found on the way, not mended here:
 Layout
 ------
 
+Run G11
+~~~~~~~
+
 G11 ran ``make eco`` from an empty build folder at 99c14b8 with the flow's
 thread counts (8 for the detailed route). Synthesis gave 33,692 cells (G10:
 33,596). The placed chains passed the chain check at 646 to 678 flops, 4.72%
@@ -119,14 +124,62 @@ long repeated wires that cross both macros from north to south on Metal5 and
 TopMetal1, for example ``net7610`` from ``wire7611`` at (1,089, 1,777) to
 ``load_slew7610`` at (1,089, 1,058), which feeds two macro pin buffers. Their
 markers are shorts to VDD on Metal4 and between each other on Metal5 and
-TopMetal1. The route did clear them at iteration 41, so the flow was not
-changed for them.
+TopMetal1. From the fifth iteration on, the router works on such tiles one at
+a time (``guides tiles`` and ``stubborn tiles`` iterations, one core busy).
 
 Each antenna round routes again (G10: 66 and 12 nets). The first round's
-route reached 0 markers, and the second was at 977 markers in its first iteration when the
-limit stopped it. The stage's limit is now four hours (``flow/flow.mk``). A
-stage's hash does not include its limit, so the stages up to global route
-stay valid in the build folder.
+route reached 0 markers, and the second was at 977 markers in its first
+iteration when the limit stopped it. The stage's limit is now four hours
+(``flow/flow.mk``).
+
+G11 repeated
+~~~~~~~~~~~~
+
+On 2026-12-28 the build folder of G11 was gone with its machine, and G11's
+flow ran again from an empty build folder at a7a2c93 (the same RTL, flow and
+constraints as 99c14b8, with the four-hour limit). It gave the same figures:
+33,692 cells, global route -0.371 ns and -0.001 ns at slow, and the same
+marker counts in the detailed route (15,001, 2,143, 1,695, 109 and 73 after
+iterations 0 to 4, then between 17 and 65 up to iteration 27). It was
+stopped by hand in iteration 28 (22 markers after iteration 27, 67 minutes
+into the stage) once G12's detailed route had finished.
+
+Run G12
+~~~~~~~
+
+The ECO already kept the nets that it guides again off Metal4 over the SRAMs
+and gave them at most half of TopMetal1 there (region adjustments 10 µm inside
+each macro's edge), after run G5's ECO had left 41 markers over ``swa3`` and
+``swb2`` and run G7's first ECO attempt 25 and then 28 over another SRAM. The
+global route stage did not, and G11's strip is the same fault in the stage's
+own route. From commit 3b512b0 the global route stage sets the same
+adjustments before it routes (``flow/sram_regions.tcl``, shared with the ECO).
+
+G12 took G11's repeated stages up to the tree, which that change does not
+touch, and ran the global route and the detailed route again at 3b512b0,
+beside the repeat of G11. Global route had no overflow; TopMetal1 took 1.72%
+of its resources (1.07% before the repair's second route). Its setup slack at
+slow was -0.639 ns after repair (G11: -0.371 ns), hold +0.037 ns at slow and
++0.016 ns at fast. The detailed route stage took 1,717 s:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15031.
+   [INFO DRT-0199]   Number of violations = 2019.
+   [INFO DRT-0199]   Number of violations = 1655.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna round 0: 68 violating nets
+   antenna round 1: 7 violating nets
+   9_detail_route: done in 1717 s
+
+Each antenna round's route reached 0 markers. On the stage's extraction,
+setup read -0.299 ns at slow and hold -0.183 ns at slow and -0.100 ns at
+fast, which the ECO repairs. ``make signoff`` then ran at commit 72ec473,
+whose flow differs from 3b512b0 only in comments, and took the stages up to
+the detailed route as up to date.
+
+«SIGNOFF»
 
 The own checks that read only the RTL ran on release 1.5's RTL at 5c5a625
 (``make check-x check-x-bad check-rmw check-rmw-bad``): ``check-x`` passes,

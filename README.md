@@ -10,144 +10,43 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run G10 (release 1.4)](runs/undercroft_routed_g10.png)
+![Routed chip with seal ring and fill, run G12 (release 1.5)](runs/undercroft_routed_g12.png)
 
-**The chip is not signed off, and the RTL in this tree is not laid out.** The
-RTL is release 1.5, which adds the framer's lag limit (below). Its layout,
-run G11 from synthesis at commit 99c14b8, stopped in the detailed route stage
-on the stage's two-hour limit, so release 1.5 has no ECO, final database or
-sign-off ([`runs/release_1_5.rst`](runs/release_1_5.rst)). The stage's limit
-is now four hours. The bench, mutants and coverage pass on the release 1.5
-RTL (`signoff run --only lock,design,bench,mutants,coverage`).
+The RTL in this tree is release 1.5, and run G12 is its layout and sign-off:
+`make signoff` with an empty build folder, from synthesis, at commit «C»
+([`runs/release_1_5.rst`](runs/release_1_5.rst)). It ends `«LINE»`. The
+verdicts and figures are in `runs/signoff_g12.txt` and the worst path of each
+mode and corner in `runs/worst_paths_g12.txt`. «PASSLIST» What stays open:
 
-The latest layout and sign-off are release 1.4's, of the RTL before the lag
-limit, and the figures below are theirs. Release 1.4 is run G10: `make signoff` with
-an empty build folder, from synthesis of the RTL whose sequencer start waits
-for the frame under way (the flow to the ECO at commit 1e14c39, the fix stage,
-final stage and sign-off at commit 79e6c9a, whose RTL and constraints are the
-same). It ends `SIGNOFF OPEN undercroft (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`. The verdicts and figures are in
-`runs/signoff_g10.txt`, the worst path of each mode and corner in
-`runs/worst_paths_g10.txt`, and the run's record in
-[`runs/release_1_4.rst`](runs/release_1_4.rst). Setup and hold pass in every
-mode and corner (+0.087 ns and +0.030 ns), and so do DRC (the kit's main
-rules), LVS, antenna, clocks, equivalence, the bench, gate-level simulation,
-power and IR. What stays open:
-
-- **Own clock tree check, in `signoff/pending`:** core_clk insertion
-  3.699 ns at slow against the plan's 3.5 ns (register spread 0.361 ns and
-  skew 0.361 ns pass). The tree stage's branch balance put chains of up to
-  nine delay buffers below the group gates to meet the latest branch at that
-  stage, and the ECO's latest-branch trim took core_clk down only to 3.668 ns
-  by its own reading (run G9: 3.394 ns). The latest registers are the output
-  buffer's read data registers. Port budgets count from the mean clock
-  arrival, so sign-off's timing does not depend on this figure.
-- **Electrical, two `tool:` rows in `signoff/pending`.** The bond pads of the
-  output pads drive the 5 pF board load with a slew over the design-wide
-  1.0 ns limit: 29 at 1.56 ns at slow and 19 at up to 1.026 ns at typ. The
-  command judges these board-facing pins but refuses to list them under
-  `[[timing.macro_pin]]` ("matches no macro or pad pin", tried again on run
-  G10's final database on 2026-12-27), though it exempts the pads' own pins on the same
-  nets. `make check-pad-load` stands in. Two trials cleared the item but
-  failed another check, so neither was kept (`runs/bond_pads.rst`). With the
-  bond pads' pins off the pad nets, LVS failed (76 shorts). With the bond
-  pads removed from the database as physical-only cells and the layout
-  unchanged, DRC failed on 1,103 markers of the kit's Pad.fR rules where each
-  bond pad meets its I/O cell. DRC leaves those uncounted only while both
-  cells are in the database.
+«OPEN»
 - **No release run.** `signoff run signoff/undercroft.toml --release` allows
-  nothing open, so it was not run on release 1.4 or 1.5.
-
-Release 1.3 (run G9) stays as recorded in `runs/signoff_g9.txt` and
-`runs/release_1_3.rst`: it ended `SIGNOFF FAIL` on hold in shift and capture,
-one antenna net, one macro pin's capacitance, clock pin slew and port skew.
-Release 1.2 (run G8) ended `SIGNOFF OPEN` on the bond pads alone
-(`runs/signoff_g8.txt`).
-
-## Release 1.5
-
-Release 1.5 mends one fault seen at the pins on release 1.4's RTL. A phase
-window held up by `reset_adc` written back to back until the next window
-opened made its frame end about 8,500 cycles late. With `WINDOW_DELAY`
-lowered for the next phase pulse, that pulse's frame waited for the late
-trailer, fell more than 512 results behind fusion and sent some results as 0.
-The framer now bounds each frame's lag, counted from the opening of its phase
-window, at 4,096 cycles. At the limit a header that has not started starts,
-and the results not yet written go out as 0, so every frame ends before the
-next phase window opens (interface note, Result frames and responses). The
-bench's `sweeps` run now carries the case in its second sweep, because the
-sign-off command allows at most 12 bench runs. It fails on release 1.4's RTL
-and passes after the mend (`tb/README.rst`). The chip was to be laid out
-once, from synthesis, with the flow of release 1.4. That run, G11, stopped
-in the detailed route ([`runs/release_1_5.rst`](runs/release_1_5.rst)).
-
-## Release 1.4
-
-Release 1.4 mends one fault seen at the pins on release 1.3's RTL. With
-`run` cleared in a phase pulse and set again as soon as the sequencer stopped,
-after `WINDOW_DELAY` had been lowered, the new run's first pulse wrote
-`outbuf` words that the previous frame had not sent, and the frame sent up to
-166 results as 0. The sequencer's start now also waits for the frame under
-way, so the first trigger comes after that frame's trailer (interface note,
-Pulse sequence). The bench's `phase_ramp` run ends with that restart. It
-fails on release 1.3's RTL and passes after the mend (`tb/README.rst`).
-
-The fix stage `9_2_eco_fix`, which the final stage reads, works on the ECO's
-routed database. Besides the fixes it carried for run G9, it now reads the
-ECO's extraction and puts delay buffers on core_clk branches that lie more
-than 0.36 ns before the latest register, takes delay buffers off the ADC and
-receive test taps until their registers lie near the core_clk mean in test
-mode, and keeps each forwarded clock leaf at a fanout of at most 8. Run G10's
-first sign-off, before the last two steps, failed on capture-mode output
-setup to `scan_out[7]` (-0.107 ns) and a clock leaf fanout of 9; the record
-gives both runs.
-
-## Release 1.3
-
-Release 1.3 adds the clip count (`CLIP_COUNT` at 0x0D and `ERRORS` bits
-31:24, interface note, Clipped samples) and mends four faults that were seen
-at the pins on release 1.2's RTL with the clip count:
-
-- a frame could carry the previous frame's word after a `reset_adc` early in
-  a phase window (the framer now waits for each result);
-- with `WINDOW_DELAY` near 2,047 at the minimum period, scan pulse 31's last
-  bins went into the next sweep's bank (the spectrum writer now takes the
-  bank with the window);
-- `run` set again while the correlator finished a sweep left some bins with
-  the old estimate (the sequencer's start now waits for the correlator);
-- `reset_core` cut the laser outputs off the `status[3]` phase and the host
-  link outputs in mid-cycle (they are now on the chip reset and stop on clock
-  edges).
-
-Each fault has a bench check that fails before its mend and passes after it
-(`tb/README.rst`). The interface note, the plan and the integration note
-give the outcomes, together with seventeen corrections and additions to the
-documents. All changes are in `rtl/`, and the chip is laid out once, from
-synthesis (run G9, [`runs/release_1_3.rst`](runs/release_1_3.rst)).
-
-The clip count was first laid out as a functional ECO on run G8's routed
-database ([`runs/eco_clip_count.rst`](runs/eco_clip_count.rst)). That ECO
-was not finished. Its scripts, patches, make rules (`eco/clip_count.mk`) and
-sign-off configurations (`signoff/undercroft_clip_count*.toml`) stay in the
-tree outside the build and CI, and they run at commit 56f26b3.
+  nothing open, so it was not run on release 1.5.
 
 ## Releases
 
 The RTL was frozen at commit eef07f6 (doc/plan.rst, RTL freeze). The outline
 is held by the core height in `flow/plan.tcl`, and an RTL change since then
-needs a reason from a report, a review or a failing test. The changes of
-releases 1.3 to 1.5 and their reasons are listed there too. The releases so
-far, each with its commit and sign-off record:
+needs a reason from a report, a review or a failing test. The plan lists the
+changes of releases 1.3 to 1.5 and their reasons. Each release was laid out
+from synthesis; its record gives the faults it mends, how they were found and
+its runs. The releases, each with its commit and sign-off record:
 
-- 1.5: run G11, flow of commit 99c14b8, stopped in the detailed route (`runs/release_1_5.rst`). Not laid out or signed off.
-- 1.4: run G10, flow of commit 1e14c39 to the ECO and 79e6c9a from the fix stage, [`runs/signoff_g10.txt`](runs/signoff_g10.txt). Open on the bond pads; the own clock tree check fails on the core_clk insertion (3.699 ns).
-- 1.3: run G9, flow of commit 990c419, [`runs/signoff_g9.txt`](runs/signoff_g9.txt). Not signed off: hold in shift and capture, one antenna net, one macro pin's capacitance, clock pin slew and port skew, the register spread and the bond pads (see above).
+- 1.5: run G12, commit «C», [`runs/signoff_g12.txt`](runs/signoff_g12.txt), [`runs/release_1_5.rst`](runs/release_1_5.rst). «V15». Adds the framer's lag limit (interface note, Result frames and responses).
+- 1.4: run G10, flow of commit 1e14c39 to the ECO and 79e6c9a from the fix stage, [`runs/signoff_g10.txt`](runs/signoff_g10.txt), [`runs/release_1_4.rst`](runs/release_1_4.rst). Open on the bond pads; the own clock tree check fails on the core_clk insertion (3.699 ns). Its RTL has no lag limit.
+- 1.3: run G9, flow of commit 990c419, [`runs/signoff_g9.txt`](runs/signoff_g9.txt), [`runs/release_1_3.rst`](runs/release_1_3.rst). Not signed off: hold in shift and capture, one antenna net, one macro pin's capacitance, clock pin slew and port skew, the register spread and the bond pads.
 - 1.2: run G8, commit 0a034b1, [`runs/signoff_g8.txt`](runs/signoff_g8.txt). Open on the bond pads alone.
 - 1.1: run G7, commit 253e43b, [`runs/signoff_g7.txt`](runs/signoff_g7.txt). Open on 35 internal pins over the slew limit at slow, the bond pads and core_clk insertion (3.535 ns).
 - 1.0: run G6, commit a96deff, [`runs/signoff_g6.txt`](runs/signoff_g6.txt). Open on antenna (18 nets) and the bond pads.
 
-How each release was run and what changed between them, with the RTL freeze
-and the earlier release runs G3, G4b and G5, is in
-[`runs/releases.rst`](runs/releases.rst).
+Releases 1.0 to 1.2, with the RTL freeze and the earlier release runs G3,
+G4b and G5, are in [`runs/releases.rst`](runs/releases.rst).
+
+The clip count was first laid out as a functional ECO on run G8's routed
+database ([`runs/eco_clip_count.rst`](runs/eco_clip_count.rst)), which was not
+finished. Its scripts, patches, make rules (`eco/clip_count.mk`) and sign-off
+configurations (`signoff/undercroft_clip_count*.toml`) stay in the tree
+outside the build and CI, and they run at commit 56f26b3. Release 1.5's
+layout uses no ECO script, patch or metal change outside the flow's stages.
 
 ## Targets
 
