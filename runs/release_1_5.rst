@@ -179,13 +179,19 @@ fast, which the ECO repairs. ``make signoff`` then ran at commit 72ec473,
 whose flow differs from 3b512b0 only in comments, and took the stages up to
 the detailed route as up to date.
 
-«SIGNOFF»
+The first ``make signoff`` (fix stage of 72ec473) was stopped by hand once
+its antenna check had failed on ``clkbuf_host_tx_0_net`` at
+``u_core.u_pkt.host_tx_valid_reg/CLK`` (ratio 444.82, limit 200). Its
+electrical check read five pins of net7563 over 1.0 ns at slow (1.046 to
+1.160 ns) beside the bond pads. Commits 15c5cce, 39bb315, 109bf77 and
+2a90f72 add the fix stage's antenna and slew steps; the sign-off at 15c5cce
+passed antenna with the slew pins still over, and the run at 2a90f72 did not
+finish within the working session. Release 1.5 is not signed off.
 
 The own checks that read only the RTL ran on release 1.5's RTL at 5c5a625
 (``make check-x check-x-bad check-rmw check-rmw-bad``): ``check-x`` passes,
 ``check-rmw`` passes at 6 cycles against 10, and both bad cases are rejected
 as expected.
 
-Not done for release 1.5: the ECO, the fix stage, the final stage, ``make
-signoff``, the own checks on the final database, and a sign-off record. The
-layout and sign-off of run G10 are of release 1.4's RTL, without the mend.
+Not done for release 1.5: a finished ``make signoff`` and a sign-off record.
+The layout and sign-off of run G10 are of release 1.4's RTL, without the mend.

@@ -10,17 +10,25 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run G12 (release 1.5)](runs/undercroft_routed_g12.png)
+![Routed chip with seal ring and fill, run G10 (release 1.4)](runs/undercroft_routed_g10.png)
 
-The RTL in this tree is release 1.5, and run G12 is its layout and sign-off:
-`make signoff` with an empty build folder, from synthesis, at commit «C»
-([`runs/release_1_5.rst`](runs/release_1_5.rst)). It ends `«LINE»`. The
-verdicts and figures are in `runs/signoff_g12.txt` and the worst path of each
-mode and corner in `runs/worst_paths_g12.txt`. «PASSLIST» What stays open:
-
-«OPEN»
-- **No release run.** `signoff run signoff/undercroft.toml --release` allows
-  nothing open, so it was not run on release 1.5.
+**Release 1.5 is not signed off.** The RTL in this tree is release 1.5.
+Its layout, run G12, went from synthesis through the detailed route, the ECO,
+the fix stage and the final stage ([`runs/release_1_5.rst`](runs/release_1_5.rst)),
+but no `make signoff` of it has finished. The first sign-off of G12
+(fix stage of commit 72ec473) passed lock, design, size, structure, bench,
+placement, parasitics, slack (78 of 78), corners, coverage and crossings, and
+failed antenna on one forwarded clock net; its electrical check read five
+internal pins of net7563 over 1.0 ns at slow (1.046 to 1.160 ns), which the
+bond pad rows in `signoff/pending` hide. The fix stage now mends both (commits
+15c5cce, 39bb315, 109bf77, 2a90f72). The second sign-off (commit 15c5cce)
+passed antenna, clocks, power, IR, equivalence and gate-level simulation
+with the slew pins still over; the third, at 2a90f72, was stopped by the end
+of the working session in the fix stage. The own clock tree check passed on
+G12's first final database (core_clk insertion 3.341 ns, limit 3.5 ns). The
+last finished layout and sign-off is release 1.4's run G10 (flow of commit
+1e14c39 to the ECO and 79e6c9a from the fix stage), which does not have the
+framer's lag limit.
 
 ## Releases
 
@@ -31,7 +39,7 @@ changes of releases 1.3 to 1.5 and their reasons. Each release was laid out
 from synthesis; its record gives the faults it mends, how they were found and
 its runs. The releases, each with its commit and sign-off record:
 
-- 1.5: run G12, commit «C», [`runs/signoff_g12.txt`](runs/signoff_g12.txt), [`runs/release_1_5.rst`](runs/release_1_5.rst). «V15». Adds the framer's lag limit (interface note, Result frames and responses).
+- 1.5: run G12, [`runs/release_1_5.rst`](runs/release_1_5.rst). Laid out, not signed off. Adds the framer's lag limit (interface note, Result frames and responses).
 - 1.4: run G10, flow of commit 1e14c39 to the ECO and 79e6c9a from the fix stage, [`runs/signoff_g10.txt`](runs/signoff_g10.txt), [`runs/release_1_4.rst`](runs/release_1_4.rst). Open on the bond pads; the own clock tree check fails on the core_clk insertion (3.699 ns). Its RTL has no lag limit.
 - 1.3: run G9, flow of commit 990c419, [`runs/signoff_g9.txt`](runs/signoff_g9.txt), [`runs/release_1_3.rst`](runs/release_1_3.rst). Not signed off: hold in shift and capture, one antenna net, one macro pin's capacitance, clock pin slew and port skew, the register spread and the bond pads.
 - 1.2: run G8, commit 0a034b1, [`runs/signoff_g8.txt`](runs/signoff_g8.txt). Open on the bond pads alone.
