@@ -33,7 +33,7 @@ SIGNOFF_DEPENDS := final
 SHIFT_CONFIG := signoff/undercroft_shift.toml
 OWN_CHECKS := checks checks-bad check-chains check-chains-bad scan-sim scan-sim-bad bist-sim bist-sim-bad \
 	check-rmw check-rmw-bad check-x check-x-netlist check-x-bad check-floorplan check-floorplan-bad \
-	check-pad-load check-pad-load-bad
+	check-pad-load check-pad-load-bad check-gds check-gds-bad
 FINAL_ODB := $(RESULT_DIR)/10_final.odb
 
 .PHONY: signoff signoff-command signoff-shift own-checks

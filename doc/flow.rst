@@ -188,9 +188,10 @@ with the group whose gated clock reaches its A1 input.
 Power grid
 ----------
 
-- Core ring on TopMetal1 and TopMetal2, 10 um wide, 4 um apart, 6 um outside the core. It taps
+- Core ring on TopMetal1 and TopMetal2, 10 um wide, 5 um apart, 6 um outside the core. It taps
   the core supply rails of the pad ring on TopMetal2; those rails are fed only through the six
-  VDD and six VSS pads.
+  VDD and six VSS pads. The 5 um space is the kit's recommended space beside a TopMetal2 line
+  wider than 5 um (TM2.bR), which the sign-off's main rules do not hold.
 - Mesh over the core on TopMetal1 (upright) and TopMetal2, 3.2 um straps at a 75.6 um pitch.
 - Metal1 follow-pin rails, joined to TopMetal1 by via stacks.
 - SRAM grid: Metal5 straps, 2 um wide at a 15 um pitch, over every macro. They cross its Metal4
@@ -656,10 +657,15 @@ without running the stages before it.
 fails unless the GDS has one top cell of the design's name; every DEF master has a cell with
 layout, placed as often as the DEF places it; every via of the DEF's routing has a cell with
 layout and is placed as often; one closed EdgeSeal ring lies within 50 um of the die edge with
-every instance inside it; and every filled layer has fill. ``make check-gds-bad`` has
-``tests/cases/gds/make_bad_cases.py`` write three broken copies of the final GDS (SRAM cells
-emptied, via cells deleted, seal ring deleted) and passes only when each is rejected for its
-own fault (cells, vias, seal ring).
+every instance inside it; every filled layer has fill; and beside every TopMetal2 line wider
+than 5 um the space is at least 5 um wherever the parallel run exceeds 50 um (the kit's
+recommended rule TM2.bR). The kit's deck codes that rule as a check of the wide lines against
+the rest of the layer, which passes two wide lines side by side such as the core ring's rails,
+and the sign-off's main rules leave it out, so the check measures every such space itself.
+``make check-gds-bad`` has ``tests/cases/gds/make_bad_cases.py`` write four broken copies of the
+final GDS (SRAM cells emptied, via cells deleted, seal ring deleted, the outer ring rail widened
+to stand 4 um from the inner one) and passes only when each is rejected for its own fault
+(cells, vias, seal ring, wide line space). Both run in ``make signoff``.
 
 Checks
 ------

@@ -188,7 +188,8 @@ check-gds-bad: final
 	@mkdir -p $(BAD_CASE_DIR)
 	timeout 600 python3 tests/cases/gds/make_bad_cases.py $(RESULT_DIR)/10_final.gds $(BAD_CASE_DIR) \
 		> $(LOG_DIR)/gds_bad_cases.log 2>&1
-	@for case in "gds_no_sram:FAIL cells" "gds_no_vias:FAIL vias" "gds_no_sealring:FAIL seal ring"; do \
+	@for case in "gds_no_sram:FAIL cells" "gds_no_vias:FAIL vias" "gds_no_sealring:FAIL seal ring" \
+			"gds_ring_space:FAIL wide line space"; do \
 		name=$${case%%:*}; expected=$${case#*:}; \
 		if python3 scripts/check_gds.py $(BAD_CASE_DIR)/$$name.gds $(RESULT_DIR)/10_final.def --top $(TOP) \
 				> $(BAD_CASE_DIR)/$$name.txt; then \

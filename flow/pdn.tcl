@@ -7,9 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring taps the core supply rails of the pad ring on TopMetal2, at every pad that carries
-# them. Those rails are fed only through the twelve core supply pads.
+# them. Those rails are fed only through the twelve core supply pads. The two rings stand 5 um
+# apart, the kit's recommended space beside a TopMetal2 line wider than 5 um over a run of more
+# than 50 um (TM2.bR).
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_core_offset 6.0
 set mesh_width 3.2
 set mesh_pitch 75.6

@@ -11,6 +11,10 @@ FILL_LAYERS = {
     "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
 }
 FILL_DATATYPE = 22
+TOPMETAL2 = (134, 0)
+WIDE_LINE = 5.0                       # um, TM2.bR: a line wider than this
+WIDE_SPACE = 5.0                      # um, needs this space beside it
+WIDE_RUN = 50.0                       # um, over a parallel run longer than this
 EDGE_SEAL = (39, 0)
 SEALRING_CELL = "sealring"
 RING_MARGIN = 50.0                    # um, from the die edge to the outer edge of the ring
@@ -151,6 +155,28 @@ def main():
         if index is None or top.begin_shapes_rec(index).at_end():
             problems.append(f"no {name} fill")
     report("fill", problems, f"fill on {' '.join(FILL_LAYERS)}")
+
+    # TOPMETAL2 BESIDE WIDE LINES
+    # The kit's recommended rule TM2.bR. Its deck checks the wide lines against the rest of the
+    # layer and so passes two wide lines side by side, such as the core ring's two rails; here
+    # every space under the limit with a long enough run counts where either side is a wide line.
+    index = layout.find_layer(*TOPMETAL2)
+    metal = db.Region(top.begin_shapes_rec(index)).merged() if index is not None else db.Region()
+    half_width = int(round(WIDE_LINE / 2 / layout.dbu))
+    wide = metal.sized(-half_width).sized(half_width) & metal
+    spaces = metal.space_check(int(round(WIDE_SPACE / layout.dbu)), min_projection=int(round(WIDE_RUN / layout.dbu)) + 1)
+    problems = []
+    if metal.is_empty():
+        problems.append("no TopMetal2 shapes")
+    for pair in spaces.each():
+        beside_wide = [not (wide & db.Region(edge.bbox().enlarged(1, 1))).is_empty() for edge in (pair.first, pair.second)]
+        if not any(beside_wide):
+            continue
+        box = pair.bbox()
+        problems.append(f"space {pair.distance() * layout.dbu:.2f} um beside a line wider than {WIDE_LINE} um "
+                        f"at ({box.center().x * layout.dbu:.2f}, {box.center().y * layout.dbu:.2f})")
+    report("wide line space", problems, f"TopMetal2 lines wider than {WIDE_LINE} um have {WIDE_SPACE} um of space "
+           f"over runs of more than {WIDE_RUN} um")
 
     if failures:
         print(f"check_gds: FAILED ({' '.join(failures)})")
