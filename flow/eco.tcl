@@ -476,9 +476,12 @@ proc place_antenna_diodes {pins prefix} {
     }
     return [list $placed $clock_pins]
 }
+# Once the wires are destroyed, an incremental global route may leave an overflow of a track or
+# two, which the detailed route after it clears (run G13: one on TopMetal1, after the diodes).
 global_route -start_incremental
 lassign [place_antenna_diodes $guide_antenna_pins antenna_eco] guide_diodes guide_clock_pins
-global_route -end_incremental -congestion_iterations 50
+global_route -end_incremental -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $report_dir/9_1_eco_congestion.rpt
 tee -file $report -append [list puts "antenna diodes placed before detailed routing: $guide_diodes (pins on clock nets left out: $guide_clock_pins)"]
 
 
@@ -551,7 +554,7 @@ proc legalize_changed_cells {before} {
     return $changed
 }
 set route_repair_cells [legalize_changed_cells $before_route_repair]
-global_route -end_incremental -congestion_iterations 50
+global_route -end_incremental -congestion_iterations 50 -allow_congestion
 tee -file $report -append [list puts "repair on the routes: $route_slew_swaps drivers upsized for slew, $route_slew_buffers slew buffers, $route_repair_cells cells new or resized in all"]
 detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
@@ -589,7 +592,7 @@ proc antenna_rounds {tag} {
         }
         global_route -start_incremental
         lassign [place_antenna_diodes $round_pins antenna_round${tag}${round}] round_diodes round_clock_pins
-        global_route -end_incremental -congestion_iterations 50
+        global_route -end_incremental -congestion_iterations 50 -allow_congestion
         tee -file $report -append [list puts "antenna round ${tag}$round: $round_diodes diodes (pins on clock nets left out: $round_clock_pins)"]
         detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
     }
@@ -647,7 +650,7 @@ for {set closing 0} {$closing < 2} {incr closing} {
     set closing_buffers [buffer_unsized_slew_drivers sg13g2_buf_8 $report]
     set_max_transition 1.0 [current_design]
     set closing_cells [legalize_changed_cells $before_closing]
-    global_route -end_incremental -congestion_iterations 50
+    global_route -end_incremental -congestion_iterations 50 -allow_congestion
     tee -file $report -append [list puts "slew after the antenna rounds, pass $closing: $closing_swaps drivers upsized, $closing_buffers buffers, $closing_cells cells new or resized in all"]
     if {!$closing_swaps && !$closing_buffers} break
     detailed_route -output_drc $report_dir/9_1_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations

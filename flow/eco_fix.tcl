@@ -357,9 +357,10 @@ note "nets routed again: [dict size $rerouted]"
 set_thread_count 7
 # Routes the nets whose wires were destroyed, then counts the router's markers and the nets over
 # the antenna ratio.
+# The detailed route after it clears an overflow of a track or two that the global route leaves.
 proc route_touched_nets {} {
     global_connect
-    global_route -end_incremental -congestion_iterations 50
+    global_route -end_incremental -congestion_iterations 50 -allow_congestion
     detailed_route -output_drc $::report_dir/9_2_eco_fix_drc.rpt -verbose 1 -droute_end_iter 47
     set drc_file $::report_dir/9_2_eco_fix_drc.rpt
     if {![file exists $drc_file]} {
@@ -429,7 +430,7 @@ for {set round 0} {$antenna_nets > 0 && $round < 2} {incr round} {
         note "antenna round $round: diode [$diode getName] on [$net getName] beside $name"
     }
     if {![llength $diodes]} {
-        global_route -end_incremental -congestion_iterations 50
+        global_route -end_incremental -congestion_iterations 50 -allow_congestion
         break
     }
     set status {}
