@@ -32,3 +32,27 @@ check-rmw-bad:
 check-x-bad:
 	$(call expect_miss,check-x-bad,python3 scripts/check_x.py --name check-x-bad \
 		--patch tests/cases/x/laser_step_no_reset.patch --out $(SIM_CHECK_DIR)/x_bad,unknown output from cycle 1 (laser_step))
+
+# BENCH VARIANTS
+# The chip bench on a core with 32 correlator lanes, and on copies of the RTL with one-line faults
+# that the bench must catch.
+BENCH_CHECK := python3 scripts/check_bench.py -j $(SIM_CHECK_JOBS)
+BENCH_RUNS := $(shell python3 -c 'import json; print(",".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANES_TOP := tests/lanes/undercroft_lanes32.sv
+
+.PHONY: check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
+
+check-lanes32:
+	$(BENCH_CHECK) --name check-lanes32 --top $(LANES_TOP) --runs $(BENCH_RUNS) --out $(SIM_CHECK_DIR)/lanes32
+
+check-lanes32-bad:
+	$(call expect_miss,check-lanes32-bad,$(BENCH_CHECK) --name check-lanes32-bad --top $(LANES_TOP) \
+		--patch tests/cases/bench/shift_taken_or.patch --runs sweeps --out $(SIM_CHECK_DIR)/lanes32_bad,sweeps: BENCH FAIL)
+
+check-bench-bad:
+	$(call expect_miss,check-bench-bad,$(BENCH_CHECK) --name check-bench-bad \
+		--patch tests/cases/bench/final_bin_no_reset.patch --runs reset_chip --out $(SIM_CHECK_DIR)/bench_bad,reset_chip: BENCH FAIL)
+
+check-bench-bad-shift:
+	$(call expect_miss,check-bench-bad-shift,$(BENCH_CHECK) --name check-bench-bad-shift \
+		--patch tests/cases/bench/shift_taken_or.patch --runs sweeps --out $(SIM_CHECK_DIR)/bench_bad_shift,sweeps: BENCH FAIL)

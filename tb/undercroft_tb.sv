@@ -1348,10 +1348,12 @@ module undercroft_tb;
         reg_read(REG_STATUS, value);
         check_equal("STATUS after the workload", value, STATUS_IDLE | 32'h0C0);
 
-        // 1,023 bin times of 512 / LANES cycles, LANES 16 or 32; three pulse periods at the minimum period
+        // 1,023 bin times of 512 / LANES cycles, LANES 16 or 32. Bin 1023's estimate lands before pulse 64 reads
+        // that bin at 32 lanes and after it at 16, so the latency is one or three pulse periods.
         if (corr_cycles !== 32'd1023 * 32'd32 && corr_cycles !== 32'd1023 * 32'd16)
             fail($sformatf("CORR_CYCLES is %0d, not 1,023 bin times of 32 or 16 cycles", corr_cycles));
-        check_equal("ESTIMATE_LATENCY after pulse 66", latency, 32'(3 * MIN_PERIOD));
+        check_equal("ESTIMATE_LATENCY after pulse 66", latency,
+                    corr_cycles === 32'd1023 * 32'd16 ? 32'(MIN_PERIOD) : 32'(3 * MIN_PERIOD));
         if (corr_cycles % 1023 == 0)
             figure("correlator_cycles_per_bin", $sformatf("%0d", corr_cycles / 1023));
         else
@@ -1965,6 +1967,18 @@ module undercroft_tb;
         end
         calibrate_window(offset_after);
         check_equal("window offset after rst_n across the ADC stream", 32'(offset_after), 32'(offset_before));
+
+        // In a window's last bin time
+        // The window closes about 6 cycles after its last sample reaches the core and its last bin leaves the
+        // phase engines about 19 cycles later; rst_n falls 2, 9 and 16 cycles into that gap.
+        for (int lag = 2; lag <= 16; lag += 7) begin
+            start_run();
+            wait_trigger_of(0, 1000);
+            reg_write(REG_CONTROL, 32'h0);
+            #(run_trigger_time[0] + real'(offset_after + WINDOW_SAMPLES + 6 + lag) * period_ns - $realtime);
+            pulse_rst_n(16);
+            expect_alive_after_release($sformatf("rst_n %0d cycles after a window closed", lag), 1'b0);
+        end
         reg_read(REG_STATUS, value);
         check_equal("STATUS after the ADC stream resets", value, STATUS_IDLE);
 
@@ -2781,6 +2795,13 @@ module undercroft_tb;
         adc_mode = ADC_SWEEP;
         start_run();
         sweep_filter_before(64, FILTER_ZERO);
+
+        // Pulse 64 at WINDOW_DELAY 2046, written once scan pulse 63's window is open. The estimates land during
+        // its window, and with the sweep's own delay fusion's phase-bin reads and writes fall on the other cycle
+        // parity from them, so no shift write would ever wait for the state port.
+        wait_cycles(200);
+        reg_write(REG_WINDOW_DELAY, SWEEP_DELAY - 1);
+        window_delay_setting = SWEEP_DELAY - 1;
         sweep_filter_before(66, FILTER_ESTIMATE);
         reg_write(REG_WINDOW_DELAY, WINDOW_DELAY);
         window_delay_setting = WINDOW_DELAY;

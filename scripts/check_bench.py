@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import sys
+from pathlib import Path
+
+import simulation
+from simulation import ROOT, SetupError
+
+BUILD_TIMEOUT = 1800
+RUN_TIMEOUT = 300
+
+
+# Compiled at -O0 as in check_rmw.py: the bench's largest file takes minutes to compile with
+# optimization, and the runs are short.
+def build(run_dir, top, patch, jobs):
+    bench = simulation.design()["bench"]
+    sources = simulation.source_copy(run_dir, patch)
+    bench_files = [ROOT / name for name in bench["files"]]
+    simulation.require(simulation.SRAM_MODELS + simulation.CELL_MODELS + bench_files)
+    if top is None:
+        design_files = [simulation.directional_pads(run_dir), *sources]
+    else:
+        top = (ROOT / top).resolve()
+        simulation.require([top])
+        design_files = [source for source in sources if source.name != "undercroft.sv"] + [top]
+    object_dir = run_dir / "obj"
+    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
+               "--top-module", bench["top"], "--Mdir", object_dir, "-o", "bench",
+               "-j", str(jobs), "--build-jobs", str(jobs),
+               "--output-groups", str(jobs), "--output-split-cfuncs", "1000",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0",
+               *simulation.SRAM_MODELS, *simulation.CELL_MODELS, *design_files, *bench_files]
+    status, seconds = simulation.run(command, run_dir / "build.log", BUILD_TIMEOUT)
+    if status != 0:
+        raise SetupError(f"Verilator build failed, see {run_dir / 'build.log'}")
+    return object_dir / "bench", seconds
+
+
+def run_one(executable, run_dir, test, period_ns):
+    log = run_dir / f"{test}.log"
+    status, seconds = simulation.run([executable, f"+test={test}", f"+period_ns={period_ns}"], log, RUN_TIMEOUT)
+    lines = [line for line in log.read_text(errors="replace").splitlines() if not line.startswith("- ")]
+    failures = [line for line in lines if line.startswith("BENCH FAIL")]
+    passed = status == 0 and not failures and bool(lines) and lines[-1].strip() == "BENCH PASS"
+    if not passed and not failures:
+        failures = [f"no BENCH PASS (exit status {status}, last line '{lines[-1] if lines else ''}')"]
+    return test, passed, failures, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser(description="chip bench runs on a variant of the design")
+    parser.add_argument("--top", help="module undercroft to build in place of rtl/undercroft.sv")
+    parser.add_argument("--patch", help="RTL patch applied to a copy before the build")
+    parser.add_argument("--runs", required=True, help="bench runs, comma separated")
+    parser.add_argument("--name", default="check-bench")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("-j", type=int, default=4)
+    arguments = parser.parse_args()
+
+    run_dir = (ROOT / arguments.out).resolve()
+    run_dir.mkdir(parents=True, exist_ok=True)
+    subject = (f"{arguments.top}" if arguments.top else "the chip") + \
+        (f" with {Path(arguments.patch).name}" if arguments.patch else "")
+    period_ns = simulation.design()["clocks"][0]["period_ns"]
+    tests = arguments.runs.split(",")
+    try:
+        executable, build_seconds = build(run_dir, arguments.top, arguments.patch, arguments.j)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
+            results = list(pool.map(lambda test: run_one(executable, run_dir, test, period_ns), tests))
+    except SetupError as error:
+        print(f"{arguments.name}: ERROR {error}")
+        return 2
+
+    print(f"{subject}: built in {build_seconds:.0f} s")
+    for test, passed, failures, seconds in results:
+        print(f"  {test}: {'BENCH PASS' if passed else failures[0]} ({seconds:.0f} s)")
+    failed = [test for test, passed, _, _ in results if not passed]
+    if failed:
+        first = next(failures[0] for test, passed, failures, _ in results if not passed)
+        print(f"{arguments.name}: FAIL {subject}: {', '.join(failed)}: {first}")
+        return 1
+    print(f"{arguments.name}: PASS {subject}, runs {', '.join(tests)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -110,8 +110,9 @@ It runs the model's unit tests, `signoff run signoff/undercroft.toml --only
 lock,design,bench,mutants,coverage`, the flow through detailed placement with
 its CI checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
-and the floorplan and chain checks together with their deliberately broken
-inputs.
+the floorplan and chain checks together with their deliberately broken
+inputs, and the bench on a 32-lane core with two one-line RTL faults that the
+bench must catch (`check-lanes32` and the bad cases, `tb/README.rst`).
 
 The full run takes several hours and runs outside CI:
 
