@@ -11,8 +11,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci test-model bench early
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
-	check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
+ci: test-model bench ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad bench-variants
 
 test-model:
 	python3 -m pytest -q model/test_model.py

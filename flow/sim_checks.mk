@@ -40,7 +40,10 @@ BENCH_CHECK := python3 scripts/check_bench.py -j $(SIM_CHECK_JOBS)
 BENCH_RUNS := $(shell python3 -c 'import json; print(",".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 LANES_TOP := tests/lanes/undercroft_lanes32.sv
 
-.PHONY: check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
+.PHONY: bench-variants check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
+
+bench-variants:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
 
 check-lanes32:
 	$(BENCH_CHECK) --name check-lanes32 --top $(LANES_TOP) --runs $(BENCH_RUNS) --out $(SIM_CHECK_DIR)/lanes32

@@ -9,11 +9,11 @@ import simulation
 from simulation import ROOT, SetupError
 
 BUILD_TIMEOUT = 1800
-RUN_TIMEOUT = 300
+RUN_TIMEOUT = 900
 
 
-# Compiled at -O0 as in check_rmw.py: the bench's largest file takes minutes to compile with
-# optimization, and the runs are short.
+# Compiled at -O0 as in check_rmw.py: with optimization the bench's largest file takes several
+# minutes to compile, and at -O0 the longest run (clip) still ends within a few.
 def build(run_dir, top, patch, jobs):
     bench = simulation.design()["bench"]
     sources = simulation.source_copy(run_dir, patch)

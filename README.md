@@ -112,7 +112,7 @@ its CI checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 the floorplan and chain checks together with their deliberately broken
 inputs, and the bench on a 32-lane core with two one-line RTL faults that the
-bench must catch (`check-lanes32` and the bad cases, `tb/README.rst`).
+bench must catch (`make bench-variants`, `tb/README.rst`).
 
 The full run takes several hours and runs outside CI:
 
