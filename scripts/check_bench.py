@@ -12,8 +12,8 @@ BUILD_TIMEOUT = 1800
 RUN_TIMEOUT = 900
 
 
-# Compiled at -O0 as in check_rmw.py: with optimization the bench's largest file takes several
-# minutes to compile, and at -O0 the longest run (clip) still ends within a few.
+# Compiled at -O0 (simulation.verilator_build): the longest run (clip) still ends within a few
+# minutes.
 def build(run_dir, top, patch, jobs):
     bench = simulation.design()["bench"]
     sources = simulation.source_copy(run_dir, patch)
@@ -25,19 +25,8 @@ def build(run_dir, top, patch, jobs):
         top = (ROOT / top).resolve()
         simulation.require([top])
         design_files = [source for source in sources if source.name != "undercroft.sv"] + [top]
-    object_dir = run_dir / "obj"
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
-               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
-               "--top-module", bench["top"], "--Mdir", object_dir, "-o", "bench",
-               "-j", str(jobs), "--build-jobs", str(jobs),
-               "--output-groups", str(jobs), "--output-split-cfuncs", "1000",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0",
-               *simulation.SRAM_MODELS, *simulation.CELL_MODELS, *design_files, *bench_files]
-    status, seconds = simulation.run(command, run_dir / "build.log", BUILD_TIMEOUT)
-    if status != 0:
-        raise SetupError(f"Verilator build failed, see {run_dir / 'build.log'}")
-    return object_dir / "bench", seconds
+    return simulation.verilator_build(run_dir, bench["top"], "bench", [*design_files, *bench_files],
+                                      jobs, bench.get("timescale", "1ns/1ps"), BUILD_TIMEOUT)
 
 
 def run_one(executable, run_dir, test, period_ns):

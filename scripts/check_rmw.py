@@ -12,28 +12,16 @@ BUILD_TIMEOUT = 1800
 RUN_TIMEOUT = 600
 
 
-# The workload's largest generated file takes minutes to compile with optimization and the run only
-# about a minute without it, so the bench is compiled at -O0.
+# Compiled at -O0 (simulation.verilator_build): the run takes about a minute.
 def build(run_dir, patch, jobs):
     bench = simulation.design()["bench"]
     sources = simulation.source_copy(run_dir, patch)
     bench_files = [ROOT / name for name in bench["files"]]
     simulation.require(simulation.SRAM_MODELS + simulation.CELL_MODELS + bench_files)
     pads = simulation.directional_pads(run_dir)
-    object_dir = run_dir / "obj"
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
-               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
-               "--top-module", "rmw_monitor", "--Mdir", object_dir, "-o", "rmw_bench",
-               "-j", str(jobs), "--build-jobs", str(jobs),
-               "--output-groups", str(jobs), "--output-split-cfuncs", "1000",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0",
-               *simulation.SRAM_MODELS, *simulation.CELL_MODELS, pads,
-               *sources, *bench_files, ROOT / "scripts" / "rmw_monitor.sv"]
-    status, seconds = simulation.run(command, run_dir / "build.log", BUILD_TIMEOUT)
-    if status != 0:
-        raise SetupError(f"Verilator build failed, see {run_dir / 'build.log'}")
-    return object_dir / "rmw_bench", seconds
+    return simulation.verilator_build(run_dir, "rmw_monitor", "rmw_bench",
+                                      [pads, *sources, *bench_files, ROOT / "scripts" / "rmw_monitor.sv"],
+                                      jobs, bench.get("timescale", "1ns/1ps"), BUILD_TIMEOUT)
 
 
 def judge(log_text):

@@ -105,3 +105,21 @@ def run(command, log, timeout, cwd=ROOT):
         except subprocess.TimeoutExpired:
             raise SetupError(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
     return result.returncode, time.monotonic() - start
+
+
+# A Verilator build of a bench at -O0: with optimization the bench's largest generated file takes
+# several minutes to compile, and the runs end within minutes without it.
+def verilator_build(run_dir, top_module, binary, files, jobs, timescale, timeout):
+    object_dir = run_dir / "obj"
+    command = ["verilator", "--binary", "--timing", "--timescale", timescale,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
+               "--top-module", top_module, "--Mdir", object_dir, "-o", binary,
+               "-j", str(jobs), "--build-jobs", str(jobs),
+               "--output-groups", str(jobs), "--output-split-cfuncs", "1000",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0",
+               *SRAM_MODELS, *CELL_MODELS, *files]
+    status, seconds = run(command, run_dir / "build.log", timeout)
+    if status != 0:
+        raise SetupError(f"Verilator build failed, see {run_dir / 'build.log'}")
+    return object_dir / binary, seconds
