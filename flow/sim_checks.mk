@@ -38,7 +38,6 @@ check-x-bad:
 # that the bench must catch.
 BENCH_CHECK := python3 scripts/check_bench.py -j $(SIM_CHECK_JOBS)
 BENCH_RUNS := $(shell python3 -c 'import json; print(",".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-LANES_TOP := tests/lanes/undercroft_lanes32.sv
 
 .PHONY: bench-variants check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
 
@@ -46,10 +45,10 @@ bench-variants:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target check-lanes32 check-lanes32-bad check-bench-bad check-bench-bad-shift
 
 check-lanes32:
-	$(BENCH_CHECK) --name check-lanes32 --top $(LANES_TOP) --runs $(BENCH_RUNS) --out $(SIM_CHECK_DIR)/lanes32
+	$(BENCH_CHECK) --name check-lanes32 --lanes 32 --runs $(BENCH_RUNS) --out $(SIM_CHECK_DIR)/lanes32
 
 check-lanes32-bad:
-	$(call expect_miss,check-lanes32-bad,$(BENCH_CHECK) --name check-lanes32-bad --top $(LANES_TOP) \
+	$(call expect_miss,check-lanes32-bad,$(BENCH_CHECK) --name check-lanes32-bad --lanes 32 \
 		--patch tests/cases/bench/shift_taken_or.patch --runs sweeps --out $(SIM_CHECK_DIR)/lanes32_bad,sweeps: BENCH FAIL)
 
 check-bench-bad:

@@ -12,19 +12,31 @@ BUILD_TIMEOUT = 1800
 RUN_TIMEOUT = 900
 
 
+# The chip's top with its core instance given LANES correlator lanes, as a copy in run_dir.
+def with_lanes(run_dir, sources, lanes):
+    top = next((source for source in sources if source.name == "undercroft.sv"), None)
+    if top is None:
+        raise SetupError("no undercroft.sv among the RTL files")
+    text = top.read_text()
+    instance = "    undercroft_core u_core ("
+    if text.count(instance) != 1:
+        raise SetupError(f"{top} does not hold the line '{instance.strip()}' once")
+    target = run_dir / "lanes" / "undercroft.sv"
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text.replace(instance, f"    undercroft_core #(.LANES({lanes})) u_core ("))
+    return [target if source == top else source for source in sources]
+
+
 # Compiled at -O0 (simulation.verilator_build): the longest run (clip) still ends within a few
 # minutes.
-def build(run_dir, top, patch, jobs):
+def build(run_dir, lanes, patch, jobs):
     bench = simulation.design()["bench"]
     sources = simulation.source_copy(run_dir, patch)
     bench_files = [ROOT / name for name in bench["files"]]
     simulation.require(simulation.SRAM_MODELS + simulation.CELL_MODELS + bench_files)
-    if top is None:
-        design_files = [simulation.directional_pads(run_dir), *sources]
-    else:
-        top = (ROOT / top).resolve()
-        simulation.require([top])
-        design_files = [source for source in sources if source.name != "undercroft.sv"] + [top]
+    if lanes is not None:
+        sources = with_lanes(run_dir, sources, lanes)
+    design_files = [simulation.directional_pads(run_dir), *sources]
     return simulation.verilator_build(run_dir, bench["top"], "bench", [*design_files, *bench_files],
                                       jobs, bench.get("timescale", "1ns/1ps"), BUILD_TIMEOUT)
 
@@ -42,7 +54,7 @@ def run_one(executable, run_dir, test, period_ns):
 
 def main():
     parser = argparse.ArgumentParser(description="chip bench runs on a variant of the design")
-    parser.add_argument("--top", help="module undercroft to build in place of rtl/undercroft.sv")
+    parser.add_argument("--lanes", type=int, help="correlator lanes of the core in place of its default")
     parser.add_argument("--patch", help="RTL patch applied to a copy before the build")
     parser.add_argument("--runs", required=True, help="bench runs, comma separated")
     parser.add_argument("--name", default="check-bench")
@@ -52,12 +64,12 @@ def main():
 
     run_dir = (ROOT / arguments.out).resolve()
     run_dir.mkdir(parents=True, exist_ok=True)
-    subject = (f"{arguments.top}" if arguments.top else "the chip") + \
+    subject = (f"the chip at {arguments.lanes} lanes" if arguments.lanes else "the chip") + \
         (f" with {Path(arguments.patch).name}" if arguments.patch else "")
     period_ns = simulation.design()["clocks"][0]["period_ns"]
     tests = arguments.runs.split(",")
     try:
-        executable, build_seconds = build(run_dir, arguments.top, arguments.patch, arguments.j)
+        executable, build_seconds = build(run_dir, arguments.lanes, arguments.patch, arguments.j)
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
             results = list(pool.map(lambda test: run_one(executable, run_dir, test, period_ns), tests))
     except SetupError as error:
