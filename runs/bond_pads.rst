@@ -28,13 +28,14 @@ Trials
      - Database
      - Change
      - Result
-   * - Listing, 2026-12-25, twice on 2026-12-26, three times on 2026-12-27 and once on 2026-12-28
-     - G5, G8, G9, G9 with its fix stage, G10, G12
+   * - Listing, 2026-12-25, twice on 2026-12-26, three times on 2026-12-27, once on 2026-12-28 and twice on 2026-12-29
+     - G5, G8, G9, G9 with its fix stage, G10, G12, G13, G14
      - ``IO_BOND_u_pad_host_tx_clk/pad``, then ``IO_BOND_*/pad``, under ``[[timing.macro_pin]]``
-     - refused all seven times, ``[[timing.macro_pin]] IO_BOND_*/pad matches no macro or pad pin
+     - refused all nine times, ``[[timing.macro_pin]] IO_BOND_*/pad matches no macro or pad pin
        (INSTANCE/PIN)`` (signoff 1.6d, ``--only electrical``, 227 s and 407 s on G8, 498 s
-       on G9, 201 s on G9 with its fix stage, 167 s on G10's final database and 342 s on
-       G12's; the last five with a copy of the configuration outside the project)
+       on G9, 201 s on G9 with its fix stage, 167 s on G10's final database, 342 s on
+       G12's, 264 s on G13's and 330 s on G14's; the last seven with a copy of the configuration
+       outside the project)
    * - Pins off the nets, 2026-12-25
      - G6's final database
      - the bond pads' pins disconnected, the cells left in place

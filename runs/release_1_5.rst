@@ -1,12 +1,14 @@
-Release 1.5: the framer's lag limit, runs G11 and G12
-=====================================================
+Release 1.5: the framer's lag limit, runs G11 to G14
+====================================================
 
 Release 1.5 mends one fault seen at the pins on release 1.4's RTL. It was
 laid out once more from synthesis with the floorplan, constraints, outline and
 fix stage of release 1.4. The first run, G11, with release 1.4's flow
 unchanged, stopped in the detailed route. Run G12 adds one flow change, which
 keeps the global route's signal nets off Metal4 and half of TopMetal1 over the
-SRAMs, and is release 1.5's layout and sign-off.
+SRAMs. Run G13 adds the core ring's 5 um TopMetal2 space; its sign-off was
+cut off. Run G14 repeats G13 from an empty build folder and is release 1.5's
+layout and sign-off.
 
 The fault
 ---------
@@ -186,12 +188,111 @@ electrical check read five pins of net7563 over 1.0 ns at slow (1.046 to
 1.160 ns) beside the bond pads. Commits 15c5cce, 39bb315, 109bf77 and
 2a90f72 add the fix stage's antenna and slew steps; the sign-off at 15c5cce
 passed antenna with the slew pins still over, and the run at 2a90f72 did not
-finish within the working session. Release 1.5 is not signed off.
+finish within the working session.
 
 The own checks that read only the RTL ran on release 1.5's RTL at 5c5a625
 (``make check-x check-x-bad check-rmw check-rmw-bad``): ``check-x`` passes,
 ``check-rmw`` passes at 6 cycles against 10, and both bad cases are rejected
 as expected.
 
-Not done for release 1.5: a finished ``make signoff`` and a sign-off record.
-The layout and sign-off of run G10 are of release 1.4's RTL, without the mend.
+Run G13
+~~~~~~~
+
+G12's layout broke the kit's recommended rule TM2.bR (5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um) at two places,
+(1767.36, 363.78) and (1767.36, 3291.48): the middle of the south and north
+sides of the core ring, whose two 10 um TopMetal2 rails stood 4 um apart. The
+sign-off's DRC runs the kit's main rules, and the kit's deck checks the wide
+lines only against the rest of the layer, so neither showed it. On the PDN
+stage streamed with the 4 um ring, the deck's topmetal2 table gave no marker,
+and ``check-gds``'s new space check gave exactly those two places. From commit
+eead7fd the rails stand 5 um apart (``flow/pdn.tcl``).
+
+G13 ran ``make final`` from an empty build folder at eead7fd. Synthesis gave
+33,692 cells and the global route the same figures as G12 (no overflow, setup
+-0.639 ns at slow, hold +0.037 ns and +0.016 ns). The detailed route took
+2,399 s and reached 0 markers after 7 iterations (14,994, 2,050, 1,619, 15, 2,
+1, 1, 0), with antenna rounds of 72 and 7 nets. The ECO stopped after 179 s:
+
+.. code-block:: text
+
+   antenna diodes placed before detailed routing: 5956 (pins on clock nets left out: 3)
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A copy of the stage run to that point with ``-allow_congestion`` read a total
+overflow of 1, on TopMetal1. Each incremental global route of the ECO and the
+fix stage that a detailed route follows now allows such an overflow (commit
+bfd093f). The ECO then took 5,113 s and ended at +0.094 ns setup and +0.101
+ns hold at slow and +0.005 ns hold at fast, by its own reading, with 0 router
+markers and one clock net over the antenna ratio, which the fix stage mended
+with a diode (1,371 s, 21 nets routed again, 0 markers). ``make signoff``
+started at commit 4dc7fe8. By the end of the working session every own check
+had passed, the clock tree check among them (core_clk insertion 3.332 ns), and
+so had ``signoff-shift`` (65.01 mW, 4.26 mV). The command had passed every check
+but electrical, which was open on the 29 bond pads alone, and DRC was still
+running its density deck. The machine was replaced before the command's last
+line was read, and the build folder went with it, so G13 has no sign-off
+record.
+
+Run G14
+~~~~~~~
+
+G14 ran ``make signoff`` at commit 4dc7fe8 from an empty build folder on the
+replaced machine, with the flow files of G13 from the ECO on. Two commits made
+while it ran, 4b22c9d and ef131df, change only the bench checks' scripts; its
+``check-rmw`` step ran at ef131df. The layout repeats G13's to the figure:
+33,692 cells, the same global route, detailed route iterations (14,994,
+2,050, 1,619, 15, 2, 1, 1, 0) and antenna rounds (72, 7), the ECO's 5,956
+diodes and its final +0.094 ns, +0.101 ns and +0.005 ns, and the fix stage's
+diode on ``clkbuf_host_tx_0_net`` (21 nets routed again, 0 markers, 0 nets
+over the antenna ratio). With a CI run beside it for its first 16 minutes the
+flow took 92 min from synthesis to the filled GDS (detailed route 1,422 s,
+ECO 2,450 s, fix stage 526 s).
+
+The ECO's incremental global route after its diodes ended with congestion
+(``[WARNING GRT-0115]``), as G13's did, and its detailed route then reached 0
+markers. The overflow's amount is not in the log, and the
+``-congestion_report_file`` that ``flow/eco.tcl`` gives that route wrote no
+file (``reports/9_1_eco_congestion.rpt`` is missing), so G14 has no figure for
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - G12, first sign-off
+     - G14
+   * - TM2.bR, ``check-gds``
+     - not checked (2 places on the 4 um ring)
+     - passes
+   * - antenna
+     - fails (``clkbuf_host_tx_0_net``, ratio 444.82)
+     - passes
+   * - internal pins over 1.0 ns at slow
+     - 5 (net7563, 1.046 to 1.160 ns)
+     - none; 29 bond pads, as pending
+   * - slack, corners, clocks
+     - pass
+     - pass (78 of 78, 18 of 18, 41 of 41)
+   * - core_clk insertion (own check)
+     - 3.341 ns
+     - 3.332 ns, skew 0.345 ns
+   * - DRC, LVS
+     - not reached
+     - pass (DRC main rules 3 of 3 in 2,807 s, LVS 26 of 26 in 2,646 s)
+
+The command gave ``SIGNOFF OPEN`` with 28 checks passed and electrical open
+on the bond pads alone (29 pins at slow, 1.563 ns; 19 at typ, 1.026 ns), both
+``tool:`` rows of ``signoff/pending``. Worst setup +0.094 ns (slow, func, capture
+and bist), worst hold +0.011 ns (fast, func and bist), port skew at core_clk
+0.264 ns (capture, slow), clock-pin slew 136.1 ps at typ, functional power
+77.37 mW and shift 65.01 mW, static IR drop 5.82 mV and 4.75 mV (func) and
+4.26 mV and 3.65 mV (shift). Every own check and its bad cases passed, among
+them the clock tree check (core_clk insertion 3.332 ns against 3.5 ns, so the
+``clock_insertion`` row of release 1.4 is dropped from ``signoff/pending``) and
+``check-gds`` with its wide line space. A listing of the bond pads under
+``[[timing.macro_pin]]`` was refused once more on G14's final database
+(``runs/bond_pads.rst``).
+
+The run's record is ``runs/signoff_g14.txt`` and its worst paths
+``runs/worst_paths_g14.txt``.

@@ -810,5 +810,35 @@ area column gives ``report_design_area`` less the 3,581,950 µm² of macros
      - first route 0 markers after 41 iterations; antenna 84 then 21 nets; the second round's route stopped at 977 markers
      - 33,692 synthesized cells
      - release_1_5.rst; release 1.5 not laid out; chains 646 to 678 flops, 4.72% apart
+   * - G12
+     - 3b512b0 (global and detailed route on G11's tree), make signoff at 72ec473, 15c5cce and 2a90f72
+     - final GDS; no make signoff finished
+     - -0.639 (flow, global route, slow); sign-off slack passed (78 of 78)
+     - -1.975 (flow, global route)
+     - +0.016 (flow, global route, fast)
+     - 0
+     - first route 0 markers after 4 iterations; antenna 68 then 7 nets; sign-off antenna failed once on ``clkbuf_host_tx_0_net`` (444.82)
+     - 33,692 synthesized cells
+     - release_1_5.rst; 5 internal pins of net7563 over 1.0 ns at slow; the core ring's TopMetal2 rails 4 um apart (TM2.bR)
+   * - G13
+     - eead7fd (make final, empty build folder; ECO and after at bfd093f), make signoff at 4dc7fe8
+     - final GDS; make signoff cut off by the end of the working session while DRC ran
+     - +0.094 (sign-off, slow, func, capture and bist, ``u_core.u_seq.sweep_count_q[15]_reg``)
+     - 0.000
+     - +0.011 (sign-off, fast, func and bist, ``u_core.u_swb2.u_macro``)
+     - 0
+     - first route 0 markers after 7 iterations; antenna 72 then 7 nets; ECO's first start stopped on an overflow of 1 (GRT-0116)
+     - 33,692 synthesized cells
+     - release_1_5.rst; build folder lost with the machine before the command's last line
+   * - G14
+     - 4dc7fe8 (make signoff from an empty build folder; flow files as at bfd093f)
+     - final GDS, make signoff
+     - +0.094 (sign-off, slow, func, capture and bist, ``u_core.u_seq.sweep_count_q[15]_reg``)
+     - 0.000
+     - +0.011 (sign-off, fast, func and bist, ``u_core.u_swb2.u_macro``)
+     - 0
+     - as G13, to the marker; sign-off DRC (main rules) and LVS pass
+     - 33,692 synthesized cells
+     - release_1_5.rst, signoff_g14.txt; release 1.5; SIGNOFF OPEN on the bond pads alone; core_clk insertion 3.332 ns (own check)
 
 Synthesis counts for the correlator width are in lanes.rst.

@@ -17,20 +17,20 @@ undercroft,bench_rx_reset_first_packet_rx_cycles,16
 undercroft,bench_shift_window_end_ns,101185
 undercroft,bench_shift_window_start_ns,29185
 undercroft,bench_window_offset_samples,59
-undercroft,cell_area_um2,837790
+undercroft,cell_area_um2,837039
 undercroft,core_area_um2,8.02273e+06
 undercroft,die_area_um2,1.29169e+07
 undercroft,excepted_endpoints,18272
 undercroft,exceptions,23
-undercroft,hold_slack_ns,0.003015
+undercroft,hold_slack_ns,0.010822
 undercroft,max_delays_ns,10
 undercroft,multicycles,3
 undercroft,period_ns,10
-undercroft,power_mw,77.3954
-undercroft,setup_slack_ns,0.208122
+undercroft,power_mw,77.3723
+undercroft,setup_slack_ns,0.09415
 undercroft,synth_cells,33764
 undercroft,timed_endpoints,65931
-undercroft,wire_length_um,3.52787e+06
+undercroft,wire_length_um,3.49968e+06
 undercroft_clip_count,bench_bist_cycles,10304
 undercroft_clip_count,bench_core_reset_first_packet_rx_cycles,16
 undercroft_clip_count,bench_correlator_cycles_per_bin,32

@@ -10,25 +10,49 @@ complementary filter and streams one 32-bit result per bin to the host. The
 chip has about 31,000 cells, 14 SRAM macros and 92 pads, and is implemented
 flat as the level `undercroft`.
 
-![Routed chip with seal ring and fill, run G10 (release 1.4)](runs/undercroft_routed_g10.png)
+![Routed chip with seal ring and fill, run G14 (release 1.5)](runs/undercroft_routed_g14.png)
 
-**Release 1.5 is not signed off.** The RTL in this tree is release 1.5.
-Its layout, run G12, went from synthesis through the detailed route, the ECO,
-the fix stage and the final stage ([`runs/release_1_5.rst`](runs/release_1_5.rst)),
-but no `make signoff` of it has finished. The first sign-off of G12
-(fix stage of commit 72ec473) passed lock, design, size, structure, bench,
-placement, parasitics, slack (78 of 78), corners, coverage and crossings, and
-failed antenna on one forwarded clock net; its electrical check read five
-internal pins of net7563 over 1.0 ns at slow (1.046 to 1.160 ns), which the
-bond pad rows in `signoff/pending` hide. The fix stage now mends both (commits
-15c5cce, 39bb315, 109bf77, 2a90f72). The second sign-off (commit 15c5cce)
-passed antenna, clocks, power, IR, equivalence and gate-level simulation
-with the slew pins still over; the third, at 2a90f72, was stopped by the end
-of the working session in the fix stage. The own clock tree check passed on
-G12's first final database (core_clk insertion 3.341 ns, limit 3.5 ns). The
-last finished layout and sign-off is release 1.4's run G10 (flow of commit
-1e14c39 to the ECO and 79e6c9a from the fix stage), which does not have the
-framer's lag limit.
+**Release 1.5 is not signed off: it is open on the output pads' bond pads
+alone.** The RTL in this tree is release 1.5. Its layout, run G14
+([`runs/release_1_5.rst`](runs/release_1_5.rst)), went from an empty build
+folder to the filled GDS in `make signoff` at commit 4dc7fe8
+([`runs/signoff_g14.txt`](runs/signoff_g14.txt)). The command gave
+SIGNOFF OPEN (28 checks passed): every check passed but electrical, whose only pins over
+the limit are the bond pads of the output pads (29 at slow, 19 at typ). The
+command refuses to list them as board-facing pins, so they stand as two
+`tool:` rows in `signoff/pending`, and `check-pad-load` stands in. Every own
+check of `make signoff` passed, the clock tree check among them (core_clk
+insertion 3.332 ns, limit 3.5 ns), and so did `check-gds`, which holds the
+kit's recommended TopMetal2 space beside wide lines (TM2.bR) that the
+command's DRC leaves out. The known issues are listed below.
+
+## Known issues
+
+Open on release 1.5 (run G14), each with where it is written down:
+
+- `undercroft:electrical:slew/*/slow_1p08V_125C` and `typ_1p20V_25C`: the
+  output pads' bond pads, 1.563 ns at slow (29 pins) and 1.026 ns at typ (19
+  pins) into the 5 pF board load, against the design-wide 1.0 ns. The command
+  refuses to list them with the pads' own board-facing pins (refused a ninth
+  time on G14's final database); two `tool:` rows in `signoff/pending`,
+  `runs/bond_pads.rst`. `check-pad-load` stands in.
+- `undercroft:drc:rule/TM2.bR` (space beside a TopMetal2 line wider than
+  5.0 um, over a run of more than 50.0 um, at least 5.0 um): met on G14, whose
+  core ring's TopMetal2 rails stand 5 um apart, by `check-gds`. The command's
+  DRC runs the kit's main rules and does not flag this rule, so `check-gds`
+  alone holds it (`doc/flow.rst`).
+- DRC (the kit's main rules) and LVS pass on G14. The 1,103 Pad.fR markers
+  where each bond pad meets its I/O cell lie inside black boxes and are noted,
+  not counted, by the command (`runs/bond_pads.rst`).
+- The command's DRC with the kit's extra rules last ran on run G1 (3 h 15 min);
+  releases run the main rules (`signoff/undercroft.toml`).
+- The integration views (`make handoff`) were last written on run G8, not on
+  releases 1.3 to 1.5.
+- The ECO's incremental global route after its antenna diodes ends with
+  congestion (GRT-0115) that its detailed route clears; the congestion report
+  named in `flow/eco.tcl` is not written, so the overflow has no figure on G14.
+- The bench's known weaknesses, among them the mutants that used to survive
+  and the fusion branches too long to reach in CI, are in `tb/README.rst`.
 
 ## Releases
 
@@ -39,7 +63,7 @@ changes of releases 1.3 to 1.5 and their reasons. Each release was laid out
 from synthesis; its record gives the faults it mends, how they were found and
 its runs. The releases, each with its commit and sign-off record:
 
-- 1.5: run G12, [`runs/release_1_5.rst`](runs/release_1_5.rst). Laid out, not signed off. Adds the framer's lag limit (interface note, Result frames and responses).
+- 1.5: run G14, make signoff from an empty build folder at commit 4dc7fe8, [`runs/signoff_g14.txt`](runs/signoff_g14.txt), [`runs/release_1_5.rst`](runs/release_1_5.rst). Open on the bond pads alone. Adds the framer's lag limit (interface note, Result frames and responses).
 - 1.4: run G10, flow of commit 1e14c39 to the ECO and 79e6c9a from the fix stage, [`runs/signoff_g10.txt`](runs/signoff_g10.txt), [`runs/release_1_4.rst`](runs/release_1_4.rst). Open on the bond pads; the own clock tree check fails on the core_clk insertion (3.699 ns). Its RTL has no lag limit.
 - 1.3: run G9, flow of commit 990c419, [`runs/signoff_g9.txt`](runs/signoff_g9.txt), [`runs/release_1_3.rst`](runs/release_1_3.rst). Not signed off: hold in shift and capture, one antenna net, one macro pin's capacitance, clock pin slew and port skew, the register spread and the bond pads.
 - 1.2: run G8, commit 0a034b1, [`runs/signoff_g8.txt`](runs/signoff_g8.txt). Open on the bond pads alone.
@@ -59,40 +83,39 @@ layout uses no ECO script, patch or metal change outside the flow's stages.
 ## Targets
 
 Bench figures come from the sign-off bench run of the `workload` test. Flow
-figures name their run (`runs/runs.rst`). G10 is release 1.4, signed off with
-`make signoff` (`runs/release_1_4.rst`). G9 is release 1.3 and G8 release 1.2.
-G11 (release 1.5) reached the detailed route only, so its figures are given
-where it has them. The bench figures are the same on releases 1.4 and 1.5.
+figures name their run (`runs/runs.rst`). G14 is release 1.5, run with
+`make signoff` (`runs/release_1_5.rst`), and G10 release 1.4. The bench
+figures are the same on releases 1.4 and 1.5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Correlator search time | at most 32 cycles per bin | 32 | bench `workload`, `bench_correlator_cycles_per_bin` |
 | Sweep end to last estimate in the filter | at most 36,864 cycles | 36,864 | bench `workload`, `bench_estimate_latency_cycles` |
-| Synthesized cells | about 31,000 (at most 62,000 in the limits) | G11: 33,692; G10: 33,596 (G9: 33,654) | G11 and G10 `reports/synth_area.txt` |
-| Core utilization | 52% | G10: 53.28% sized, 55.05% with the cells the tools added | G10 `check-floorplan-final` |
-| Setup, all modes | slack of at least 0 | G10: met in every mode and corner, +0.087 ns (capture, slow, `scan_out[6]`), func +0.238 ns | G10 `make signoff`, `runs/worst_paths_g10.txt` |
-| Hold, all modes | slack of at least 0 | G10: met, +0.030 ns (fast, every mode) | G10 `make signoff` |
-| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | G10: skew 0.361 ns; latest 3.699 ns, not met, in `signoff/pending` (G9: 0.432 ns, 3.440 ns) | G10 `check-clock-tree` |
-| core_clk register spread, slow | 0.4 ns (plan) | G10: 0.361 ns (G9: 0.432 ns) | G10 `check-clock-tree` |
-| Port skew at core_clk | 0.5 ns | G10: 0.240 ns in capture at slow, other modes within (G9: 0.703 ns in capture) | G10 `clocks` |
-| Clock-pin slew at typ | 150 ps | G10: 133.91 ps (`host_tx_data[6]_reg`) | G10 `clocks` |
-| SRAM clock pins early | at most 0.2 ns before the registers | G10: 0.058 ns after the earliest register | G10 `check-clock-tree` |
-| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G10: 0.908 to 0.979 ns slow, 0.368 to 0.428 ns fast | G10 `check-clock-tree` |
-| Slew, capacitance, fanout | Liberty's and 1.0 ns | G10: no internal pin over; the output pads' bond pads over at slow (29) and typ (19), open as `tool:` rows | G10 `electrical` |
-| Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | G10 `check-pad-load` |
-| Hold buffers | under 10% of cell area | G10: 1.16% | G10 `check-hold-buffers` |
-| Scan chains | 8, two per group, within 5% | G11 placed: 646 to 678 flops, 4.72% apart; G10: 646 to 677 flops, 4.58% apart | G11 and G10 `check-chains` |
-| Final-netlist shift and capture | every chain, all groups | G10: passes (2,051 rounds) | G10 `scan-sim` |
-| Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | G10: pass; the bad cases report their macros | G10 `bist-sim`, `bist-sim-bad` |
-| No control output unknown after reset | four-state run | passes on G10's final netlist and on the RTL | `check-x-netlist`, `check-x` |
+| Synthesized cells | about 31,000 (at most 62,000 in the limits) | G14: 33,692 (G10: 33,596) | G14 `reports/synth_area.txt` |
+| Core utilization | 52% | G14: 53.32% sized | G14 `check-floorplan-final` |
+| Setup, all modes | slack of at least 0 | G14: met in every mode and corner, +0.094 ns (slow, func, capture and bist, `u_core.u_seq.sweep_count_q[15]_reg`) | G14 `make signoff`, `runs/worst_paths_g14.txt` |
+| Hold, all modes | slack of at least 0 | G14: met, +0.011 ns (fast, func and bist, into `u_core.u_swb2.u_macro`) | G14 `make signoff` |
+| core_clk skew and insertion delay, slow | 0.6 ns, 3.5 ns | G14: skew 0.345 ns, latest 3.332 ns (G10: 0.361 ns, 3.699 ns, not met) | G14 `check-clock-tree` |
+| core_clk register spread, slow | 0.4 ns (plan) | G14: 0.345 ns (G10: 0.361 ns) | G14 `check-clock-tree` |
+| Port skew at core_clk | 0.5 ns | G14: 0.264 ns in capture at slow (`capture_q[12]_reg`), other modes within (G10: 0.240 ns) | G14 `clocks` |
+| Clock-pin slew at typ | 150 ps | G14: 136.1 ps (`host_tx_valid_reg`) | G14 `clocks` |
+| SRAM clock pins early | at most 0.2 ns before the registers | G14: 0.093 ns after the earliest register | G14 `check-clock-tree` |
+| adc_clk insertion to the capture registers | 1.0 ns slow, 0.85 ns fast | G14: 0.903 to 0.968 ns slow, 0.366 to 0.422 ns fast | G14 `check-clock-tree` |
+| Slew, capacitance, fanout | Liberty's and 1.0 ns | G14: no internal pin over; the output pads' bond pads over at slow (29) and typ (19), open as `tool:` rows | G14 `electrical` |
+| Output pads' board load | inside each pad's delay tables | 5 pF within 1 to 15 pF (16 mA) and 2 to 30 pF (30 mA) at all three corners | G14 `check-pad-load` |
+| Hold buffers | under 10% of cell area | G14: 1.13% | G14 `check-hold-buffers` |
+| Scan chains | 8, two per group, within 5% | G14: 646 to 678 flops, 4.72% apart | G14 `check-chains` |
+| Final-netlist shift and capture | every chain, all groups | G14: passes (2,054 rounds) | G14 `scan-sim` |
+| Final-netlist memory BIST | all 14 macros pass; a stuck bit is reported | G14: pass; the bad cases report their macros | G14 `bist-sim`, `bist-sim-bad` |
+| No control output unknown after reset | four-state run | passes on G14's final netlist and on the RTL | `check-x-netlist`, `check-x` |
 | State read-modify-write | within 10 cycles | 6 cycles | `check-rmw` on the RTL |
-| Global route overflow | none | G11: none; G10: none | G11 and G10 `logs/8_global_route.log` |
-| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G10: func 5.87 mV VDD, 4.63 mV VSS; shift 4.27 mV VDD, 3.39 mV VSS (maps `runs/ir_vdd_func_g10.png`, `runs/ir_vss_func_g10.png`, `runs/ir_vdd_shift_g10.png`, `runs/ir_vss_shift_g10.png`) | G10 sign-off `ir` |
-| Power, functional peak | within the limits file | G10: 78.14 mW, shift 64.34 mW | G10 sign-off `power_mw` |
-| Antenna | no violation | G10: passes | G10 `antenna` |
-| Grid, routing | no violation | G10: both pass | G10 `make signoff` |
-| DRC and LVS | no violation | G10: DRC (main rules) and LVS pass; G1: DRC with the extra rules passes | G10 `drc`, `lvs` |
-| Equivalence | final netlist equal to the synthesized one | G10: passes | G10 `make signoff` `equiv` |
+| Global route overflow | none | G14: none; the ECO's incremental route after its diodes ends with congestion (GRT-0115, the amount not logged; a copy of G13's stage read 1 on TopMetal1), cleared by its detailed route (0 markers) | G14 `logs/8_global_route.log`, `logs/9_1_eco.log` |
+| Static IR drop, functional peak and shift | 1.6% (19.2 mV) | G14: func 5.82 mV VDD, 4.75 mV VSS; shift 4.26 mV VDD, 3.65 mV VSS (maps `runs/ir_vdd_func_g14.png`, `runs/ir_vss_func_g14.png`, `runs/ir_vdd_shift_g14.png`, `runs/ir_vss_shift_g14.png`) | G14 sign-off `ir` |
+| Power, functional peak | within the limits file | G14: 77.37 mW, shift 65.01 mW | G14 sign-off `power_mw` |
+| Antenna | no violation | G14: passes | G14 `antenna` |
+| Grid, routing | no violation | G14: both pass | G14 `make signoff` |
+| DRC and LVS | no violation | G14: DRC (main rules, 3 of 3) and LVS (26 of 26) pass; G1: DRC with the extra rules passes | G14 `drc`, `lvs` |
+| Equivalence | final netlist equal to the synthesized one | G14: passes | G14 `make signoff` `equiv` |
 
 ## Using it
 
@@ -126,11 +149,13 @@ project's own checks, each with its broken inputs: `checks` (clock tree, hold
 buffers, ADC capture, floorplan), `check-chains`, `scan-sim`, `bist-sim` and
 `bist-sim-bad` (memory BIST on the final netlist with the kit's SRAM models,
 started and read at the pins), `check-rmw`, `check-x` and `check-x-netlist`,
-`check-floorplan` and `check-pad-load`. `build/signoff/summary.txt` lists
-each verdict. On run G10 with an empty build folder the flow took 68 min to
-the detailed route, 52 min for the ECO, 7 min for the fix stage and 6 min for
-the final stage and the filled GDS, then 50 min for the command. On run G11
-the detailed route stage alone ran past two hours (its first route 96 min). DRC runs the kit's main rules, as
+`check-floorplan`, `check-pad-load` and `check-gds` (the streamed GDS against
+the DEF, the seal ring, fill, and the kit's recommended TopMetal2 space beside
+wide lines, TM2.bR, which the command's DRC leaves out). `build/signoff/summary.txt`
+lists each verdict. On run G14 with an empty build folder the flow took 15 min
+to the global route, 24 min for the detailed route, 41 min for the ECO, 9 min
+for the fix stage and 4 min for the final stage and the filled GDS (92 min),
+then 41 min for the command and its side steps (`runs/signoff_g14.txt`). DRC runs the kit's main rules, as
 a release does at this size (set in `signoff/undercroft.toml`). With the
 extra rules, run G1's DRC took 3 h 15 min.
 
